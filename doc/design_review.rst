@@ -1,0 +1,173 @@
+.. ======================================================================
+.. design_review.rst
+.. Findings of the plan reviews and their fixes
+.. ======================================================================
+
+==========================
+Design Review of the Plan
+==========================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements by readers who had no part in
+it. They worked concrete cases through it, recomputed its budgets and
+reported only faults that they could show. A second review added six cases
+(S1 to S6). Every finding below is fixed in the Detector Specification or the
+Detector Interface unless its row says otherwise. The recomputation confirmed
+the search, tag, ring-depth, pass-through, area and pin budgets, and that the
+2,600-cycle search bound holds only with 8 pair units.
+
+2 Findings
+==========
+
+The following table lists each finding with its failing case, severity, fix
+and the test or run that covers it. Testbench runs are named as in the
+testbench README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At 40 ppm (276 kHz) a 64-tap coherent L-LTF filter turns 0.88 cycles
+       and loses 17.8 dB, so no trigger follows.
+     - serious
+     - Four 16-tap sections with magnitudes added (0.7 dB loss); 40 ppm is a
+       design input (specification 1, 3.5).
+     - top run ``cfo_csd`` (+276 and -276 kHz), lane run ``lane_cfo``
+   * - R2
+     - Cyclic shifts spread one PPDU's peaks over 4 samples while events
+       merged within 2, so one PPDU started two searches.
+     - serious
+     - Merge events within 5 samples and widen the window (specification
+       4.2, 4.3).
+     - top run ``cfo_csd`` (two and four antennas, one tag each)
+   * - R3
+     - A neighbouring PPDU inside the window looked like the triggering one,
+       so one PPDU could be tagged twice.
+     - serious
+     - The trigger keeps the mask of its events and only components that
+       contain a masked subchannel are reported (specification 4.6).
+     - top run ``overlap`` (PPDUs 40 samples apart, lone 20 MHz PPDU)
+   * - R4
+     - A tracker that intersects recent PPDUs goes empty when a second
+       network uses part of the channel.
+     - moderate
+     - Presence count per subchannel over the last N tags with a margin
+       (specification 4.8).
+     - top run ``tracker`` (mixed networks)
+   * - R5
+     - With a plain up-counter ``clk_qtr`` rose on a falling ``clk_half``
+       edge, so half-to-quarter paths were timed at 941 ps.
+     - moderate
+     - ``clk_half`` is the inverse of count bit 0 and ``clk_qtr`` is bit 1
+       (interface 3).
+     - assertion in ``clock_divider``, active in every run
+   * - R6
+     - A ``div_sync`` with a new phase while running cut a ``clk_qtr`` cycle
+       to 1,882 ps.
+     - serious
+     - A phase change is taken only in reset; a disagreeing strobe sets a
+       sticky status bit (interface 3).
+     - top run ``div_sync``
+   * - R7
+     - After a short ``rst_n`` the history and SRAMs held stale samples, so a
+       search scored them; at power-up ``tag_valid`` went unknown.
+     - serious
+     - Events are held off for 200 instants after reset and history taps are
+       masked by the sample count (specification 3.3, 3.7); the SRAM model
+       reads unknown for unwritten words.
+     - top run ``reset_radio``, four-state test ``xcheck``
+   * - R8
+     - With one reset alone the radio's configuration and the register
+       read-back disagreed.
+     - serious
+     - The set is sent after every write, after ``hresetn`` and on request
+       after ``rst_n`` (interface 4.2, specification 4.7).
+     - top runs ``reset_radio``, ``reset_bus``, ``reset_combo``
+   * - R9
+     - An access in the first cycle after ``hresetn`` was lost but completed
+       OKAY.
+     - serious
+     - ``hresetn`` is used directly as a synchronous reset (interface 2.2).
+     - top run ``ahb``
+   * - R10
+     - The top's west stage left reset two edges before the lanes, so samples
+       were accepted and lost.
+     - moderate
+     - ``rst_n`` is pipelined at equal depth to every radio register
+       (specification 2.2).
+     - top run ``reset_radio`` (every sample checked at the east port)
+   * - R11
+     - The 80 ps crossing budget was spent inside the lane, leaving nothing
+       for crossings over the lane boundary.
+     - serious
+     - No clock change crosses a partition boundary; the budget is split 30,
+       30 and 20 ps (specification 2.1).
+     - crossing report after routing (not yet run)
+   * - R12
+     - Taking the divider's clock early put it 119 ps ahead of every root
+       register.
+     - moderate
+     - The divider's flops are kept out of the root skew group; the design
+       decodes no phase enable, because every crossing uses a toggle
+       (specification 2.1).
+     - skew report after clock tree synthesis (not yet run)
+   * - R13
+     - The SRAMs' 50 ps hold at FF failed on 512 write-data pins.
+     - moderate
+     - SRAM clock pins arrive about 70 ps ahead of the root leaves
+       (specification 2.1).
+     - fast-corner hold at the SRAM pins after routing (not yet run)
+   * - S1
+     - Pair offsets of -2 to +2 cannot link two subchannels whose peaks are 4
+       samples apart under a 200 ns cyclic shift, so a 40 MHz PPDU was seen
+       as two 20 MHz ones.
+     - serious
+     - The five offsets are centred on the difference of the two event times
+       (specification 4.4).
+     - top run ``cfo_csd`` (two-antenna 40 MHz case with split dominance)
+   * - S2
+     - The search started before the last event of the same PPDU could
+       arrive, so a late event formed a second trigger and a second tag.
+     - serious
+     - Merging closes when ``now`` reaches ``t0 + 9``, after every event for
+       a peak up to ``t0 + 4`` has arrived; tag budget 5,242 cycles
+       (specification 4.2, 5.2).
+     - top runs ``cfo_csd`` and ``basic`` (one tag per PPDU)
+   * - S3
+     - Two PPDUs that start together share one trigger, and only one result
+       was defined.
+     - serious
+     - Every component with a masked subchannel is reported, in ascending
+       order of lowest subchannel (specification 4.6, interface 5).
+     - top run ``overlap`` (two networks 2 samples apart)
+   * - S4
+     - Datapaths budgeted at 3.3 cycles per sample lose samples in a burst of
+       consecutive valid cycles.
+     - serious
+     - Every ``clk_half`` datapath takes a sample every two cycles, so bursts
+       of any length are legal (interface 1.2).
+     - top run ``puncture`` and lane runs ``lane_burst``, ``lane_dense``
+   * - S5
+     - A reset released inside a sample instant offset odd and even
+       subchannels by one sample for good.
+     - serious
+     - The stream order is fixed as 0 to 7, detection discards samples until
+       stream 0, and one index per lane advances on stream 0 (specification
+       3.1).
+     - top run ``reset_radio`` and lane run ``lane_reset`` (release before
+       stream 4 and stream 3)
+   * - S6
+     - The tracker's margin can keep a primary that is missing from some
+       PPDUs while another subchannel is in all of them.
+     - moderate
+     - A subchannel with a full count takes over at once (specification 4.8,
+       rule 2).
+     - top run ``tracker``
