@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------------
+// clock_mux.sv
+// Scan clock select for one divided clock
+// ----------------------------------------------------------------------
+
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  logic func_select;
+
+  // test_mode is static, which makes a plain AND-OR select safe
+  INVx2_ASAP7_75t_L u_select_inverter (
+    .A (test_mode),
+    .Y (func_select)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1 (clk_func),
+    .A2 (func_select),
+    .B1 (clk_test),
+    .B2 (test_mode),
+    .Y  (clk_out)
+  );
+
+endmodule

@@ -1,0 +1,18 @@
+// ----------------------------------------------------------------------
+// lane_pkg.sv
+// Lane constants and pipeline depth
+// ----------------------------------------------------------------------
+
+package lane_pkg;
+
+  // L-LTF sign references, bit j is tap j (oldest first)
+  localparam logic [63:0] LTF_SIGN_REAL = 64'h862467d937cc48c2;
+  localparam logic [63:0] LTF_SIGN_IMAG = 64'h3084fc1e0f81bde6;
+
+  // Stages from the tap registers to every unit output
+  localparam int UNIT_STAGES = 5;
+
+  // Arm timer load
+  localparam logic [8:0] ARM_TIME = 9'd320;
+
+endpackage
