@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# ======================================================================
+# equivalence.sh
+# Proves a synthesized netlist equal to its RTL
+# ======================================================================
+set -euo pipefail
+
+# Arguments
+level=$1
+file_list=$2
+netlist=$3
+stages=$4
+work=$5
+threads=$6
+
+# Libraries of the synthesis, from the flow settings
+libraries=$(printf '%s\n' 'source flow/settings/common.tcl' \
+    'puts [join [kit_libs SS {L SL}] " "]' | tclsh)
+sources=$(grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' "$file_list")
+
+# The checker refuses a path through a link and inputs in its own
+# folder, so it runs in the real folder with its inputs one level down.
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in"
+mkdir -p "$work/in"
+cp "$netlist" "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
+
+lib_words=()
+for lib in $libraries; do
+    lib_words+=(--lib "$lib")
+done
+gatesyn ref --top "$level" "${lib_words[@]}" --threads "$threads" \
+    --findings "$work/in/ref.findings" -o "$work/in/ref.v" $sources
+
+lib_list=$(printf "'%s', " $libraries)
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_root', 'clk_half', 'clk_qtr']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+threads: $threads
+budget_wall_s: 900
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+
+cd "$work"
+eqcheck --config job.yaml

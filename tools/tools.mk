@@ -1,0 +1,37 @@
+# ======================================================================
+# tools.mk
+# Command lines of the synthesis, layout, simulation and proof tools
+# ======================================================================
+
+THREADS ?= 8
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+# The script takes the level, file list, SDC, output folder and threads,
+# then the Liberty views of hardened partitions.
+SYNTH        = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN    = $(SYNTH) $(SYNTH_SCRIPT)
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+PNR     = laypnr
+PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# Pictures come from OpenROAD itself, which draws the DEF of a stage.
+VIEWER     = openroad
+VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -threads $(THREADS)
+
+# ----------------------------------------------------------------------
+# Simulation and equivalence
+# ----------------------------------------------------------------------
+SIM       = poppy
+SIM_RUN   = $(SIM) sim
+EQUIV     = eqcheck
+EQUIV_RUN = $(EQUIV) --config
+
+# The script takes the level, file list, netlist, stages folder of that
+# synthesis, work folder and threads.
+EQUIV_SCRIPT = tools/equivalence.sh
