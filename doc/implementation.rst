@@ -1,0 +1,468 @@
+.. ======================================================================
+.. implementation.rst
+.. Floorplan, power grid, clocks and placement of both levels
+.. ======================================================================
+
+================================
+Detector Physical Implementation
+================================
+
+1 Design
+========
+
+The detector is built in two levels on the ASAP7 kit. The lane partition
+``bwdet_lane`` is placed once and used eight times as a block of the top
+``bwdet_top``, which also holds sixteen ``fakeram7_256x32`` SRAMs and its
+own logic. Both levels are synthesized from the RTL at the clocks of the
+Detector Specification, floorplanned, given their power grid, swapped to
+scan flops, placed, stitched into scan chains and timed at the slow corner.
+The tools that run each step are listed in ``tools/README.rst``.
+
+The following table gives the cell counts of the synthesized netlists. The
+first synthesis is that of the first complete RTL of each level, the
+current one that of the RTL as it stands for the placements below. The top
+counts include its 8 lane and 16 SRAM instances.
+
+=========  ===========  =========  ==========  ==========  =========  ==========
+Level      Synthesis    Cells      Registers   Area um2    Limit      Plan
+=========  ===========  =========  ==========  ==========  =========  ==========
+Lane       first        21,526     8,375       3,454       48,000     24,000
+Lane       current      14,693     8,208       3,085       48,000     24,000
+Top        first        42,317     8,027       41,631      32,000     16,000
+Top        current      41,151     8,394       41,657      32,000     16,000
+=========  ===========  =========  ==========  ==========  =========  ==========
+
+Of the top's 41,657 um2, the lanes take 8 x 3,771 um2 and the SRAMs 16 x
+344 um2 by their Liberty areas, which leaves 5,982 um2 of own cells, 2.6
+times the planned 2,300 um2. The top's own 41,127 cells are over its limit
+of 32,000.
+
+2 Lane Floorplan
+================
+
+2.1 Outline
+-----------
+
+The lane is sized from its cell area once the flops carry their scan mux,
+at a starting utilization of 58% (cell area over core area, taps and fill
+left out). Its height of 194 rows is chosen at the top (section 3.1), so
+that four lanes with their channels and a spine wide enough for the top's
+logic fill the top at its aspect and utilization.
+
+=========================================  ===================
+Quantity                                   Value
+=========================================  ===================
+Cell area after the scan swap              3,684 um2
+Core, 194 rows of 2,246 sites              121.284 x 52.380 um
+Starting utilization                       58.0%
+Margin from core to die                    0.54 um (two rows)
+Die, the size of the abstract              122.364 x 53.460 um
+Placed utilization                         59.4%
+=========================================  ===================
+
+The two rows of margin keep the outer rails clear of the die edge, where
+the grid would lose their vias.
+
+2.2 Pins
+--------
+
+All 204 signal pins lie on the east edge on M4, between 2% and 98% of the
+height, which gives 0.252 um (5.2 M4 tracks) a pin. A west lane stands R0
+and an east lane MY, so the pins face the spine in both columns and one
+abstract serves all eight. The pins follow each other from north to south
+in the order of the following table, bits ascending within each bus.
+
+====  ==========================================================  ======
+No.   Ports                                                       Clock
+====  ==========================================================  ======
+1     ``lane_rst_n``, ``cfg_enable``, ``cfg_stf_ratio``,           qtr
+      ``cfg_stf_min_len``, ``cfg_stf_energy_min``,
+      ``cfg_ltf_thresh``
+2     ``west_valid``, ``west_stream``, ``west_iq``                 qtr
+3     ``east_valid``, ``east_stream``, ``east_iq``                 qtr
+4     ``clk_qtr``, ``clk_half``, ``clk_root``                      --
+5     ``det_seq``, ``det_sub``, ``det_index``, ``det_now``         half
+6     ``sram_seq0``, ``sram_addr0``, ``sram_data0``                root
+7     ``sram_seq1``, ``sram_addr1``, ``sram_data1``                root
+8     ``scan_en``, ``scan_in``, ``scan_out``                       root
+====  ==========================================================  ======
+
+2.3 Port budgets
+----------------
+
+Every lane port is registered inside the lane and launched or captured in
+the top on the same clock. The top's part of a port path is the launching
+register, up to 150 um of wire in the top, the arrival difference of 30 ps
+between the three clocks at the lane pins, and the capturing register's
+setup. At the slow corner these add up to about 210 ps, taken as 50 ps
+clock-to-output, three stages of repeater and wire at 35 ps, 30 ps of
+arrival difference and 25 ps of setup. The top is given 40% of each
+period, which covers that sum on ``clk_root`` with 166 ps to spare and
+leaves the lane more than half of each period for its own buffer, wire
+and setup. The following table gives the budgets that the lane SDC sets
+against the mean clock arrival at its registers.
+
+==========  ==========  ===========  ============  ============  ============
+Clock       Period ps   Top's share  Input max ps  Output max    Left to the
+                                                   ps            lane ps
+==========  ==========  ===========  ============  ============  ============
+clk_root    941         40%          376           376           537
+clk_half    1,882       40%          753           753           1,073
+clk_qtr     3,764       40%          1,506         1,506         2,145
+==========  ==========  ===========  ============  ============  ============
+
+The last column is the period less the top's share and the setup
+uncertainty. Minimum delays are 0 ps on every port. Each input is driven
+by BUFx4_ASAP7_75t_L, which stands for the spine repeater, and each output
+carries 5 fF. In shift mode every port takes 40% of the 10 ns period.
+
+3 Top Floorplan
+===============
+
+3.1 Outline
+-----------
+
+The top is 1.6 times as wide as it is high. Its utilization is the cell
+area of its own cells and the SRAMs over the core less the lane
+footprints, and the die is the smallest of that aspect that gives 52% at
+the start. The following table derives the main sizes.
+
+==============================================  ========================
+Quantity                                        Value
+==============================================  ========================
+Own cells after the scan swap                   6,594 um2
+SRAMs, 16 x 8.36 x 42.00 um                     5,618 um2
+Free area needed at 52%                         23,484 um2
+Lane footprints, 8 x 122.364 x 53.460 um        52,333 um2
+Die                                             354.240 x 221.400 um
+Core, 2.16 um inside the die                    349.920 x 217.080 um
+Starting utilization                            51.7%
+Placed utilization                              54.9%
+==============================================  ========================
+
+The free area also counts the edge strips and the channels between lane
+rows, which take none of the spine's logic. The lane height therefore
+sets how much of it the spine gets: the die height is four lane heights
+and three channels, the width 1.6 times that, and the spine what the lanes
+leave of the width. With 194 lane rows the channels shrink to 1.08 um and
+the spine is 90 um wide, where the own cells fill 52% of the area beside
+the SRAMs and their keep-outs at the start and 58% once placed. The following table
+compares this with the first floorplan, whose lanes had 180 rows.
+
+==================================  ===============  ===============
+Quantity                            180 lane rows    194 lane rows
+==================================  ===============  ===============
+Lane die                            131.868 x 49.68  122.364 x 53.46
+Channel between lane rows           6.21 um          1.08 um
+Spine width                         71.5 um          90.1 um
+Starting utilization                51.5%            51.7%
+Placed utilization                  61.2%            54.9%
+Worst slack on clk_root, placed     -217.9 ps        +22.5 ps
+==================================  ===============  ===============
+
+With 180 rows the spine could not hold the pair engine, and the placer
+spread three pair units into the west strip, up to 130 um from the spine.
+
+3.2 Partitions and spine
+------------------------
+
+The lanes stand in two columns of four, lanes 0 to 3 in the west column
+and 4 to 7 in the east column, numbered from the north. The columns leave
+a strip of 6.48 um and a gap of 1.08 um along each edge for the west and
+east sample stages. The spine between the columns holds the SRAMs and
+the pair engine. The following table gives the places of the partitions.
+
+=================  =============  ============  ===========
+Item               x um           Width um      Orientation
+=================  =============  ============  ===========
+West strip         2.160          6.480         --
+Lanes 0 to 3       9.720          122.364       R0
+Spine              132.084        90.072        --
+Lanes 4 to 7       222.156        122.364       MY
+East strip         345.600        6.480         --
+=================  =============  ============  ===========
+
+The lane rows start at y = 165.780, 111.240, 56.700 and 2.160 um, with
+channels of 1.08 um between them, within the limit of 12 um. The channels
+are kept free of cells, because only the spine and the strips carry
+repeaters for the lanes.
+
+Placement regions keep parts of the logic where the plan puts them. Each
+region takes its cells, and other cells may use its free room. The
+following table lists them.
+
+=============  ==================================  ============================
+Region         Box                                 Cells
+=============  ==================================  ============================
+West strip     the strip, full core height         ``u_west_stage*``
+East strip     the strip, full core height         ``u_east_stage*``
+Spine north    spine width, top 10.8 um            ``u_ahb_registers``
+Spine centre   spine width, 16.2 um around the     divider, clock muxes, event
+               core's middle (y = 110.7 um)        capture, reset control
+=============  ==================================  ============================
+
+The AHB port enters at the north end of the spine and the scan ports at
+its south end (section 3.4).
+
+3.3 SRAMs
+---------
+
+The spine has four SRAM columns. The two middle columns stand back to
+back, and each outer column faces the middle one across a logic channel,
+so the pin edge of every SRAM faces a channel. The SRAM of subchannel s
+stands in the row of lane s/2, centred on it, in a west column for lanes
+0 to 3 and an east column for lanes 4 to 7. The following table gives the
+columns.
+
+=============  ===========  ===========  ============  ==================
+Column         x um         Orientation  Pins face     Subchannels
+=============  ===========  ===========  ============  ==================
+Outer west     134.244      MY           east          0, 2, 4, 6
+Middle west    168.760      R0           west          1, 3, 5, 7
+Middle east    177.120      MY           east          8, 10, 12, 14
+Outer east     211.626      R0           west          9, 11, 13, 15
+=============  ===========  ===========  ============  ==================
+
+The two logic channels are 26.156 and 26.146 um wide. Each SRAM has a
+placement keep-out of 1 um around it, and the rows keep the same halo.
+
+3.4 Pins
+--------
+
+Pins on the west and east edges lie on M6, those on the north and south
+edges on M5. The samples of lanes r and r + 4 enter and leave at the
+height of lane row r. The following table gives the sides, in order from
+north to south or from west to east.
+
+======  ===========  ===========================================================
+Edge    Stretch      Ports in order
+======  ===========  ===========================================================
+West    0.01-0.24    ``west_l0_*``, ``west_l4_*``
+West    0.26-0.49    ``west_l1_*``, ``west_l5_*``
+West    0.51-0.74    ``west_l2_*``, ``west_l6_*``
+West    0.76-0.99    ``west_l3_*``, ``west_l7_*``
+East    0.01-0.22    ``east_l0_*``, ``east_l4_*``
+East    0.23-0.44    ``east_l1_*``, ``east_l5_*``
+East    0.45-0.55    ``tag_valid``, ``tag_data``
+East    0.56-0.77    ``east_l2_*``, ``east_l6_*``
+East    0.78-0.99    ``east_l3_*``, ``east_l7_*``
+North   0.38-0.62    AHB address phase, ``hresetn``, ``hclk``, ``clk_root``,
+                     ``div_sync``, ``rst_n``, then ``ahb_hwdata``,
+                     ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+South   0.39-0.61    ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+======  ===========  ===========================================================
+
+4 Power Grid
+============
+
+Both levels run the M1 and M2 rails of the rows under vertical M5 straps.
+The lane adds thin M4 straps between the rails and gives its M5 straps as
+its supply pins. The top adds M6 and M7 straps over everything, joins the
+lanes' M5 pins from M6, and lays M5 straps over each SRAM to take its M4
+supply pins. The following table gives the straps.
+
+=======  =====  ========  ==========  ========  ========  ============
+Level    Layer  Width um  Spacing um  Pitch um  Offset    Joins
+=======  =====  ========  ==========  ========  ========  ============
+Lane     M1-M2  0.018     --          rows      --        M1-M2, M2-M5
+Lane     M4     0.024     0.246       5.4       2.79      M4-M5
+Lane     M5     0.120     0.072       5.4       1.35      pins
+Top      M1-M2  0.018     --          rows      --        M1-M2, M2-M5
+Top      M5     0.120     0.072       5.4       1.35      M5-M6
+Top      M6     0.288     0.096       10.8      2.7       M6-M7
+Top      M7     0.544     0.256       10.8      2.7       pins
+SRAM     M5     0.120     0.072       2.16      0.6       M4-M5, M5-M6
+=======  =====  ========  ==========  ========  ========  ============
+
+The M4 straps of the lane sit between two rails, because a wider strap
+over a rail blocks the stacked vias from M2 to M5. The vias between M6
+and M7 are cut at a pitch of 0.34 by 0.08 um to keep the V6 spacing.
+
+5 Clocks
+========
+
+5.1 Functional mode
+-------------------
+
+``clk_root`` and ``hclk`` are ports. The divided clocks are generated
+clocks on the output pins of the divider's driver cells, the inverter
+``u_half_driver`` for ``clk_half`` and the buffer ``u_qtr_driver`` for
+``clk_qtr``, divided by 2 and 4 from ``clk_root``. Both rise as the count
+enters 2, so every ``clk_qtr`` edge is a ``clk_half`` and a ``clk_root``
+edge. The clock muxes pass them while ``test_mode`` is 0. The lane sees the
+three radio clocks as port clocks in phase. The following table lists the
+clocks.
+
+==========  =========  ==========  ===========  ============================
+Clock       Period ps  Setup unc.  Hold unc.    Source
+==========  =========  ==========  ===========  ============================
+clk_root    941        28          8            port
+clk_half    1,882      56          8            ``u_half_driver`` output
+clk_qtr     3,764      113         8            ``u_qtr_driver`` output
+hclk        4,000      120         8            port, asynchronous
+==========  =========  ==========  ===========  ============================
+
+The three radio clocks are timed as synchronous, with no false path or
+clock group among them. Every crossing between ``hclk`` and a radio clock
+carries a ``set_max_delay -ignore_clock_latency`` of one period of the
+faster clock and a ``set_false_path -hold``. ``rst_n`` is bounded the same
+way into its two synchronizers. Cell and net delays carry derates of 0.95
+early and 1.05 late, and the SRAM, whose view is typical only, 0.90 and
+1.10. Ports count from the mean clock arrival at their registers.
+
+5.2 Shift mode
+--------------
+
+``test_mode`` is 1, the clock muxes pass ``clk_root``, and ``clk_root``
+and ``hclk`` run at 10 ns with 120 ps of setup uncertainty. The top
+defines no divided clock in this mode. The lane defines its three clock
+ports at 10 ns in phase. ``scan_en`` stays free with an input delay, so
+its paths into the flops and the clock gates are timed. In functional mode
+it is held at 0.
+
+5.3 Clock trees
+---------------
+
+The placements are timed with ideal clocks. The trees are still to be
+built, with skew within a domain of at most 100 ps and insertion delays of
+at most 595 ps on ``clk_root`` and 714 ps on the divided clocks.
+
+6 Scan
+======
+
+Every flop is swapped for its SDFH twin after the floorplan and the chains
+are stitched after the first global placement. A clock with several chains
+is cut into bands across the die's longer side, and each chain runs row by
+row within its band. No chain ends on the first stage of a synchronizer.
+Because SDFH has only QN, each chain inverts at every flop. The following
+table gives the chains of both levels.
+
+=======  ======  ========================  ======
+Level    Chain   Clocks                    Flops
+=======  ======  ========================  ======
+Lane     0 to 3  clk_half                  1,950, 1,950, 1,950, 1,947
+Lane     4       clk_qtr                   329
+Lane     5       clk_root                  82
+Top      48-50   clk_root                  1,630 each
+Top      51      clk_root, clk_half        1,542 and 88
+Top      52      clk_qtr, clk_root         584 and 1,045
+Top      53      hclk                      245
+=======  ======  ========================  ======
+
+The top holds 7,477 flops on ``clk_root``, more than three chains of
+2,000 take, so chains 51 and 52 take the overflow. During shift all three
+radio clocks are ``clk_root``, so these chains need no lockup latch.
+Chains 0 to 47 run through the lanes. In both levels ``scan_en`` drives a
+buffer tree of 547 buffers in four levels, with at most 24 sinks a net.
+
+7 Placed Timing
+===============
+
+Timing is read after placement, repair and legalization with the slow
+libraries, the derates and uncertainties of section 5 and wires estimated
+from the placement. The following table gives the worst setup slack of
+each clock against the target of -5% of its period. Every clock of both
+levels meets it.
+
+=====  ==========  =========  ==========  ============  ========
+Level  Clock       Target ps  Worst ps    Failing ends  Ends
+=====  ==========  =========  ==========  ============  ========
+Lane   clk_root    -47        +347.5      0             252
+Lane   clk_half    -94        +382.8      0             15,620
+Lane   clk_qtr     -188       +385.2      0             686
+Top    clk_root    -47        +22.5       0             15,688
+Top    clk_half    -94        +216.2      0             208
+Top    clk_qtr     -188       +211.8      0             2,004
+Top    hclk        -200       +705.2      0             585
+=====  ==========  =========  ==========  ============  ========
+
+The worst paths of the lane and of the top's divided clocks end at scan
+inputs or ports. The following table gives the worst functional
+paths of each clock, with the number of cells between the launching and
+the capturing register.
+
+=====  ========  ========  =====  ==========================================
+Level  Clock     Slack ps  Depth  From, to
+=====  ========  ========  =====  ==========================================
+Lane   clk_root  +373.8    2      ``sram_addr0`` register to its port
+Lane   clk_half  +506.0    23     combiner ``sum_sub`` to ``decide_ratio``
+Lane   clk_half  +527.9    27     STF ``delta_stream`` to ``correlation_i``
+Lane   clk_qtr   +1,668.8  37     pass-through ``west_stream_q`` to the
+                                  quantizer's ``gain``
+Top    clk_root  +22.5     28     pair unit ``score_sum`` to ``score_sum``
+Top    clk_root  +28.7     27     pair unit ``power_sum`` to ``power_sum``
+Top    clk_root  +32.1     21     search control ``config_round`` to
+                                  ``config_delay``
+Top    clk_root  +33.2     21     pair unit ``delay_by_tag`` to ``product``
+Top    clk_half  +752.2    21     ``radio_rst_n`` to the event capture
+Top    clk_qtr   +387.5    8      tag formatter ``tag_request`` to
+                                  ``tag_field``
+Top    hclk      +705.2    3      status snapshot to
+                                  ``status_sync_mismatch``
+=====  ========  ========  =====  ==========================================
+
+The pair units hold the top's tightest paths, with 22 to 33 ps to spare
+before any clock tree. The synthesis reported them up to 182 ps short,
+with ideal clocks and wires by fan-out, and the placement repair
+recovered that with SLVT and larger cells. The configuration path from ``cfg_link_ratio`` into each
+pair unit's ``threshold`` was the worst path of the first floorplan. It is
+a product of the ratio and the power sums, formed in one root cycle from a
+register that fans out to all eight units, and a register stage or a local
+copy of the ratio in each unit would keep it clear of later wire growth.
+
+The following table gives the threshold flavours of the placed cells.
+
+=====  ========  ======  ======  ======
+Level  Cells     LVT     RVT     SLVT
+=====  ========  ======  ======  ======
+Lane   15,945    51.9%   48.1%   0.0%
+Top    47,147    38.4%   50.2%   11.3%
+=====  ========  ======  ======  ======
+
+8 Running the Flow
+==================
+
+Each stage reads the saved database of the one before and writes its own
+database and DEF under ``build/<level>/``. A stage runs again when the
+content of one of its inputs changes, and never on a new date alone. A
+stage stops when its constraints read with a warning, such as a name that
+matches nothing, when the timer finds an unconstrained endpoint or a port
+without a delay, when a macro leaves the core or overlaps another, and
+when a supply pin is open or a supply net falls apart. The following
+table lists the make targets.
+
+===========================  =================================================
+Target                       Result
+===========================  =================================================
+``lane-synth``               ``build/bwdet_lane/synth/bwdet_lane.v``
+``lane-floorplan``           ``1_floorplan``: outline, tracks, pins, taps
+``lane-power``               ``2_power``: supply nets and grid
+``lane-scan``                ``3_scan``: scan flops
+``lane-global``              ``4_global``: first global placement
+``lane-stitch``              ``5_stitch``: chains and scan enable tree
+``lane-place``               ``6_place``: repair, legalization, timing
+``lane-views``               abstract, and slow, fast and typical timing views
+``top-synth`` to             the same stages for the top, which reads the
+``top-place``                lane's views
+``pictures``                 ``doc/images/bwdet_lane_place.png`` and
+                             ``bwdet_top_place.png``
+``lane-floorplan-check``     the floorplan and scan targets of the lane
+``top-floorplan-check``      the same for the top
+``floorplan-check-bad``      a settings case with a wrong pin side, which
+                             the check must fail
+``lane-equivalence``         the lane netlist proved equal to its RTL
+===========================  =================================================
+
+``THREADS`` sets the threads of every tool (8 by default). The timing
+reports of a level are in ``build/<level>/reports/place_timing.txt``. The
+floorplan check (``scripts/check_floorplan.py``) holds the starting
+utilization to 1.5 points of its target and the placed one under 70%, and
+checks the pin sides, the keep-outs, the macro places and orientations,
+the regions, the chain lengths and ends, the scan enable tree and the
+routing layers against the settings in ``flow/settings/``.
+
+The placed levels look as follows.
+
+.. image:: images/bwdet_lane_place.png
+
+.. image:: images/bwdet_top_place.png

@@ -1,0 +1,144 @@
+# ======================================================================
+# bwdet_top.tcl
+# Layout settings of the top
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+# The die is 1.6 times as wide as it is high. Its size follows from the
+# target utilization of the free area, which is the own cells and SRAMs
+# over the core less the lane footprints.
+set die_aspect         1.6
+set target_utilization 0.52
+set core_margin        2.16
+
+# Two columns of four lanes, lane 0 to 3 west and 4 to 7 east, numbered
+# from the north. East lanes are mirrored so that their pins face the
+# spine too.
+set lane_cell      bwdet_lane
+set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
+set lane_orient    {west R0 east MY}
+set max_channel    12.0
+
+# Strips along the west and east edges for the sample stages, and the
+# gap between a strip and its lane column
+set strip_width 6.48
+set strip_gap   1.08
+
+# Four SRAM columns in the spine, outer-west, middle-west, middle-east and
+# outer-east. The middle ones stand back to back, and every SRAM faces a
+# logic channel with its pin edge. Subchannel s sits in the row of lane
+# s/2, in the west columns for a west lane and the east ones for an east
+# lane. The kit SRAM has its pins on its west edge in R0.
+set ram_orient   {0 MY 1 R0 2 MY 3 R0}
+set ram_gap      2.16
+set ram_halo     1.0
+
+# Each pin side gives its edge, layer, stretch as shares of the edge
+# from north or west, and the ports in order. Samples of lanes r and r+4
+# enter and leave at the height of row r.
+set pin_sides {
+    left M6 0.01 0.24 {west_l0_* west_l4_*}
+    left M6 0.26 0.49 {west_l1_* west_l5_*}
+    left M6 0.51 0.74 {west_l2_* west_l6_*}
+    left M6 0.76 0.99 {west_l3_* west_l7_*}
+
+    right M6 0.01 0.22 {east_l0_* east_l4_*}
+    right M6 0.23 0.44 {east_l1_* east_l5_*}
+    right M6 0.45 0.55 {tag_valid tag_data*}
+    right M6 0.56 0.77 {east_l2_* east_l6_*}
+    right M6 0.78 0.99 {east_l3_* east_l7_*}
+
+    top M5 0.38 0.62 {
+        ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_haddr* ahb_hready
+        hresetn hclk clk_root div_sync rst_n
+        ahb_hwdata* ahb_hrdata* ahb_hreadyout ahb_hresp
+    }
+
+    bottom M5 0.39 0.61 {test_mode scan_en scan_in* scan_out*}
+}
+
+# Regions that hold parts of the logic. The sample stages keep to their
+# strips, the register block to the spine's north end, and the divider
+# with the clock-crossing cluster to the spine's centre. The boxes follow
+# from the floorplan, with the heights given here.
+set regions {
+    west_strip   {u_west_stage*}
+    east_strip   {u_east_stage*}
+    spine_north  {u_ahb_registers*}
+    spine_centre {u_clock_divider* u_half_mux* u_qtr_mux* u_event_capture* u_reset_control*}
+}
+set north_height  10.8
+set centre_height 16.2
+
+set tap_distance 25.0
+set macro_halo   1.0
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+# The top's rows keep the lane's M1/M2 rails and M5 straps, and M6 and
+# M7 straps run over everything. The lanes' M5 straps are their supply pins
+# and join M6. M5 straps over each SRAM take its M4 supply pins.
+set grid_pin_layers {M6 M7}
+set rail_width 0.018
+set core_straps {
+    M5 {width 0.12  spacing 0.072 pitch 5.4  offset 1.35}
+    M6 {width 0.288 spacing 0.096 pitch 10.8 offset 2.7}
+    M7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.7}
+}
+# M6 to M7 vias at the default pitch break the V6 spacing rule.
+set core_connects {
+    M1 M2 {}
+    M2 M5 {}
+    M5 M6 {}
+    M6 M7 {0.34 0.08}
+}
+set macro_grids {
+    lane_grid bwdet_lane {1.0 1.0 1.0 1.0}
+        {}
+        {M5 M6 {}}
+    ram_grid fakeram7_256x32 {1.0 1.0 1.0 1.0}
+        {M5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}}
+        {M4 M5 {} M5 M6 {}}
+}
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+# Chains 0 to 47 run through the lanes, and 48 to 53 are the top's own.
+set scan_chains {
+    48 clk_root 2000
+    49 clk_root 2000
+    50 clk_root 2000
+    51 clk_half 2000
+    52 clk_qtr  2000
+    53 hclk     2000
+}
+# The top's root flops outnumber three chains of 2,000, so chains 51 and
+# 52 take the overflow. During shift all three radio clocks are clk_root,
+# so a chain that mixes them needs no lockup latch.
+set scan_spill {clk_root {51 52}}
+
+set scan_enable   scan_en
+set scan_in_port  scan_in
+set scan_out_port scan_out
+set scan_fanout   24
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+
+# First stages of the two-stage synchronizers
+set sync_first_stages {*sync_stage1*}
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+set place_density 0.62
+set max_fanout    24
+set setup_margin  0

@@ -1,0 +1,68 @@
+# ======================================================================
+# common.tcl
+# Kit files and cell choices of both levels
+# ======================================================================
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+set tech_lef     $lef_dir/asap7_tech_1x_201209.lef
+set site_name    asap7sc7p5t
+set row_height   0.270
+
+# Threshold flavours, main one first
+set vt_flavours {L SL R}
+set vt_names    {L LVT R RVT SL SLVT}
+
+proc kit_libs {corner {flavours ""}} {
+    global lib_dir vt_flavours vt_names
+    if {$flavours eq ""} {
+        set flavours $vt_flavours
+    }
+    set dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+    set files {}
+    foreach flavour $flavours {
+        set vt [dict get $vt_names $flavour]
+        dict for {group date} $dates {
+            lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+        }
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+
+proc kit_lefs {} {
+    global lef_dir vt_flavours
+    lmap flavour $vt_flavours { string cat $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef }
+}
+
+# Memory macro, typical view only
+set ram_lib  $lib_dir/fakeram7_256x32.lib
+set ram_lef  $lef_dir/fakeram7_256x32.lef
+set ram_cell fakeram7_256x32
+
+# Cells kept out of mapping and repair
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN (swapped to SDFH later).
+set dont_use_cells {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*
+}
+
+# Scan flop for each plain flop
+set scan_twin {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+
+# Fixed cells
+set tap_cell   TAPCELL_ASAP7_75t_L
+set tie_high   {TIEHIx1_ASAP7_75t_L H}
+set tie_low    {TIELOx1_ASAP7_75t_L L}
+set port_buffer BUFx4_ASAP7_75t_L
+set fill_cells {
+    FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+    DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+}
