@@ -1,0 +1,477 @@
+# ======================================================================
+# generate.py
+# Test case writer and ground-truth check
+# ======================================================================
+
+import argparse
+import json
+import pathlib
+import sys
+from dataclasses import asdict, fields, replace
+
+import numpy as np
+
+from . import cases as scenes
+from .lane import Lane
+from .signals import pack, render
+from .top import (ACTION_RADIO_RESET, ACTION_READ, ACTION_WRITE,
+                  BANDWIDTH_CODES, RESET_CONFIG, Config, ScheduleEntry,
+                  is_legal, run_top)
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+OUTPUT = ROOT / "tests" / "cases"
+COMMAND = "python3 -m model.generate --all"
+
+# Configuration that every case programs during its warm-up. The reset
+# values serve every case, so nothing is programmed by default.
+PROGRAM = {}
+
+# Lane 5 threshold for the guard-interval case, below the half-height peak
+GI_PEAK_THRESHOLD = 152
+GI_PEAK_SEED = 9611
+
+
+# ----------------------------------------------------------------------
+# Case list
+# ----------------------------------------------------------------------
+
+def build_cases(reset_config):
+    """Case factories by name, so that only the requested cases are built."""
+    factories = {
+        "basic":         scenes.case_basic,
+        "puncture":      scenes.case_puncture,
+        "puncture_320":  scenes.case_puncture_320,
+        "cfo_csd":       scenes.case_cfo_csd,
+        "overlap":       scenes.case_overlap,
+        "tracker":       scenes.case_tracker,
+        "workload":      scenes.case_workload,
+        "reset_radio":   scenes.case_reset_radio,
+        "reset_bus":     lambda: scenes.case_reset_bus(reset_config),
+        "lane_basic":    scenes.case_lane_basic,
+        "lane_burst":    scenes.case_lane_burst,
+        "lane_dense":    scenes.case_lane_dense,
+        "lane_cfo":      scenes.case_lane_cfo,
+        "lane_reset":    scenes.case_lane_reset,
+        "lane_stf_only": scenes.case_lane_stf_only,
+        "lane_gi_peak":  lambda: scenes.case_lane_gi_peak(GI_PEAK_THRESHOLD,
+                                                          GI_PEAK_SEED),
+        "basic_lane0":   lambda: lane_share(scenes.case_basic(), 0),
+        "basic_lane3":   lambda: lane_share(scenes.case_basic(), 3),
+    }
+    return factories
+
+
+def lane_share(case, lane):
+    share = replace(case, name=f"{case.name}_lane{lane}", kind="lane",
+                    lane=lane, description=f"Lane {lane} share of the "
+                    f"{case.name} top case.")
+    share.ppdus = [ppdu for ppdu in case.ppdus
+                   if set(ppdu.occupied) & {2 * lane, 2 * lane + 1}]
+    return share
+
+
+def program_writes(reset_config, program):
+    target = replace(reset_config, **program)
+    now, wanted = reset_config.registers(), target.registers()
+    changed = [address for address in sorted(wanted) if wanted[address] != now[address]]
+    return [ScheduleEntry(scenes.PROGRAM_AT + offset, ACTION_WRITE, address,
+                          wanted[address])
+            for offset, address in enumerate(changed)]
+
+
+# ----------------------------------------------------------------------
+# Model runs
+# ----------------------------------------------------------------------
+
+def stimulus(case):
+    return pack(render(case.ppdus, case.instants, seed=case.noise_seed))
+
+
+def run_top_case(case, reset_config, program):
+    samples = stimulus(case)
+    schedule = sorted(program_writes(reset_config, program) + case.schedule,
+                      key=lambda entry: entry.instant)
+    result, _ = run_top(samples.tolist(), schedule, reset_config)
+    reads = {(instant, address): value
+             for instant, address, _, value in result.reads}
+    for entry in schedule:
+        if entry.action == ACTION_READ:
+            value = reads[(entry.instant, entry.arg1)]
+            if entry.arg2 is None:
+                entry.arg2 = value
+            elif entry.arg2 != value:
+                raise RuntimeError(f"{case.name}: read of {entry.arg1:#x} "
+                                   f"gives {value:#x}, not {entry.arg2:#x}")
+    return samples, schedule, result
+
+
+def lane_config(case, reset_config, program):
+    config = replace(reset_config, **program)
+    config = replace(config, **case.lane_config)
+    return config.lane()
+
+
+def run_lane_case(case, reset_config, program):
+    samples = stimulus(case)[:, case.lane, :]
+    config = lane_config(case, reset_config, program)
+    resets = {entry.instant: entry.arg1 for entry in case.schedule
+              if entry.action == ACTION_RADIO_RESET}
+    lane = Lane(config)
+    words, events = [], []
+    for instant, row in enumerate(samples.tolist()):
+        first_stream = 0
+        if instant in resets:
+            lane.reset()
+            first_stream = resets[instant]
+        new_words, new_events = lane.instant(row, first_stream)
+        words.extend(new_words)
+        events.extend((instant, sub, index) for sub, index in new_events)
+    return samples, words, events, config
+
+
+# ----------------------------------------------------------------------
+# Ground truth
+# ----------------------------------------------------------------------
+
+def mask(subchannels):
+    return sum(1 << sub for sub in subchannels)
+
+
+def expected_fields(ppdu):
+    position, width = ppdu.channel
+    return {"bandwidth": BANDWIDTH_CODES[width], "position": position,
+            "occupied": mask(ppdu.occupied), "punctured": mask(ppdu.punctured),
+            "legal": int(is_legal(position, width, ppdu.punctured))}
+
+
+def describe(fields_):
+    return (f"bw {20 << fields_['bandwidth']:3d} pos {fields_['position']:2d} "
+            f"occ {fields_['occupied']:04x} pun {fields_['punctured']:04x} "
+            f"legal {fields_['legal']}")
+
+
+def check_top(case, tags):
+    rows, matched = [], set()
+    for ppdu in case.ppdus:
+        hits = [index for index, tag in enumerate(tags)
+                if tag.occupied & mask(ppdu.occupied)
+                and abs(tag.tlast_instant - ppdu.ltf_end) <= 6]
+        matched.update(hits)
+        expected = expected_fields(ppdu)
+        got = [describe({"bandwidth": tags[i].bandwidth,
+                         "position": tags[i].position,
+                         "occupied": tags[i].occupied,
+                         "punctured": tags[i].punctured,
+                         "legal": tags[i].legal}) for i in hits]
+        if ppdu.expect == "tag":
+            verdict = "ok" if got == [describe(expected)] else "WRONG"
+        else:
+            verdict = "ok" if not hits else "WRONG"
+        rows.append((case.name, ppdu.label, ppdu.ltf_end,
+                     describe(expected) if ppdu.expect == "tag" else ppdu.expect,
+                     "; ".join(got) or "no tag", verdict))
+    for index, tag in enumerate(tags):
+        if index not in matched:
+            rows.append((case.name, "(no PPDU)", tag.tlast_instant, "no tag",
+                         describe({"bandwidth": tag.bandwidth,
+                                   "position": tag.position,
+                                   "occupied": tag.occupied,
+                                   "punctured": tag.punctured,
+                                   "legal": tag.legal}), "WRONG"))
+    return rows
+
+
+def last_ltf_instant(case, tag):
+    ends = [ppdu.ltf_end for ppdu in case.ppdus
+            if tag.occupied & mask(ppdu.occupied)
+            and abs(tag.tlast_instant - ppdu.ltf_end) <= 6]
+    return max(ends) if ends else tag.tlast_instant
+
+
+def check_lane(case, events):
+    rows, matched = [], set()
+    lane_subs = (2 * case.lane, 2 * case.lane + 1)
+    for ppdu in case.ppdus:
+        for sub in lane_subs:
+            if sub not in ppdu.occupied:
+                continue
+            hits = [index for index, (instant, local, _) in enumerate(events)
+                    if 2 * case.lane + local == sub
+                    and 0 <= ppdu.ltf_end - (instant - 4) <= 4]
+            matched.update(hits)
+            want = 1 if ppdu.expect == "tag" else 0
+            verdict = "ok" if len(hits) == want else "WRONG"
+            rows.append((case.name, f"{ppdu.label}, sub {sub}", ppdu.ltf_end,
+                         "event" if want else "no event",
+                         f"{len(hits)} event(s)", verdict))
+    for index, (instant, local, _) in enumerate(events):
+        if index not in matched:
+            rows.append((case.name, f"(no PPDU), sub {2 * case.lane + local}",
+                         instant - 4, "no event", "event", "WRONG"))
+    return rows
+
+
+# ----------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------
+
+def write_lines(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+def schedule_line(entry):
+    return (f"{entry.instant:08x}{entry.action:02x}{entry.arg1 & 0xFFFFFFFF:08x}"
+            f"{entry.arg2 & 0xFFFFFFFF:08x}")
+
+
+def ppdu_record(ppdu):
+    return {"label": ppdu.label, "start": ppdu.start, "ltf_end": ppdu.ltf_end,
+            "occupied": list(ppdu.occupied), "channel": list(ppdu.channel),
+            "punctured": list(ppdu.punctured), "snr_db": ppdu.snr_db,
+            "cfo_hz": round(ppdu.cfo_hz, 1), "antennas": ppdu.antennas,
+            "cyclic_shifts": list(ppdu.shifts), "stf_only": ppdu.stf_only,
+            "expect": ppdu.expect}
+
+
+def schedule_record(entry):
+    return {"instant": entry.instant, "action": entry.action,
+            "arg1": entry.arg1, "arg2": entry.arg2}
+
+
+def write_top(case, folder, samples, schedule, result):
+    folder.mkdir(parents=True, exist_ok=True)
+    shifts = [24 * (8 * lane + stream) for lane in range(8) for stream in range(8)]
+    lines = []
+    for row in samples.reshape(len(samples), 64).tolist():
+        value = 0
+        for shift, iq in zip(shifts, row):
+            value |= iq << shift
+        lines.append(f"{value:0384x}")
+    write_lines(folder / "west.hex", lines)
+    tag_lines = [f"{tag.value:016x}{last_ltf_instant(case, tag):08x}"
+                 f"{0 if tag.overload else 1:02x}" for tag in result.tags]
+    write_lines(folder / "tags.hex", tag_lines)
+    write_lines(folder / "schedule.hex", [schedule_line(entry) for entry in schedule])
+    write_lines(folder / "meta.hex", [f"{value:08x}" for value in (
+        len(samples), len(result.tags), len(schedule), case.pattern)])
+    record = {
+        "case": case.name, "kind": "top", "description": case.description,
+        "instants": len(samples), "pattern": case.pattern,
+        "ppdus": [ppdu_record(ppdu) for ppdu in case.ppdus],
+        "schedule": [schedule_record(entry) for entry in schedule],
+        "tags": [{"tag": f"{tag.value:016x}", "time": tag.time,
+                  "occupied": f"{tag.occupied:04x}",
+                  "punctured": f"{tag.punctured:04x}", "position": tag.position,
+                  "bandwidth_mhz": 20 * tag.width, "legal": tag.legal,
+                  "primary": tag.primary, "search_end_instant": tag.instant,
+                  "last_ltf_instant": last_ltf_instant(case, tag),
+                  "latency_bound": int(not tag.overload)}
+                 for tag in result.tags],
+        "notes": case.notes,
+    }
+    (folder / "case.json").write_text(json.dumps(record, indent=2) + "\n")
+
+
+def write_lane(case, folder, samples, words, events, config):
+    folder.mkdir(parents=True, exist_ok=True)
+    lines = []
+    for row in samples.tolist():
+        value = 0
+        for stream, iq in enumerate(row):
+            value |= iq << (24 * stream)
+        lines.append(f"{value:048x}")
+    write_lines(folder / "west.hex", lines)
+    write_lines(folder / "words.hex",
+                [f"{sub:01x}{address:02x}{data:08x}" for sub, address, data in words])
+    write_lines(folder / "events.hex",
+                [f"{sub:01x}{index:02x}" for _, sub, index in events])
+    schedule = [entry for entry in case.schedule if entry.action == ACTION_RADIO_RESET]
+    write_lines(folder / "schedule.hex", [schedule_line(entry) for entry in schedule])
+    write_lines(folder / "meta.hex", [f"{value:08x}" for value in (
+        len(samples), len(words), len(events), len(schedule), case.pattern,
+        config.enable, config.stf_ratio, config.stf_min_len,
+        config.stf_energy_min, config.ltf_thresh)])
+    record = {
+        "case": case.name, "kind": "lane", "lane": case.lane,
+        "subchannels": [2 * case.lane, 2 * case.lane + 1],
+        "description": case.description, "instants": len(samples),
+        "pattern": case.pattern, "config": asdict(config),
+        "ppdus": [ppdu_record(ppdu) for ppdu in case.ppdus],
+        "schedule": [schedule_record(entry) for entry in schedule],
+        "events": [{"raised_at_instant": instant, "sub": sub, "index": index}
+                   for instant, sub, index in events],
+        "notes": case.notes,
+    }
+    (folder / "case.json").write_text(json.dumps(record, indent=2) + "\n")
+
+
+# ----------------------------------------------------------------------
+# README
+# ----------------------------------------------------------------------
+
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column)
+              for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    def line(cells):
+        return "  ".join(str(cell).ljust(width)
+                         for cell, width in zip(cells, widths)).rstrip()
+    return "\n".join([rule, line(header), rule] + [line(row) for row in rows]
+                     + [rule])
+
+
+def write_readme(all_cases, program, counts):
+    top_rows = [(f"``{case.name}``", case.instants, counts.get(case.name, ""),
+                 case.description) for case in all_cases if case.kind == "top"]
+    lane_rows = [(f"``{case.name}``", case.lane, case.instants,
+                  counts.get(case.name, ""), case.description)
+                 for case in all_cases if case.kind == "lane"]
+    settings = ", ".join(f"``{name}`` = {value}" for name, value in program.items())
+    text = f"""\
+.. ======================================================================
+.. README.rst
+.. Generated test cases of the detector
+.. ======================================================================
+
+================
+Test Cases
+================
+
+Every file below this folder is generated by the reference model with
+``{COMMAND}`` from the repository root (``--case NAME`` writes one case).
+The files must not be edited by hand. The generation is deterministic, so a
+second run gives identical files. The data formats are those of the
+testbenches: plain ``$readmemh`` text with one hex value per line and no
+comment, and a ``case.json`` per case that describes the scene for people.
+
+1 Scenes
+========
+
+A scene is sixteen 20 MHz subchannels on four receive chains with complex
+Gaussian noise of 12 LSB rms per component. Each PPDU has the legacy
+preamble of IEEE Std 802.11-2020 clause 17, an L-SIG symbol and one data
+symbol, duplicated on every occupied subchannel with an independent Rayleigh
+gain per transmit antenna, subchannel and chain. Unless the case says
+otherwise the SNR is 20 dB and one antenna transmits. Every case starts
+with 210 instants of noise before the first L-STF.
+
+Every top case programs {settings} at instant {scenes.PROGRAM_AT} during
+the warm-up, and every lane case takes the same value on
+``cfg_ltf_thresh`` unless its ``meta.hex`` says otherwise. With the reset
+value the sidelobes of the L-LTF matched filter between the two long
+symbols pass the peak test, so almost no PPDU would be detected. The
+``reset_bus`` case checks the reset values themselves. The option
+``--program NAME=VALUE`` changes the programmed set (``--program none``
+programs nothing) and ``--reset NAME=VALUE`` changes the model's reset
+values, so that the cases can be regenerated after a change of the
+defaults. ``--check`` prints the comparison with the ground truth of the
+scenes without writing files.
+
+2 Top Cases
+===========
+
+The following table lists the top cases with their length in instants and
+the number of expected tags.
+
+{rst_table(("Case", "Instants", "Tags", "Contents"), top_rows)}
+
+The ``workload`` case ends with read checks of DROPS, TAGS, SEARCHES and
+STATUS. In ``tags.hex`` the flags bit 0 is 0 only for the tags of the
+trigger that waits in the hold slot during the deliberate overload.
+
+3 Lane Cases
+============
+
+The following table lists the lane cases. ``sub`` in ``words.hex`` and
+``events.hex`` is the subchannel within the lane (0 or 1).
+
+{rst_table(("Case", "Lane", "Instants", "Events", "Contents"), lane_rows)}
+
+Around a lane reset ``words.hex`` lists every word of the instants before
+the reset, so the testbench must let the lane deliver the words of the last
+instant before it asserts ``lane_rst_n``. In the top cases no event,
+trigger, search or tag is pending within a few instants of a radio reset,
+so the exact assertion time does not change the expected tags.
+"""
+    (OUTPUT / "README.rst").write_text(text)
+
+
+# ----------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------
+
+def parse_settings(items, base):
+    names = {item.name for item in fields(Config)}
+    settings = dict(base)
+    for item in items:
+        if item == "none":
+            settings = {}
+            continue
+        name, _, value = item.partition("=")
+        if name not in names:
+            raise SystemExit(f"unknown setting {name}")
+        settings[name] = int(value, 0)
+    return settings
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.generate")
+    parser.add_argument("--all", action="store_true", help="write every case")
+    parser.add_argument("--case", action="append", default=[], help="write one case")
+    parser.add_argument("--list", action="store_true", help="list the cases")
+    parser.add_argument("--check", action="store_true",
+                        help="print the ground-truth table without writing")
+    parser.add_argument("--program", action="append", default=[],
+                        metavar="NAME=VALUE",
+                        help="configuration programmed in the warm-up ('none' for none)")
+    parser.add_argument("--reset", action="append", default=[],
+                        metavar="NAME=VALUE", help="reset value of the model")
+    args = parser.parse_args(argv)
+
+    reset_config = replace(RESET_CONFIG, **parse_settings(args.reset, {}))
+    program = parse_settings(args.program, PROGRAM)
+    factories = build_cases(reset_config)
+    if args.list:
+        for case in (factory() for factory in factories.values()):
+            print(f"{case.kind:4s} {case.name:16s} {case.instants:5d}  {case.description}")
+        return 0
+    names = list(factories) if args.all else args.case
+    if not names:
+        parser.error("give --all, --case NAME or --list")
+    for name in names:
+        if name not in factories:
+            parser.error(f"unknown case {name}")
+    all_cases = {name: factories[name]() for name in names}
+
+    rows, counts = [], {}
+    for name in names:
+        case = all_cases[name]
+        folder = OUTPUT / case.kind / name
+        if case.kind == "top":
+            samples, schedule, result = run_top_case(case, reset_config, program)
+            rows += check_top(case, result.tags)
+            counts[name] = len(result.tags)
+            if not args.check:
+                write_top(case, folder, samples, schedule, result)
+        else:
+            samples, words, events, config = run_lane_case(case, reset_config, program)
+            rows += check_lane(case, events)
+            counts[name] = len(events)
+            if not args.check:
+                write_lane(case, folder, samples, words, events, config)
+        print(f"{name}: {counts[name]} {'tags' if case.kind == 'top' else 'events'}",
+              file=sys.stderr)
+
+    header = ("case", "PPDU", "L-LTF end", "expected", "model", "verdict")
+    widths = [max(len(str(row[i])) for row in rows + [header]) for i in range(6)]
+    for row in [header] + rows:
+        print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)))
+    wrong = [row for row in rows if row[-1] != "ok"]
+    print(f"{len(rows) - len(wrong)} ok, {len(wrong)} wrong")
+    if args.all and not args.check:
+        write_readme(list(all_cases.values()), program, counts)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
