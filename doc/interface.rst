@@ -215,7 +215,7 @@ Offset   Name         Type  Contents
                             bits 15:8 ``stf_min_len``, reset 48;
                             bits 23:16 ``stf_energy_min``, reset 4
 0x00C    LTF_CFG      RW    bits 9:0 ``ltf_thresh``, reset 128
-0x010    LINK_CFG     RW    bits 4:0 ``link_ratio``, reset 8;
+0x010    LINK_CFG     RW    bits 4:0 ``link_ratio``, reset 11;
                             bits 11:8 ``cfo_tol``, reset 2;
                             bits 23:16 ``mf_floor``, reset 48
 0x014    TRACK_CFG    RW    bits 6:0 ``track_depth``, reset 16;

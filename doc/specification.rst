@@ -200,8 +200,9 @@ Each tap contributes ``re[j]`` = +1 if ``a = c`` and ``b = d``, -1 if ``a !=
 c`` and ``b != d``, else 0; and ``im[j]`` = +1 if ``b = c`` and ``a != d``,
 -1 if ``b != c`` and ``a = d``, else 0. The taps form four sections of 16
 (``j`` = 16m to 16m+15). With section sums ``R[m]`` and ``I[m]``, the
-magnitude is ``mf = sum over m of (|R[m]| + |I[m]|)``, from 0 to 128. ``mf``
-is 0 while ``k < 63``. Four sections are used because a 40 ppm offset turns
+magnitude is ``mf = sum over m of (|R[m]| + |I[m]|)``. Every tap adds to
+only one of ``re`` and ``im``, so ``mf`` lies from 0 to 64. ``mf`` is 0 while
+``k < 63``. Four sections are used because a 40 ppm offset turns
 the phase by 0.88 cycles over 64 taps and removes a coherent peak, while a
 16-tap section loses 0.7 dB.
 
@@ -216,7 +217,7 @@ the phase by 0.88 cycles over 64 taps and removes a coherent peak, while a
 The combiner sums the four chains of a subchannel over one index. Chain 0
 starts the sums and chain 3 completes them:
 
-- ``msum`` = sum of ``mf`` (0 to 512),
+- ``msum`` = sum of ``mf`` (0 to 256),
 - ``lsum`` = sum of ``lag`` (15 bits for each part),
 - ``esum`` = sum of ``xI^2 + xQ^2`` (0 to 8192),
 - ``hit`` = OR of the chains' L-STF hits.
@@ -249,12 +250,16 @@ Then, in this order, for the subchannel:
    valid bit is set, ``(t - p) mod 256`` is 63, 64 or 65, ``4 * min(v, pv) >=
    3 * max(v, pv)``, the subchannel is armed, ``k >= 200`` and
    ``cfg_enable`` is 1, a detection event ``(subchannel, t)`` is raised, the
-   valid bit is cleared and the arm timer is cleared. Otherwise ``(p, pv)``
-   becomes ``(t, v)`` with the valid bit set.
+   valid bit is cleared and the arm timer is cleared. Otherwise, if the
+   valid bit is clear or ``v >= pv``, ``(p, pv)`` becomes ``(t, v)`` with the
+   valid bit set.
 
 The ratio test rejects the half-height peak that the L-LTF guard interval
 makes 64 samples before the first long symbol ends, so the event marks the
-end of the second long symbol. ``t`` is the sample index of the last L-LTF
+end of the second long symbol. A stored peak is replaced only by a higher
+one, because the filter's sidelobes reach about two thirds of the peak five
+samples before each long symbol ends and would else displace the first
+symbol's peak. ``t`` is the sample index of the last L-LTF
 sample (within the spread of the cyclic shifts). The events of one lane leave
 on ``det_*`` in the order they are raised. ``det_now`` is the index ``i``
 after the chain 3 sample of the lane's second subchannel is completed.
@@ -393,9 +398,11 @@ change, copies the shadow into its configuration registers, sets
 register file synchronizes on ``hclk``. The shadow is stable from the flip to
 the acknowledge. The radio side flips a request toggle once after each
 ``rst_n``, which the register file synchronizes and answers with a transfer.
-Because ``hresetn`` resets the toggle and the shadow and lasts 8 ``hclk``
-cycles, the radio side sees the change and takes the reset values during a
-register port reset.
+The toggle alone does not show a register port reset when it was already
+at its reset value, so the register file also sends a bus-reset level,
+registered on ``hclk`` and synchronized on ``clk_qtr``. While it is high the
+radio side loads the reset values and keeps ``cfg_loaded`` set. ``hresetn``
+lasts at least 8 ``hclk`` cycles, long enough for the level to arrive.
 
 The status snapshot works the same way in the other direction: the register
 file flips a request, the radio side copies its status registers on
@@ -457,8 +464,10 @@ parameter ``PAIR_UNITS`` is 8.
 
 A tag must leave within 5.0 us (5,312 root cycles) of the last L-LTF sample
 at the west port. The worst case is a trigger that waits behind a running
-search and then reports 16 components. One sample instant is 53.1 root cycles
-at 20 Msps.
+search and then reports 16 components, with both searches at the 2,325-cycle
+budget. One sample instant is 53.1 root cycles at 20 Msps. The margin of 6
+cycles is small, so the search time is measured in every testbench run and
+its budget is held in the RTL, which reaches about 2,300 cycles.
 
 =================================================  ======
 Item                                               Cycles
@@ -467,9 +476,9 @@ merging closes at ``now = t0 + 9`` (9 instants)    478
 crossing and trigger logic                         20
 wait for the running search                        2,325
 own search                                         2,325
-16 tags at one per ``clk_qtr`` cycle               64
+16 tags at one per two ``clk_qtr`` cycles          128
 tag to the east port                               30
-total                                              5,242
+total                                              5,306
 =================================================  ======
 
 5.3 Ring depth

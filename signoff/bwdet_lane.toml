@@ -33,3 +33,44 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement, so the RTL ties scan_out low"
+
+# ----------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------
+# The top takes 40% of each period outside the lane, for its launching or
+# capturing register and up to 150 um of spine wiring with repeaters.
+[[timing.port]]
+name      = ["lane_rst_n", "west_*", "cfg_*"]
+modes     = ["func"]
+input_ns  = [0.0, 1.506]
+
+[[timing.port]]
+name      = ["east_*"]
+modes     = ["func"]
+output_ns = [0.0, 1.506]
+
+[[timing.port]]
+name      = ["det_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.753]
+
+[[timing.port]]
+name      = ["sram_*", "scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.376]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

@@ -37,7 +37,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "bwdet_lane"
 lef  = "build/bwdet_lane/views/bwdet_lane.lef"
 gds  = "build/bwdet_lane/final/bwdet_lane.gds"
-lib  = { slow = "build/bwdet_lane/views/bwdet_lane_slow.lib", fast = "build/bwdet_lane/views/bwdet_lane_fast.lib" }
+lib  = { slow = "build/bwdet_lane/views/bwdet_lane_slow.lib", typical = "build/bwdet_lane/views/bwdet_lane_typical.lib", fast = "build/bwdet_lane/views/bwdet_lane_fast.lib" }
 
 # ----------------------------------------------------------------------
 # Scan
@@ -56,3 +56,24 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "rst_n is asynchronous and enters only the two synchronizers of the reset control and the clock divider"
+
+# ----------------------------------------------------------------------
+# Port budgets set by the project
+# ----------------------------------------------------------------------
+# Scan ports are timed on clk_root in func mode only to keep every port
+# constrained, and at 4 ns in shift mode, where they run at 100 MHz.
+[[timing.port]]
+name      = ["scan_in*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.376]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.376]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
