@@ -88,6 +88,7 @@ module chain_combiner
   logic [1:0][7:0]             pair_index;
   logic [1:0][7:0]             pair_value;
   logic [7:0]                  distance;
+  logic                        value_lower;
   logic [7:0]                  value_low;
   logic [7:0]                  value_high;
 
@@ -99,6 +100,7 @@ module chain_combiner
   logic                        decide_stale;
   logic                        decide_reach;
   logic                        decide_ratio;
+  logic                        decide_higher;
   logic                        decide_armed;
   logic                        decide_aged;
   logic [7:0]                  decide_candidate;
@@ -205,9 +207,10 @@ module chain_combiner
   end
 
   // Pairing terms
-  assign distance   = sum_index - 8'd4 - pair_index[sum_sub];
-  assign value_low  = (value < pair_value[sum_sub]) ? value : pair_value[sum_sub];
-  assign value_high = (value < pair_value[sum_sub]) ? pair_value[sum_sub] : value;
+  assign distance    = sum_index - 8'd4 - pair_index[sum_sub];
+  assign value_lower = value < pair_value[sum_sub];
+  assign value_low   = value_lower ? value : pair_value[sum_sub];
+  assign value_high  = value_lower ? pair_value[sum_sub] : value;
 
   always_ff @(posedge clk_half) begin
     if (!reset_n) begin
@@ -218,15 +221,16 @@ module chain_combiner
   end
 
   always_ff @(posedge clk_half) begin
-    decide_sub   <= sum_sub;
-    decide_now   <= sum_index;
-    decide_value <= value;
-    decide_peak  <= peak_found;
-    decide_stale <= sum_test && (distance > 8'd65);
-    decide_reach <= (distance >= 8'd63) && (distance <= 8'd65);
-    decide_ratio <= {value_low, 2'b00} >= 10'(value_high) + {1'b0, value_high, 1'b0};
-    decide_armed <= timer_next != 9'd0;
-    decide_aged  <= sum_aged;
+    decide_sub    <= sum_sub;
+    decide_now    <= sum_index;
+    decide_value  <= value;
+    decide_peak   <= peak_found;
+    decide_stale  <= sum_test && (distance > 8'd65);
+    decide_reach  <= (distance >= 8'd63) && (distance <= 8'd65);
+    decide_ratio  <= {value_low, 2'b00} >= 10'(value_high) + {1'b0, value_high, 1'b0};
+    decide_higher <= !value_lower;
+    decide_armed  <= timer_next != 9'd0;
+    decide_aged   <= sum_aged;
   end
 
   // Pairing and events
@@ -249,7 +253,7 @@ module chain_combiner
         det_seq                <= ~det_seq;
         det_sub                <= decide_sub;
         det_index              <= decide_candidate;
-      end else if (decide_peak) begin
+      end else if (decide_peak && (!pair_live || decide_higher)) begin
         pair_valid[decide_sub] <= 1'b1;
         pair_index[decide_sub] <= decide_candidate;
         pair_value[decide_sub] <= decide_value;

@@ -38,8 +38,8 @@ module ltf_matched_filter
   logic [3:0][4:0]         ones_real_q;
   logic [3:0][4:0]         ones_imag_i;
   logic [3:0][4:0]         ones_imag_q;
-  logic [3:0][6:0]         twice_plus;
-  logic [3:0][6:0]         twice_minus;
+  logic [3:0][6:0]         real_plus_imag;
+  logic [3:0][6:0]         real_minus_imag;
 
   logic                    section_ready;
   logic signed [4:0]       section_plus [4];
@@ -68,16 +68,16 @@ module ltf_matched_filter
       ones_real_q[m] = count_ones(miss_real_q[16 * m +: 16]);
       ones_imag_i[m] = count_ones(miss_imag_i[16 * m +: 16]);
       ones_imag_q[m] = count_ones(miss_imag_q[16 * m +: 16]);
-      twice_plus[m]  = 7'd16 - 7'(ones_real_i[m]) - 7'(ones_real_q[m]) + 7'(ones_imag_i[m]) - 7'(ones_imag_q[m]);
-      twice_minus[m] = 7'd16 - 7'(ones_real_i[m]) - 7'(ones_real_q[m]) - 7'(ones_imag_i[m]) + 7'(ones_imag_q[m]);
+      real_plus_imag[m]  = 7'd16 - 7'(ones_real_i[m]) - 7'(ones_real_q[m]) + 7'(ones_imag_i[m]) - 7'(ones_imag_q[m]);
+      real_minus_imag[m] = 7'd16 - 7'(ones_real_i[m]) - 7'(ones_real_q[m]) - 7'(ones_imag_i[m]) + 7'(ones_imag_q[m]);
     end
   end
 
   always_ff @(posedge clk_half) begin
     section_ready <= tap_count >= 8'd63;
     for (int m = 0; m < 4; m++) begin
-      section_plus[m]  <= twice_plus[m][5:1];
-      section_minus[m] <= twice_minus[m][5:1];
+      section_plus[m]  <= real_plus_imag[m][5:1];
+      section_minus[m] <= real_minus_imag[m][5:1];
     end
   end
 
