@@ -12,10 +12,11 @@ netlist=$3
 stages=$4
 work=$5
 threads=$6
+removed_ports=${7:-}
 
 # Libraries of the synthesis, from the flow settings
 libraries=$(printf '%s\n' 'source flow/settings/common.tcl' \
-    'puts [join [kit_libs SS {L SL}] " "]' | tclsh)
+    'puts [join [kit_libs SS {L SL R}] " "]' | tclsh)
 sources=$(grep -v -e '^\s*$' -e '^\s*#' -e '^\s*//' "$file_list")
 
 # The checker refuses a path through a link and inputs in its own
@@ -25,6 +26,16 @@ work=$(realpath "$work")
 rm -rf "$work/in"
 mkdir -p "$work/in"
 cp "$netlist" "$work/in/net.v"
+
+# Outputs that scan stitching rewired are taken off both designs, because
+# the RTL ties them low
+remove_words=()
+for port in $removed_ports; do
+    remove_words+=(--remove-port "$port")
+done
+if [ -n "$removed_ports" ]; then
+    python3 scripts/cut_output_ports.py "$work/in/net.v" $removed_ports
+fi
 cp -r "$stages" "$work/in/stages"
 
 lib_words=()
@@ -32,7 +43,7 @@ for lib in $libraries; do
     lib_words+=(--lib "$lib")
 done
 gatesyn ref --top "$level" "${lib_words[@]}" --threads "$threads" \
-    --findings "$work/in/ref.findings" -o "$work/in/ref.v" $sources
+    --findings "$work/in/ref.findings" "${remove_words[@]}" -o "$work/in/ref.v" $sources
 
 lib_list=$(printf "'%s', " $libraries)
 cat > "$work/job.yaml" <<JOB
