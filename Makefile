@@ -152,9 +152,11 @@ floorplan-check-bad: build/$(LANE)/6_place.odb
 	    echo "bad case not caught (exit $$status)"; exit 1; \
 	fi
 
-lane-equivalence: build/$(LANE)/synth/$(LANE).v
-	bash $(EQUIV_SCRIPT) $(LANE) rtl/lane.f $< build/$(LANE)/synth/stages \
-	    build/$(LANE)/equiv $(THREADS)
+# The placed netlist carries scan, port buffers and repairs. Its scan
+# outputs are cut, because the RTL ties them low.
+lane-equivalence: build/$(LANE)/6_place.odb
+	bash $(EQUIV_SCRIPT) $(LANE) rtl/lane.f build/$(LANE)/6_place.v build/$(LANE)/synth/stages \
+	    build/$(LANE)/equiv $(THREADS) scan_out
 
 lane-early: build/$(LANE)/6_place.odb
 	signoff run signoff/$(LANE).toml --early build/$(LANE)/6_place.def

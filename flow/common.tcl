@@ -106,5 +106,6 @@ proc save_stage {name} {
     }
     write_db  $build_dir/$name.odb
     write_def $build_dir/$name.def
+    write_verilog -remove_cells [list $::tap_cell] $build_dir/$name.v
     puts "saved $build_dir/$name.odb"
 }
