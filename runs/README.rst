@@ -1,0 +1,70 @@
+.. ======================================================================
+.. README.rst
+.. Table of runs and their records
+.. ======================================================================
+
+====
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+with 5% derates and the specification's uncertainties. Before clock tree
+synthesis the clocks are ideal, and before global routing no overflow or
+DRC count exists (shown as --). Area is the standard-cell area of the
+level's own cells, from the placement log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold ps
+     - Overflow
+     - DRC
+     - Area um2
+   * - p1
+     - 1dd986c
+     - top
+     - placement, lanes of 180 rows
+     - -217.9 (clk_root)
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - p2
+     - 1dd986c
+     - lane
+     - placement
+     - +347.5 (clk_root)
+     - 0
+     - --
+     - --
+     - --
+     - 3,794
+   * - p2
+     - 1dd986c
+     - top
+     - placement, lanes of 194 rows
+     - +22.5 (clk_root)
+     - 0
+     - --
+     - --
+     - --
+     - 65,488 with lanes and SRAMs
+   * - m1
+     - ccc59fa
+     - model
+     - detection sweep of ``ltf_thresh``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+
+Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``.
