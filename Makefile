@@ -194,3 +194,10 @@ ci:
 
 clean:
 	rm -rf build/$(LANE) build/$(TOP)
+
+.PHONY: model-test cases
+model-test:
+	python3 -m pytest -q model
+
+cases:
+	python3 -m model.generate --all
