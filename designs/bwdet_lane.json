@@ -25,21 +25,20 @@
     "files": ["tb/models/asap7_icg.sv", "tb/bwdet_lane_tb.sv"],
     "inc": [],
     "data": ["tests/cases/lane"],
-    "seconds": 2,
+    "seconds": 3,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+case=lane_basic",
-      "+case=lane_burst",
-      "+case=lane_dense",
-      "+case=lane_cfo",
-      "+case=lane_reset",
-      "+case=lane_stf_only",
-      "+case=lane_gi_peak",
-      "+case=basic_lane0",
-      "+case=basic_lane3",
-      "+case=lane_basic +pattern=random +midreset=1 +seed=1",
-      "+case=lane_reset +pattern=random +midreset=1 +unarmed=1 +seed=2",
-      "+case=lane_stf_only +pattern=dense +midreset=1 +unarmed=1 +seed=3"
+      "+cases=lane_basic,lane_burst,lane_dense,lane_cfo,lane_reset,lane_stf_only,lane_gi_peak,basic_lane0,basic_lane3",
+      "+cases=lane_ltf_only,lane_early_ltf,lane_stale_sums,lane_one_chain,lane_disabled,lane_arm_timer,lane_stf_len_at,lane_stf_len_over",
+      "+cases=lane_stf_ratio_at,lane_stf_ratio_over,lane_stf_energy_at,lane_stf_energy_over,lane_ltf_thresh_at,lane_ltf_thresh_over +pattern=burst",
+      "+cases=lane_basic +pattern=random +midreset=1 +seed=1",
+      "+cases=lane_reset +pattern=random +midreset=1 +unarmed=1 +seed=2",
+      "+cases=lane_stf_only +pattern=dense +midreset=1 +unarmed=1 +seed=3",
+      "+cases=lane_ltf_only,lane_stf_len_at,lane_stf_len_over,lane_stf_ratio_at,lane_stf_ratio_over,lane_ltf_thresh_at +pattern=random +seed=4",
+      "+cases=lane_ltf_only,lane_arm_timer,lane_stale_sums,lane_early_ltf,lane_stf_energy_at,lane_stf_energy_over +pattern=dense",
+      "+cases=lane_ltf_only,lane_stale_sums,lane_arm_timer,lane_early_ltf,lane_one_chain +pattern=random +midreset=1 +seed=5",
+      "+cases=lane_cfo,lane_ltf_only,lane_stale_sums +pattern=random +midreset=1 +unarmed=1 +seed=6",
+      "+cases=lane_ltf_thresh_weak_at,lane_ltf_thresh_weak_over,lane_one_chain +pattern=dense"
     ]
   },
   "spec": "doc/specification.rst",

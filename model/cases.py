@@ -3,11 +3,13 @@
 # Stimulus scenes of the generated test cases
 # ======================================================================
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
+from functools import lru_cache
 
 import numpy as np
 
-from .signals import Ppdu
+from .lane import Lane, LaneConfig
+from .signals import STF_LENGTH, Ppdu, pack, render
 from .top import (ACTION_BUS_RESET, ACTION_RADIO_RESET, ACTION_READ,
                   ACTION_WRITE, CLOSE_DELAY, ID_VALUE, REG_CTRL, REG_DROPS,
                   REG_ID, REG_LINK_CFG, REG_LTF_CFG, REG_SEARCHES,
@@ -41,6 +43,7 @@ class Case:
     noise_seed: int = 1
     lane_config: dict = field(default_factory=dict)
     notes: list = field(default_factory=list)
+    noise_rms: float = 12.0
 
 
 def after(ppdu):
@@ -452,3 +455,328 @@ def case_lane_gi_peak(threshold, seed):
                       "sidelobe five samples before each long-symbol peak "
                       "replaces the stored peak, so no event is raised.",
                       lane_config={"ltf_thresh": threshold}, noise_seed=962)
+
+
+# ----------------------------------------------------------------------
+# Lane cases at the margins of the L-STF detector and the configuration
+# ----------------------------------------------------------------------
+
+@dataclass
+class TrimmedPpdu(Ppdu):
+    """PPDU that keeps only the last stf_kept samples of its L-STF, and
+    only on the receive chains in stf_chains."""
+    stf_kept: int = STF_LENGTH
+    stf_chains: tuple = (0, 1, 2, 3)
+
+    def waveforms(self):
+        waves = super().waveforms()
+        for chain in range(waves.shape[1]):
+            kept = self.stf_kept if chain in self.stf_chains else 0
+            waves[:, chain, :STF_LENGTH - kept] = 0
+        return waves
+
+
+@dataclass
+class LaneStep:
+    runs: list
+    hits: tuple
+    events: list
+
+
+def lane_settings(**changes):
+    """Every lane configuration field, so that meta.hex holds the whole set."""
+    return vars(replace(LaneConfig(), **changes)).copy()
+
+
+def lane_history(case):
+    """Model run of a lane case, instant by instant, for placing its edges."""
+    samples = pack(render(case.ppdus, case.instants, noise_rms=case.noise_rms,
+                          seed=case.noise_seed))[:, case.lane, :]
+    resets = {entry.instant: entry.arg1 for entry in case.schedule
+              if entry.action == ACTION_RADIO_RESET}
+    lane = Lane(LaneConfig(**case.lane_config))
+    history = []
+    for instant, row in enumerate(samples.tolist()):
+        first_stream = 0
+        if instant in resets:
+            lane.reset()
+            first_stream = resets[instant]
+        _, events = lane.instant(row, first_stream)
+        pairs = []
+        for sub, index in events:
+            state = lane.subchannels[sub]
+            pairs.append((sub, index, min(state.peaks[4], state.pair_value)))
+        history.append(LaneStep(
+            [stream.run for stream in lane.streams],
+            tuple(bool(trace and trace.hit) for trace in lane.trace), pairs))
+    return history
+
+
+def last_hit(case, sub):
+    history = lane_history(case)
+    return max(instant for instant, step in enumerate(history) if step.hits[sub])
+
+
+def event_instants(case, sub):
+    return [instant for instant, step in enumerate(lane_history(case))
+            for event in step.events if event[0] == sub]
+
+
+def detects(case):
+    return any(step.events for step in lane_history(case))
+
+
+def case_lane_ltf_only():
+    rng = np.random.default_rng(1001)
+    lower = Ppdu(FIRST_START, (12,), cfo_hz=276e3, seed=10011,
+                 label="20 MHz on 12 at +276 kHz")
+    bare_upper = TrimmedPpdu(FIRST_START, (13,), cfo_hz=small_cfo(rng),
+                             seed=10012, stf_kept=0, expect="none",
+                             label="L-LTF without L-STF on 13")
+    upper = Ppdu(after(lower), (13,), cfo_hz=-276e3, seed=10013,
+                 label="20 MHz on 13 at -276 kHz")
+    bare_lower = TrimmedPpdu(after(lower), (12,), cfo_hz=small_cfo(rng),
+                             seed=10014, stf_kept=0, expect="none",
+                             label="L-LTF without L-STF on 12")
+    short = TrimmedPpdu(after(upper), (12, 13), cfo_hz=small_cfo(rng),
+                        seed=10015, stf_kept=70, expect="none",
+                        label="40 MHz on 12-13 with 70 L-STF samples")
+    return lane_scene("lane_ltf_only", 6,
+                      [lower, bare_upper, upper, bare_lower, short],
+                      "Lane 6 with an L-LTF that no L-STF precedes while the "
+                      "other subchannel of the lane sees an L-STF with a "
+                      "large offset, then a 40 MHz PPDU whose L-STF is too "
+                      "short to arm at stf_min_len 48.",
+                      lane_config=lane_settings(), noise_seed=1002)
+
+
+def stf_length_scene(offset):
+    rng = np.random.default_rng(1011)
+    ppdu = TrimmedPpdu(FIRST_START, (8,), cfo_hz=small_cfo(rng), seed=10111,
+                       stf_kept=100, label="20 MHz on 8 with 100 L-STF samples")
+    return lane_scene(f"lane_stf_len_{'at' if offset == 0 else 'over'}", 4,
+                      [ppdu], "", noise_seed=1012,
+                      lane_config=lane_settings(stf_min_len=255))
+
+
+@lru_cache
+def longest_plateau():
+    return max(max(step.runs) for step in lane_history(stf_length_scene(0)))
+
+
+def case_lane_stf_length(offset):
+    case = stf_length_scene(offset)
+    length = longest_plateau() + offset
+    case.lane_config = lane_settings(stf_min_len=length)
+    case.ppdus[0].expect = "tag" if offset == 0 else "none"
+    case.description = (f"Lane 4 with stf_min_len {length}, "
+                        + ("equal to" if offset == 0 else "one above")
+                        + " the longest plateau of an L-STF cut to 100 samples.")
+    return case
+
+
+def stf_ratio_scene(ratio):
+    rng = np.random.default_rng(1021)
+    ppdu = Ppdu(FIRST_START, (11,), cfo_hz=small_cfo(rng), seed=10211,
+                label="20 MHz on 11")
+    return lane_scene("lane_stf_ratio", 5, [ppdu], "", noise_seed=1022,
+                      lane_config=lane_settings(stf_ratio=ratio))
+
+
+@lru_cache
+def highest_ratio():
+    return max(ratio for ratio in range(16) if detects(stf_ratio_scene(ratio)))
+
+
+def case_lane_stf_ratio(offset):
+    ratio = highest_ratio() + offset
+    case = stf_ratio_scene(ratio)
+    case.name = f"lane_stf_ratio_{'at' if offset == 0 else 'over'}"
+    case.ppdus[0].expect = "tag" if offset == 0 else "none"
+    case.description = (f"Lane 5 with stf_ratio {ratio}, "
+                        + ("the highest" if offset == 0 else "one above the highest")
+                        + " ratio at which the PPDU is detected.")
+    return case
+
+
+# Quiet scene, so that the L-STF energy stays below 16 * 255
+def stf_energy_scene(energy):
+    rng = np.random.default_rng(1031)
+    ppdu = Ppdu(FIRST_START, (14,), snr_db=16, cfo_hz=small_cfo(rng),
+                seed=10311, label="20 MHz on 14 at 16 dB SNR, 1 LSB noise")
+    return lane_scene("lane_stf_energy", 7, [ppdu], "", noise_seed=1032,
+                      noise_rms=1.0, lane_config=lane_settings(stf_energy_min=energy))
+
+
+@lru_cache
+def highest_energy():
+    low, high = 0, 256
+    while high - low > 1:
+        middle = (low + high) // 2
+        if detects(stf_energy_scene(middle)):
+            low = middle
+        else:
+            high = middle
+    return low
+
+
+def case_lane_stf_energy(offset):
+    energy = highest_energy() + offset
+    case = stf_energy_scene(energy)
+    case.name = f"lane_stf_energy_{'at' if offset == 0 else 'over'}"
+    case.ppdus[0].expect = "tag" if offset == 0 else "none"
+    case.description = (f"Lane 7 with 1 LSB rms noise and stf_energy_min "
+                        f"{energy}, "
+                        + ("the highest" if offset == 0 else "one above the highest")
+                        + " value at which the PPDU is detected.")
+    return case
+
+
+def ltf_thresh_scene(weak, threshold):
+    # At 8 dB the first long-symbol peak of this PPDU is the lower one
+    if weak:
+        ppdu = Ppdu(FIRST_START, (3,), snr_db=8, cfo_hz=4e3, seed=10424,
+                    label="20 MHz on 3 at 8 dB SNR")
+        return lane_scene("lane_ltf_thresh_weak", 1, [ppdu], "", noise_seed=1043,
+                          lane_config=lane_settings(ltf_thresh=threshold))
+    rng = np.random.default_rng(1041)
+    ppdu = Ppdu(FIRST_START, (1,), cfo_hz=small_cfo(rng), seed=10411,
+                label="20 MHz on 1")
+    return lane_scene("lane_ltf_thresh", 0, [ppdu], "", noise_seed=1042,
+                      lane_config=lane_settings(ltf_thresh=threshold))
+
+
+@lru_cache
+def lower_peak(weak):
+    history = lane_history(ltf_thresh_scene(weak, LaneConfig().ltf_thresh))
+    return min(event[2] for step in history for event in step.events)
+
+
+def case_lane_ltf_thresh(weak, offset):
+    threshold = lower_peak(weak) + offset
+    case = ltf_thresh_scene(weak, threshold)
+    case.name += "_at" if offset == 0 else "_over"
+    case.ppdus[0].expect = "tag" if offset == 0 else "none"
+    case.description = (f"Lane {case.lane} with ltf_thresh {threshold}, "
+                        + ("equal to" if offset == 0 else "one above")
+                        + " the lower of the two L-LTF peaks"
+                        + (", which is the first." if weak else "."))
+    return case
+
+
+def case_lane_early_ltf():
+    rng = np.random.default_rng(1051)
+    early = Ppdu(FIRST_START, (6,), cfo_hz=small_cfo(rng), seed=10511,
+                 expect="none", label="20 MHz on 6, L-LTF end 193 after the reset")
+    reset = early.ltf_end - 193
+    late = Ppdu(early.start + 4, (7,), cfo_hz=small_cfo(rng), seed=10512,
+                label="20 MHz on 7, L-LTF end 197 after the reset")
+    schedule = [ScheduleEntry(reset, ACTION_RADIO_RESET, 0, 8)]
+    return lane_scene("lane_early_ltf", 3, [early, late],
+                      "Lane 3 reset during two L-STFs, with stf_min_len 8 so "
+                      "that their tails arm. The L-LTF that ends 193 samples "
+                      "after the reset is decided at k = 197 and raises no "
+                      "event, the one that ends 197 samples after it does.",
+                      schedule=schedule, noise_seed=1052,
+                      lane_config=lane_settings(stf_min_len=8))
+
+
+def case_lane_stale_sums():
+    rng = np.random.default_rng(1061)
+    turned = Ppdu(FIRST_START, (2, 3), cfo_hz=276e3, seed=10611, expect="none",
+                  label="40 MHz on 2-3 at +276 kHz, reset in its L-STF")
+    first_reset = turned.start + 140
+    bare1 = TrimmedPpdu(first_reset + 60, (2, 3), cfo_hz=small_cfo(rng),
+                        seed=10612, stf_kept=0, expect="none",
+                        label="40 MHz L-LTF without L-STF")
+    plain = Ppdu(after(bare1), (2, 3), cfo_hz=small_cfo(rng), seed=10613,
+                 expect="none", label="40 MHz on 2-3, reset in its L-STF")
+    second_reset = plain.start + 140
+    bare2 = TrimmedPpdu(second_reset + 60, (2, 3), cfo_hz=small_cfo(rng),
+                        seed=10614, stf_kept=0, expect="none",
+                        label="40 MHz L-LTF without L-STF")
+    final = Ppdu(after(bare2), (2, 3), cfo_hz=small_cfo(rng), seed=10615,
+                 label="40 MHz on 2-3")
+    schedule = [ScheduleEntry(first_reset, ACTION_RADIO_RESET, 0, 8),
+                ScheduleEntry(second_reset, ACTION_RADIO_RESET, 0, 8)]
+    return lane_scene("lane_stale_sums", 1, [turned, bare1, plain, bare2, final],
+                      "Lane 1 reset 140 samples into an L-STF, once at +276 "
+                      "kHz and once at a small offset, each followed by an "
+                      "L-LTF without L-STF. A running sum that the reset "
+                      "leaves behind arms the lane in noise.",
+                      schedule=schedule, noise_seed=1062)
+
+
+def case_lane_one_chain():
+    rng = np.random.default_rng(1081)
+    ppdus = []
+    start = FIRST_START
+    for chain in range(4):
+        gains = np.exp(2j * np.pi * rng.random((1, 2, 4)))
+        ppdus.append(TrimmedPpdu(start, (10, 11), gains=gains,
+                                 cfo_hz=small_cfo(rng), seed=10811 + chain,
+                                 stf_chains=(chain,),
+                                 label=f"40 MHz on 10-11, L-STF on chain {chain} only"))
+        start = after(ppdus[-1])
+    return lane_scene("lane_one_chain", 5, ppdus,
+                      "Lane 5 with four 40 MHz PPDUs of unit chain gains whose "
+                      "L-STF reaches one receive chain each, so that every "
+                      "stream alone must arm its subchannel.", noise_seed=1082,
+                      lane_config=lane_settings())
+
+
+def case_lane_disabled():
+    case = case_lane_basic()
+    case.name = "lane_disabled"
+    case.lane_config = lane_settings(enable=0)
+    for ppdu in case.ppdus:
+        ppdu.expect = "none"
+    case.description = "The lane_basic scene with cfg_enable at 0."
+    return case
+
+
+# The arm timer runs for 320 completions after the last hit. The L-LTF is
+# placed so that it is decided with the timer at "margin", and moved once
+# more if the model sees its second peak off the L-LTF end.
+def timed_ltf(case, sub, margin, seed, label):
+    hit = last_hit(case, sub)
+    ltf_end = hit + 316 - margin
+    subchannel = 2 * case.lane + sub
+    bare = TrimmedPpdu(ltf_end - 319, (subchannel,), cfo_hz=2e3, seed=seed,
+                       stf_kept=0, label=label)
+    probe = replace(case, ppdus=case.ppdus + [replace(bare, expect="tag")])
+    raised = [instant for instant in event_instants(probe, sub)
+              if instant > hit]
+    if raised:
+        bare = replace(bare, start=bare.start - (raised[0] - 4 - ltf_end))
+    return bare
+
+
+def case_lane_arm_timer():
+    rng = np.random.default_rng(1071)
+    opening = Ppdu(FIRST_START, (12,), stf_only=True, cfo_hz=small_cfo(rng),
+                seed=10711, expect="none", label="L-STF alone on 12")
+    case = lane_scene("lane_arm_timer", 6, [opening], "", noise_seed=1072,
+                      instants=1460, lane_config=lane_settings())
+    timed = timed_ltf(case, 0, 4, 10712,
+                      "L-LTF without L-STF on 12, timer at 4")
+    other = Ppdu(timed.ltf_end - 8 - 319, (13,), cfo_hz=small_cfo(rng),
+                 seed=10713, label="20 MHz on 13, L-LTF end 8 earlier")
+    pair = Ppdu(after(timed), (12, 13), stf_only=True, cfo_hz=small_cfo(rng),
+                seed=10714, expect="none", label="L-STF alone on 12-13")
+    case.ppdus += [timed, other, pair]
+
+    armed = timed_ltf(case, 0, 1, 10715,
+                      "L-LTF without L-STF on 12, timer at 1")
+    expired = timed_ltf(case, 1, 1, 10716,
+                        "L-LTF without L-STF on 13, timer run out")
+    expired = replace(expired, start=expired.start + 1, expect="none")
+    case.ppdus += [armed, expired]
+    if max(armed.ltf_end, expired.ltf_end) + TAIL > case.instants:
+        raise RuntimeError("lane_arm_timer: the scene is too short")
+    case.description = ("Lane 6 with L-LTFs without L-STF at the end of the "
+                        "arm time of 320 completions after an L-STF: decided "
+                        "with the timer at 4 just after an event on the other "
+                        "subchannel, at 1, and one completion after it ran "
+                        "out.")
+    return case

@@ -7,6 +7,7 @@ import argparse
 import json
 import pathlib
 import sys
+import textwrap
 from dataclasses import asdict, fields, replace
 
 import numpy as np
@@ -38,25 +39,41 @@ GI_PEAK_SEED = 9611
 def build_cases(reset_config):
     """Case factories by name, so that only the requested cases are built."""
     factories = {
-        "basic":         scenes.case_basic,
-        "puncture":      scenes.case_puncture,
-        "puncture_320":  scenes.case_puncture_320,
-        "cfo_csd":       scenes.case_cfo_csd,
-        "overlap":       scenes.case_overlap,
-        "tracker":       scenes.case_tracker,
-        "workload":      scenes.case_workload,
-        "reset_radio":   scenes.case_reset_radio,
-        "reset_bus":     lambda: scenes.case_reset_bus(reset_config),
-        "lane_basic":    scenes.case_lane_basic,
-        "lane_burst":    scenes.case_lane_burst,
-        "lane_dense":    scenes.case_lane_dense,
-        "lane_cfo":      scenes.case_lane_cfo,
-        "lane_reset":    scenes.case_lane_reset,
-        "lane_stf_only": scenes.case_lane_stf_only,
-        "lane_gi_peak":  lambda: scenes.case_lane_gi_peak(GI_PEAK_THRESHOLD,
-                                                          GI_PEAK_SEED),
-        "basic_lane0":   lambda: lane_share(scenes.case_basic(), 0),
-        "basic_lane3":   lambda: lane_share(scenes.case_basic(), 3),
+        "basic":                     scenes.case_basic,
+        "puncture":                  scenes.case_puncture,
+        "puncture_320":              scenes.case_puncture_320,
+        "cfo_csd":                   scenes.case_cfo_csd,
+        "overlap":                   scenes.case_overlap,
+        "tracker":                   scenes.case_tracker,
+        "workload":                  scenes.case_workload,
+        "reset_radio":               scenes.case_reset_radio,
+        "reset_bus":                 lambda: scenes.case_reset_bus(reset_config),
+        "lane_basic":                scenes.case_lane_basic,
+        "lane_burst":                scenes.case_lane_burst,
+        "lane_dense":                scenes.case_lane_dense,
+        "lane_cfo":                  scenes.case_lane_cfo,
+        "lane_reset":                scenes.case_lane_reset,
+        "lane_stf_only":             scenes.case_lane_stf_only,
+        "lane_gi_peak":              lambda: scenes.case_lane_gi_peak(GI_PEAK_THRESHOLD,
+                                                                      GI_PEAK_SEED),
+        "basic_lane0":               lambda: lane_share(scenes.case_basic(), 0),
+        "basic_lane3":               lambda: lane_share(scenes.case_basic(), 3),
+        "lane_ltf_only":             scenes.case_lane_ltf_only,
+        "lane_stf_len_at":           lambda: scenes.case_lane_stf_length(0),
+        "lane_stf_len_over":         lambda: scenes.case_lane_stf_length(1),
+        "lane_stf_ratio_at":         lambda: scenes.case_lane_stf_ratio(0),
+        "lane_stf_ratio_over":       lambda: scenes.case_lane_stf_ratio(1),
+        "lane_stf_energy_at":        lambda: scenes.case_lane_stf_energy(0),
+        "lane_stf_energy_over":      lambda: scenes.case_lane_stf_energy(1),
+        "lane_ltf_thresh_at":        lambda: scenes.case_lane_ltf_thresh(False, 0),
+        "lane_ltf_thresh_over":      lambda: scenes.case_lane_ltf_thresh(False, 1),
+        "lane_ltf_thresh_weak_at":   lambda: scenes.case_lane_ltf_thresh(True, 0),
+        "lane_ltf_thresh_weak_over": lambda: scenes.case_lane_ltf_thresh(True, 1),
+        "lane_early_ltf":            scenes.case_lane_early_ltf,
+        "lane_stale_sums":           scenes.case_lane_stale_sums,
+        "lane_one_chain":            scenes.case_lane_one_chain,
+        "lane_disabled":             scenes.case_lane_disabled,
+        "lane_arm_timer":            scenes.case_lane_arm_timer,
     }
     return factories
 
@@ -84,7 +101,8 @@ def program_writes(reset_config, program):
 # ----------------------------------------------------------------------
 
 def stimulus(case):
-    return pack(render(case.ppdus, case.instants, seed=case.noise_seed))
+    return pack(render(case.ppdus, case.instants, noise_rms=case.noise_rms,
+                       seed=case.noise_seed))
 
 
 def run_top_case(case, reset_config, program):
@@ -225,12 +243,16 @@ def schedule_line(entry):
 
 
 def ppdu_record(ppdu):
-    return {"label": ppdu.label, "start": ppdu.start, "ltf_end": ppdu.ltf_end,
-            "occupied": list(ppdu.occupied), "channel": list(ppdu.channel),
-            "punctured": list(ppdu.punctured), "snr_db": ppdu.snr_db,
-            "cfo_hz": round(ppdu.cfo_hz, 1), "antennas": ppdu.antennas,
-            "cyclic_shifts": list(ppdu.shifts), "stf_only": ppdu.stf_only,
-            "expect": ppdu.expect}
+    record = {"label": ppdu.label, "start": ppdu.start, "ltf_end": ppdu.ltf_end,
+              "occupied": list(ppdu.occupied), "channel": list(ppdu.channel),
+              "punctured": list(ppdu.punctured), "snr_db": ppdu.snr_db,
+              "cfo_hz": round(ppdu.cfo_hz, 1), "antennas": ppdu.antennas,
+              "cyclic_shifts": list(ppdu.shifts), "stf_only": ppdu.stf_only,
+              "expect": ppdu.expect}
+    if isinstance(ppdu, scenes.TrimmedPpdu):
+        record["stf_kept"] = ppdu.stf_kept
+        record["stf_chains"] = list(ppdu.stf_chains)
+    return record
 
 
 def schedule_record(entry):
@@ -327,6 +349,25 @@ def write_readme(all_cases, program, counts):
                   counts.get(case.name, ""), case.description)
                  for case in all_cases if case.kind == "lane"]
     settings = ", ".join(f"``{name}`` = {value}" for name, value in program.items())
+    if program:
+        configuration = (f"Every top case programs {settings} at instant "
+                         f"{scenes.PROGRAM_AT} during the warm-up, and every "
+                         "lane case takes the same values on its configuration "
+                         "ports unless its ``meta.hex`` says otherwise.")
+    else:
+        configuration = ("No register is programmed during the warm-up. The top "
+                         "cases run with the reset values of the registers, and "
+                         "every lane case takes them on its configuration ports "
+                         "unless its ``meta.hex`` says otherwise.")
+    configuration = textwrap.fill(
+        configuration + " The ``reset_bus`` case checks the reset values "
+        "themselves. The option ``--program NAME=VALUE`` adds a setting that "
+        f"every top case programs at instant {scenes.PROGRAM_AT} during the "
+        "warm-up (``--program none`` programs nothing), and ``--reset "
+        "NAME=VALUE`` changes the model's reset values, so that the cases can "
+        "be regenerated after a change of the defaults. ``--check`` prints the "
+        "comparison with the ground truth of the scenes without writing files.",
+        width=75, break_on_hyphens=False)
     text = f"""\
 .. ======================================================================
 .. README.rst
@@ -348,24 +389,15 @@ comment, and a ``case.json`` per case that describes the scene for people.
 ========
 
 A scene is sixteen 20 MHz subchannels on four receive chains with complex
-Gaussian noise of 12 LSB rms per component. Each PPDU has the legacy
-preamble of IEEE Std 802.11-2020 clause 17, an L-SIG symbol and one data
-symbol, duplicated on every occupied subchannel with an independent Rayleigh
-gain per transmit antenna, subchannel and chain. Unless the case says
-otherwise the SNR is 20 dB and one antenna transmits. Every case starts
-with 210 instants of noise before the first L-STF.
+Gaussian noise of 12 LSB rms per component (1 LSB where the case says so).
+Each PPDU has the legacy preamble of IEEE Std 802.11-2020 clause 17, an
+L-SIG symbol and one data symbol, duplicated on every occupied subchannel
+with an independent Rayleigh gain per transmit antenna, subchannel and
+chain. Unless the case says otherwise the SNR is 20 dB and one antenna
+transmits. Every case starts with 210 instants of noise before the first
+L-STF.
 
-Every top case programs {settings} at instant {scenes.PROGRAM_AT} during
-the warm-up, and every lane case takes the same value on
-``cfg_ltf_thresh`` unless its ``meta.hex`` says otherwise. With the reset
-value the sidelobes of the L-LTF matched filter between the two long
-symbols pass the peak test, so almost no PPDU would be detected. The
-``reset_bus`` case checks the reset values themselves. The option
-``--program NAME=VALUE`` changes the programmed set (``--program none``
-programs nothing) and ``--reset NAME=VALUE`` changes the model's reset
-values, so that the cases can be regenerated after a change of the
-defaults. ``--check`` prints the comparison with the ground truth of the
-scenes without writing files.
+{configuration}
 
 2 Top Cases
 ===========
@@ -386,6 +418,16 @@ The following table lists the lane cases. ``sub`` in ``words.hex`` and
 ``events.hex`` is the subchannel within the lane (0 or 1).
 
 {rst_table(("Case", "Lane", "Instants", "Events", "Contents"), lane_rows)}
+
+The cases that end in ``_at`` and ``_over`` come in pairs on one scene.
+The generator runs the model on the scene to find the edge of detection
+(the longest L-STF plateau, the highest ``stf_ratio`` or
+``stf_energy_min`` that still gives the event, or the lower of the two
+L-LTF peaks). The ``_at`` case takes that value and gives the event, and
+the ``_over`` case takes one more and loses it. A PPDU can keep only the
+end of its L-STF, or none of it. The ``lane_arm_timer`` case places its
+L-LTFs from the last L-STF hit that the model finds, so that each is
+decided at a given value of the arm timer.
 
 Around a lane reset ``words.hex`` lists every word of the instants before
 the reset, so the testbench must let the lane deliver the words of the last

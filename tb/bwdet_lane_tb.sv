@@ -160,8 +160,8 @@ module bwdet_lane_tb;
     if (finished)
       return;
     errors++;
-    $display("ERROR at %0t ps, root cycle %0d, qtr cycle %0d: %s",
-             $realtime, root_count, qtr_count, message);
+    $display("ERROR in case %s at %0t ps, root cycle %0d, qtr cycle %0d: %s",
+             case_name, $realtime, root_count, qtr_count, message);
     if (errors >= MAX_ERRORS)
       finish_run();
   endtask
@@ -188,7 +188,8 @@ module bwdet_lane_tb;
   // Case data
   // --------------------------------------------------------------------
 
-  string        case_name = "lane_basic";
+  string        case_names [$];
+  string        case_name;
   string        case_dir;
   string        pattern_name = "";
   logic [31:0]  meta_mem     [16];
@@ -222,12 +223,22 @@ module bwdet_lane_tb;
       stop_run($sformatf("cannot open %s", path));
   endtask
 
-  task automatic load_case();
-    string path;
+  // +cases=a,b,c runs the cases in turn, +case=a runs one
+  task automatic read_options();
+    string list;
     int    value;
-    bit    found;
+    int    start;
 
-    void'($value$plusargs("case=%s", case_name));
+    if (!$value$plusargs("cases=%s", list) && !$value$plusargs("case=%s", list))
+      list = "lane_basic";
+    start = 0;
+    for (int position = 0; position <= list.len(); position++)
+      if (position == list.len() || list[position] == ",") begin
+        if (position > start)
+          case_names.push_back(list.substr(start, position - 1));
+        start = position + 1;
+      end
+
     void'($value$plusargs("pattern=%s", pattern_name));
     void'($value$plusargs("inject_error=%d", inject));
     if ($value$plusargs("midreset=%d", value))
@@ -238,20 +249,35 @@ module bwdet_lane_tb;
       random_state = 32'h2545_f491 ^ (value * 32'h9e37_79b9);
     if (random_state == 0)
       random_state = 32'h1;
-    case_dir = {"tests/cases/lane/", case_name};
+  endtask
+
+  task automatic load_case(input string name);
+    string path;
+    bit    found;
+
+    case_name = name;
+    case_dir  = {"tests/cases/lane/", case_name};
+    expected_words[0].delete();
+    expected_words[1].delete();
+    word_pointer  = '{0, 0};
+    event_pointer = 0;
+    schedule_first.delete();
+    schedule_low.delete();
 
     path = {case_dir, "/meta.hex"};
     need_file(path, found);
     if (!found)
       return;
+    meta_mem = '{default: 'x};
     $readmemh(path, meta_mem, 0, 9);
     instants     = meta_mem[0];
     word_total   = meta_mem[1];
     event_total  = meta_mem[2];
     action_total = meta_mem[3];
     pattern      = meta_mem[4];
-    if (instants < 1 || instants > MAX_INSTANTS || word_total > MAX_WORDS ||
-        event_total > MAX_EVENTS || action_total > MAX_ACTIONS || pattern > 2) begin
+    if ($isunknown(meta_mem[9]) || instants < 1 || instants > MAX_INSTANTS ||
+        word_total > MAX_WORDS || event_total > MAX_EVENTS || action_total > MAX_ACTIONS ||
+        pattern > 2) begin
       stop_run($sformatf("case %s does not fit the testbench (meta %0d %0d %0d %0d %0d)",
                      case_name, instants, word_total, event_total, action_total, pattern));
       return;
@@ -346,9 +372,11 @@ module bwdet_lane_tb;
       default: ;
     endcase
 
-    $display("Case %s: %0d instants, %0d words, %0d events, %0d resets, pattern %0d%s%s",
-             case_name, instants, word_total, event_total, action_total, pattern,
-             midreset ? ", mid-instant reset" : "", unarmed ? ", never armed" : "");
+    $display("Case %s: %0d instants, %0d words, %0d events, %0d resets, pattern %0d",
+             case_name, instants, word_total, event_total, action_total, pattern);
+    if (midreset || unarmed)
+      $display("Case %s: %s", case_name, midreset && unarmed ? "mid-instant reset, never armed" :
+               midreset ? "mid-instant reset" : "never armed");
   endtask
 
   // --------------------------------------------------------------------
@@ -534,18 +562,17 @@ module bwdet_lane_tb;
 
   longint watchdog_qtr = 64'h7fff_ffff_ffff_ffff;
 
-  initial begin
+  task automatic run_case();
     int prefix;
     int streams;
 
-    load_case();
-    if (finished)
-      wait (0);
-    watchdog_qtr = longint'(instants) * (midreset ? 2 : 1) * 80 + action_total * 200 + 4000;
+    watchdog_qtr = qtr_count + longint'(instants) * (midreset ? 2 : 1) * 80 +
+                   action_total * 200 + 4000;
     if (inject == 19)
       watchdog_qtr = 1000;
 
-    // Lane reset from time 0, released into instant 0
+    // Lane reset, released into instant 0. The lane is idle before it, and
+    // the first case starts with lane_rst_n low from time 0.
     if (schedule_first.exists(0))
       radio_reset(0, west_mem[0], schedule_first[0], schedule_low[0], 1'b1, 1'b0);
     else
@@ -573,6 +600,17 @@ module bwdet_lane_tb;
 
     repeat (END_DRAIN_QTR) idle();
     final_checks();
+  endtask
+
+  initial begin
+    read_options();
+    foreach (case_names[number]) begin
+      load_case(case_names[number]);
+      if (finished)
+        wait (0);
+      run_case();
+    end
+    print_figures();
     finish_run();
   end
 
@@ -786,6 +824,7 @@ module bwdet_lane_tb;
   logic [7:0] now_current;
   longint     now_latency_max = 0;
   bit         event_seen = 0;
+  int         events_seen = 0;
   bit         inject_event_done = 0;
 
   always @(posedge clk_half) begin
@@ -818,6 +857,7 @@ module bwdet_lane_tb;
                          det_sub, det_index, event_mem[event_pointer][8],
                          event_mem[event_pointer][7:0]));
         event_pointer++;
+        events_seen++;
         event_seen = 1;
       end else if (det_sub !== det_sub_prev || det_index !== det_index_prev)
         fail($sformatf("det_sub/det_index changed from %0d/%h to %0d/%h without a toggle",
@@ -869,9 +909,14 @@ module bwdet_lane_tb;
       fail($sformatf("det_now never reached index %h", pending_now[0].index));
     if (event_pointer != events_expected)
       fail($sformatf("%0d events, expected %0d", event_pointer, events_expected));
+    $display("Case %s: %0d words, %0d events, %0d errors so far", case_name,
+             word_pointer[0] + word_pointer[1], event_pointer, errors);
+  endtask
+
+  task automatic print_figures();
     $display("FIGURE passthrough_qtr_cycles 2");
     $display("FIGURE lane_words %0d", words_seen);
-    $display("FIGURE lane_events %0d", event_pointer);
+    $display("FIGURE lane_events %0d", events_seen);
     $display("FIGURE det_now_latency_root %0d", now_latency_max);
     $display("FIGURE word_latency_root %0d", word_latency_max);
   endtask
