@@ -24,6 +24,10 @@ PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
 VIEWER     = openroad
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash -threads $(THREADS)
 
+# KLayout merges a routed DEF with the kit's cell layouts into the GDS.
+STREAM     = klayout
+STREAM_RUN = $(STREAM) -zz -r
+
 # ----------------------------------------------------------------------
 # Simulation and equivalence
 # ----------------------------------------------------------------------
@@ -35,3 +39,7 @@ EQUIV_RUN = $(EQUIV) --config
 # The script takes the level, file list, netlist, stages folder of that
 # synthesis, work folder and threads.
 EQUIV_SCRIPT = tools/equivalence.sh
+
+# Four-state start-up test of the top. The testbench's delays are below a
+# nanosecond, so the time scale is given.
+XCHECK_RUN = $(SIM_RUN) --timescale 1ns/1ps --top xcheck_tb
