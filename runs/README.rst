@@ -66,5 +66,26 @@ level's own cells, from the placement log.
      - --
      - --
      - --
+   * - r1
+     - 5a1433c
+     - lane
+     - global route, trees built
+     - +301.8 (clk_qtr)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - --
+     - 4,159
+   * - r1
+     - 5a1433c
+     - lane
+     - detailed route, extracted
+     - +307.3 (clk_qtr)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 4,159
 
-Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``.
+Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
+``r1_lane_route.rst``.
