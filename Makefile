@@ -71,6 +71,69 @@ lane-stitch:    build/$(LANE)/5_stitch.odb
 lane-place:     build/$(LANE)/6_place.odb
 
 # ----------------------------------------------------------------------
+# Lane routing
+# ----------------------------------------------------------------------
+$(eval $(call layout_stage,$(LANE),7_cts,flow/clock_tree.tcl,flow/report.tcl build/$(LANE)/6_place.odb $(LANE_SDC)))
+$(eval $(call layout_stage,$(LANE),8_repair,flow/repair.tcl,flow/report.tcl build/$(LANE)/7_cts.odb $(LANE_SDC)))
+$(eval $(call layout_stage,$(LANE),9_groute,flow/global_route.tcl,flow/report.tcl build/$(LANE)/8_repair.odb $(LANE_SDC)))
+$(eval $(call layout_stage,$(LANE),10_route,flow/detail_route.tcl,build/$(LANE)/9_groute.odb $(LANE_SDC)))
+
+.PHONY: lane-cts lane-repair lane-groute lane-route
+lane-cts:    build/$(LANE)/7_cts.odb
+lane-repair: build/$(LANE)/8_repair.odb
+lane-groute: build/$(LANE)/9_groute.odb
+lane-route:  build/$(LANE)/10_route.odb
+
+# Timing of the routed lane, functional at SS and FF and shift at FF
+LANE_FINAL := build/$(LANE)/final
+
+build/$(LANE)/stamps/final_report.sum: flow/final_report.tcl flow/report.tcl $(SETTINGS) \
+                                       flow/settings/$(LANE).tcl build/$(LANE)/10_route.odb $(LANE_SDC) FORCE
+	$(stamp)
+
+build/$(LANE)/reports/final_func_ss_setup.txt: build/$(LANE)/stamps/final_report.sum
+	LEVEL=$(LANE) BUILD_DIR=build/$(LANE) CORNER=SS $(PNR_RUN) flow/final_report.tcl \
+	    2>&1 | tee build/$(LANE)/logs/final_func_slow.log > /dev/null
+	LEVEL=$(LANE) BUILD_DIR=build/$(LANE) CORNER=FF $(PNR_RUN) flow/final_report.tcl \
+	    2>&1 | tee build/$(LANE)/logs/final_func_fast.log > /dev/null
+	LEVEL=$(LANE) BUILD_DIR=build/$(LANE) CORNER=FF MODE=shift $(PNR_RUN) flow/final_report.tcl \
+	    2>&1 | tee build/$(LANE)/logs/final_shift_fast.log > /dev/null
+	@test -s $@ && test -s build/$(LANE)/reports/final_shift_ff_hold.txt
+
+# GDS from the routed DEF, with the kit's cells as instances
+build/$(LANE)/stamps/gds.sum: flow/stream.py build/$(LANE)/10_route.odb FORCE
+	$(stamp)
+
+$(LANE_FINAL)/$(LANE).gds: build/$(LANE)/stamps/gds.sum
+	@mkdir -p $(@D)
+	$(STREAM_RUN) flow/stream.py -rd def_file=build/$(LANE)/10_route.def -rd gds_file=$@ \
+	    2>&1 | tee build/$(LANE)/logs/gds.log > /dev/null
+	@test -s $@
+
+# Abstract and timing views of the routed lane, a corner a run
+build/$(LANE)/stamps/final_views.sum: flow/views.tcl $(SETTINGS) flow/settings/$(LANE).tcl \
+                                      build/$(LANE)/10_route.odb constraints/$(LANE).func.sdc FORCE
+	$(stamp)
+
+$(LANE_FINAL)/$(LANE)_slow.lib: build/$(LANE)/stamps/final_views.sum
+	@mkdir -p $(@D)
+	for corner in SS FF TT; do \
+	    LEVEL=$(LANE) BUILD_DIR=build/$(LANE) STAGE=10_route VIEWS_DIR=$(LANE_FINAL) CORNER=$$corner \
+	        $(PNR_RUN) flow/views.tcl 2>&1 | tee build/$(LANE)/logs/final_views_$$corner.log > /dev/null; \
+	done
+	@test -s $(LANE_FINAL)/$(LANE).lef && test -s $(LANE_FINAL)/$(LANE)_fast.lib \
+	    && test -s $(LANE_FINAL)/$(LANE)_typical.lib
+
+.PHONY: lane-final lane-gds lane-final-views lane-signoff
+lane-final:       build/$(LANE)/reports/final_func_ss_setup.txt
+lane-gds:         $(LANE_FINAL)/$(LANE).gds
+lane-final-views: $(LANE_FINAL)/$(LANE)_slow.lib
+
+# The whole sign-off of the routed lane takes several minutes.
+lane-signoff: lane-final lane-gds lane-final-views
+	signoff run signoff/$(LANE).toml -j $(THREADS) --out build/signoff/$(LANE)
+
+# ----------------------------------------------------------------------
 # Lane views
 # ----------------------------------------------------------------------
 LANE_VIEWS := build/$(LANE)/views
@@ -195,9 +258,14 @@ ci:
 clean:
 	rm -rf build/$(LANE) build/$(TOP)
 
-.PHONY: model-test cases
+.PHONY: model-test cases xcheck
 model-test:
 	python3 -m pytest -q model
 
 cases:
 	python3 -m model.generate --all
+
+XCHECK_MODELS := tb/models/fakeram7_256x32.sv tb/models/asap7_icg.sv tb/models/asap7_cells.sv
+
+xcheck:
+	$(XCHECK_RUN) -f rtl/top.f $(XCHECK_MODELS) tb/xcheck_tb.sv

@@ -34,6 +34,9 @@ step model_tests          python3 -m pytest -q model
 step signoff_lane_function signoff run signoff/bwdet_lane.toml --only lock,design,bench,mutants -j 6
 step signoff_top_function  signoff run signoff/bwdet_top.toml --only lock,design,bench,mutants -j 6
 
+# Four-state start-up of the top
+step four_state_startup   make xcheck
+
 # Lane flow through global placement, and its checks
 step lane_place           make lane-place
 step lane_equivalence     make lane-equivalence
