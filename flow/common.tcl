@@ -25,21 +25,41 @@ proc read_physical {} {
     }
 }
 
-proc read_timing {corner} {
+# With several corners, each is read as a corner of its own. The fast
+# RVT XOR and XNOR views carry an arc that the slow ones lack, which the
+# timer names once as it builds the graph. The graph is built here, so
+# that only the constraints' own warnings stop a stage.
+proc read_timing {corners} {
     global ram_lib level dont_use_cells
-    foreach lib [kit_libs $corner] {
-        read_liberty $lib
+    set several [expr {[llength $corners] > 1}]
+    if {$several} {
+        if {$level eq "bwdet_top"} {
+            error "timing: the top has only the slow view of the lane, so it is timed one corner at a time"
+        }
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        foreach lib [kit_libs $corner] {
+            if {$several} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
     }
     if {$level eq "bwdet_top"} {
         read_liberty $ram_lib
         read_liberty $::env(BLOCK_LIB)
     }
     set_dont_use $dont_use_cells
+    if {$several} {
+        report_worst_slack -max
+    }
 }
 
 # A constraint that matches nothing only warns, so any warning while the
 # file is read stops the stage.
-proc read_constraints {mode} {
+proc read_constraints {mode {wire_values 1}} {
     global level platform_dir
     utl::teeStringBegin
     read_sdc constraints/$level.$mode.sdc
@@ -47,7 +67,39 @@ proc read_constraints {mode} {
     if {[regexp {WARNING|ERROR} $messages]} {
         error "constraints: $level.$mode.sdc reads with warnings"
     }
+    if {$wire_values} {
+        set_wire_values
+    }
+}
+
+# The platform's clock wire values are those of a thin layer, about
+# twice the resistance of the layer that the trees are routed on.
+proc set_wire_values {} {
+    global platform_dir clock_wire_layer
     source $platform_dir/setRC.tcl
+    if {[info exists clock_wire_layer]} {
+        set_wire_rc -clock -layer $clock_wire_layer
+    }
+}
+
+# Behind the tree the constraints count port budgets from the mean clock
+# arrival at the registers, so the wires are estimated or extracted
+# before the constraints are read. New wire values would drop those
+# parasitics, so they are set once, ahead of them. An extraction reaches
+# the timer through its SPEF, which is written and read back.
+proc read_constraints_on_tree {mode {parasitics placement}} {
+    global platform_dir build_dir level corner
+    set ::clock_tree_built 1
+    set_wire_values
+    if {$parasitics eq "extracted"} {
+        set spef $build_dir/$level.[string tolower $corner].spef
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+        write_spef $spef
+        read_spef $spef
+    } else {
+        estimate_parasitics -$parasitics
+    }
+    read_constraints $mode 0
 }
 
 # Unconstrained endpoints, ports without delays, unclocked registers and
@@ -93,10 +145,10 @@ proc check_supply_pins {} {
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
-proc open_stage {name {corner SS}} {
+proc open_stage {name {corners SS}} {
     global build_dir
     read_db $build_dir/$name.odb
-    read_timing $corner
+    read_timing $corners
 }
 
 proc save_stage {name} {

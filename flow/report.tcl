@@ -35,12 +35,19 @@ proc path_row {path_end} {
         [path_depth $path_end] $launch $capture $start $end
 }
 
-# Worst setup slack, total negative slack and failing ends for each
-# capturing clock, then the worst paths of each.
-proc report_clock_slack {file {paths_per_clock 10}} {
+# Worst slack, total negative slack and failing ends for each capturing
+# clock, then the worst paths of each. Setup by default, hold with min,
+# and one corner of several if named.
+proc report_clock_slack {file {delay max} {corner ""} {paths_per_clock 10}} {
     set out [open $file w]
-    set ends [find_timing_paths -path_delay max -group_path_count 100000 \
-                  -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set scope {}
+    set label "timing:"
+    if {$corner ne ""} {
+        set scope [list -corner $corner]
+        set label "timing: [dict get {max setup min hold} $delay] $corner"
+    }
+    set ends [find_timing_paths -path_delay $delay -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint {*}$scope]
     set by_clock {}
     foreach path_end $ends {
         set clock [get_property $path_end endpoint_clock]
@@ -61,8 +68,8 @@ proc report_clock_slack {file {paths_per_clock 10}} {
             }
         }
         puts $out [format "%-10s %9.1f %11.1f %7d %7d" $clock $worst $total $failing [llength $list]]
-        puts [format "timing: %-10s worst %8.1f ps  tns %10.1f ps  failing %d of %d" \
-                  $clock $worst $total $failing [llength $list]]
+        puts [format "%s %-10s worst %8.1f ps  tns %10.1f ps  failing %d of %d" \
+                  $label $clock $worst $total $failing [llength $list]]
     }
     # Failing ends grouped by their registers with indexes taken out,
     # so that each group points at one piece of RTL
@@ -112,4 +119,109 @@ proc report_clock_slack {file {paths_per_clock 10}} {
         }
     }
     close $out
+}
+
+# ----------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------
+# Latency of each register's clock pin, midway between the early and
+# the late arrival, by clock. Clock gates are no sinks and stay out.
+# The figures hold for a run with one corner loaded.
+proc register_latencies {} {
+    set latencies {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set pins {}
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} continue
+            set late  [get_property $pin arrival_max_rise]
+            set early [get_property $pin arrival_min_rise]
+            dict set pins [get_full_name $pin] [expr {($late + $early) / 2}]
+        }
+        dict set latencies $name $pins
+    }
+    return $latencies
+}
+
+# Register pairs that a path joins across two clocks, as
+# {launch_clock capture_clock launch_pin capture_pin}
+proc crossing_pairs {} {
+    set pairs {}
+    foreach launch [all_clocks] {
+        foreach capture [all_clocks] {
+            if {$launch eq $capture} continue
+            set ends [find_timing_paths -from $launch -to $capture -path_delay max \
+                          -group_path_count 1000000 -endpoint_path_count 100 -unique_paths_to_endpoint]
+            foreach path_end $ends {
+                set start [get_property $path_end startpoint]
+                set end   [get_property $path_end endpoint]
+                if {[get_property $start is_port] || [get_property $end is_port]} continue
+                set start_clock_pin [get_full_name [get_pins -of_objects [get_property $start instance] -filter "name == CLK"]]
+                set end_clock_pin   [get_full_name [get_pins -of_objects [get_property $end instance] -filter "name == CLK"]]
+                dict set pairs [list [get_name $launch] [get_name $capture] $start_clock_pin $end_clock_pin] 1
+            }
+        }
+    }
+    dict keys $pairs
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}
+}
+
+# Mean latency of each clock at the registers of its crossings
+proc crossing_means {latencies pairs} {
+    set found {}
+    foreach pair $pairs {
+        lassign $pair launch capture start end
+        dict set found $launch $start [dict get $latencies $launch $start]
+        dict set found $capture $end [dict get $latencies $capture $end]
+    }
+    dict map {clock pins} $found { mean [dict values $pins] }
+}
+
+# Latency and skew of each tree, then the arrival difference of the
+# trees across every crossing
+proc report_clock_trees {file} {
+    set latencies [register_latencies]
+    set pairs [crossing_pairs]
+    set out [open $file w]
+
+    puts $out [format "%-10s %7s %9s %9s %9s %9s" clock sinks min_ps mean_ps max_ps skew_ps]
+    dict for {clock pins} $latencies {
+        set values [dict values $pins]
+        if {![llength $values]} continue
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        puts $out [format "%-10s %7d %9.1f %9.1f %9.1f %9.1f" $clock [llength $values] \
+                       $low [mean $values] $high [expr {$high - $low}]]
+        puts [format "clock tree: %-10s latency %6.1f to %6.1f ps, skew %5.1f ps" \
+                  $clock $low $high [expr {$high - $low}]]
+    }
+
+    # Capture less launch latency, worst of each direction
+    set by_direction {}
+    foreach pair $pairs {
+        lassign $pair launch capture start end
+        set difference [expr {[dict get $latencies $capture $end] - [dict get $latencies $launch $start]}]
+        dict lappend by_direction "$launch $capture" $difference
+    }
+    puts $out "\ncrossings, capture less launch latency"
+    puts $out [format "%-10s %-10s %7s %9s %9s %9s" launch capture pairs min_ps max_ps worst_ps]
+    set worst 0.0
+    dict for {direction differences} $by_direction {
+        set low  [tcl::mathfunc::min {*}$differences]
+        set high [tcl::mathfunc::max {*}$differences]
+        set far  [expr {max(abs($low), abs($high))}]
+        set worst [expr {max($worst, $far)}]
+        puts $out [format "%-10s %-10s %7d %9.1f %9.1f %9.1f" {*}$direction [llength $differences] $low $high $far]
+    }
+    puts [format "clock tree: crossings within %.1f ps" $worst]
+
+    puts $out "\nmean latency at the crossing registers"
+    dict for {clock value} [crossing_means $latencies $pairs] {
+        puts $out [format "%-10s %9.1f" $clock $value]
+    }
+    close $out
+    return $worst
 }

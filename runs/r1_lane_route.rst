@@ -110,12 +110,16 @@ Utilization                     59.7%           65.5%
 4 Sign-off
 ==========
 
-The whole sign-off ended in SIGNOFF FAIL. Timing, clocks, electrical,
-placement, grid, routing, drc, lvs, equivalence and the RTL bench pass.
-Sign-off reads +309.2 ps of setup and +4.9 ps of hold, 15.8 ps of clock
-skew, 9.0 ps of port skew and a clock slew of 32.5 ps. The deck found no
-violation besides 14,483 markers in rules that stock blocks break too. The
-following table lists the items that failed.
+The first whole sign-off ended in SIGNOFF FAIL on gatesim, crossings,
+power, ir and record. A second run with ``--record`` wrote the figures to
+``runs/signoff.csv``, and the third, with the misses below listed in
+``signoff/pending``, ended in SIGNOFF OPEN with 23 checks passed. Timing,
+clocks, electrical, placement, grid, routing, drc, lvs, equivalence, the
+RTL bench, coverage and mutants pass. Sign-off reads +309.2 ps of setup
+and +4.9 ps of hold, 15.8 ps of clock skew, 9.0 ps of port skew and a
+clock slew of 32.5 ps. The deck found no violation besides 14,483 markers
+in rules that stock blocks break too. The following table lists the items
+that stay open.
 
 ==============================  =================================================
 Item                            Figure and cause
@@ -126,7 +130,6 @@ power, ir                       no activity, as the workload fails on the final
                                 netlist
 crossings, unlisted             1,205 crossings in func and 1,311 in shift with
                                 no entry in the configuration
-record                          no row in ``runs/signoff.csv`` on the first run
 ==============================  =================================================
 
 The final netlist fails gate simulation because its ``reset_n`` flop takes
@@ -138,7 +141,7 @@ the equivalence checks prove the final netlist equal to the RTL. The
 bench drives its inputs by nonblocking assignment on the capturing edge,
 and driving them away from that edge would remove the race. The
 crossings between the three radio clocks need entries in the sign-off
-configuration. All these stand in ``signoff/pending``.
+configuration.
 
 5 Not Covered
 =============

@@ -11,7 +11,7 @@ design  = "designs/bwdet_lane.json"
 # ----------------------------------------------------------------------
 [files]
 synth = "build/bwdet_lane/synth/bwdet_lane.v"
-def   = "build/bwdet_lane/final/bwdet_lane.def"
+def   = "build/bwdet_lane/10_route.def"
 gds   = "build/bwdet_lane/final/bwdet_lane.gds"
 
 # ----------------------------------------------------------------------

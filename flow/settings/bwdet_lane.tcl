@@ -85,3 +85,33 @@ set sync_first_stages {}
 set place_density 0.66
 set max_fanout    24
 set setup_margin  0
+
+# ----------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------
+# Skew bound of each tree, slew aim at the registers at SS, and the most
+# that the three trees may differ by across a crossing, all in ps. The
+# sign-off limit on clock slew is 60 ps at TT.
+set clock_wire_layer  M5
+set clock_max_skew    40
+set clock_max_slew    50
+set crossing_skew     30
+set clock_delay_limit 24
+
+# ----------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------
+# Hold is padded to 5 ps at FF. Most of the ends that this pads are scan
+# inputs, joined straight to the flop ahead, so the repair may add hold
+# buffers up to 40% of the cells. Its own limit of 20% stops it before
+# the port inputs that miss hold outright.
+set repair_corners      {SS FF}
+set hold_margin         5
+set hold_buffer_percent 40
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+# Share of each layer's tracks that global routing holds back for the
+# detailed router, as the platform does
+set route_adjustment 0.25

@@ -61,8 +61,17 @@ set tap_cell   TAPCELL_ASAP7_75t_L
 set tie_high   {TIEHIx1_ASAP7_75t_L H}
 set tie_low    {TIELOx1_ASAP7_75t_L L}
 set port_buffer BUFx4_ASAP7_75t_L
-set fill_cells {
-    FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-    DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+
+# Clock tree cells, LVT as the flops
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+
+# Fill and decap in every flavour, since a gap takes the implant of the
+# cells beside it
+set fill_cells {}
+foreach flavour $vt_flavours {
+    foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${base}_ASAP7_75t_$flavour
+    }
 }
