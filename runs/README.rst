@@ -87,5 +87,18 @@ level's own cells, from the placement log.
      - 0
      - 4,159
 
+   * - t1
+     - 7acd803
+     - top
+     - synthesis, pipelined pair engine (not kept)
+     - -74.1 (clk_root)
+     - -14,984
+     - --
+     - --
+     - --
+     - 43,197 with lanes and SRAMs
+
 Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
-``r1_lane_route.rst``.
+``r1_lane_route.rst``, ``t1_pair_engine_pipeline.rst``. The figures that
+the sign-off command compares with its own are in ``signoff.csv``, written
+by ``signoff run --record``.

@@ -6,6 +6,10 @@
 include = "signoff/bwdet_lane.limits.toml"
 design  = "designs/bwdet_lane.json"
 
+# The three radio clocks come from one PLL output through the top's
+# divider and are timed as synchronous, so their crossings are timed paths
+related_clocks = [["clk_root", "clk_half", "clk_qtr"]]
+
 # ----------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------
