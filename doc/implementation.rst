@@ -323,9 +323,26 @@ it is held at 0.
 5.3 Clock trees
 ---------------
 
-The placements are timed with ideal clocks. The trees are still to be
-built, with skew within a domain of at most 100 ps and insertion delays of
-at most 595 ps on ``clk_root`` and 714 ps on the divided clocks.
+The lane's three trees are built from its clock pins with a skew bound of
+40 ps and clock wires on M5. ``clk_half`` clocks 7,798 registers and
+``clk_root`` and ``clk_qtr`` only 82 and 329, so the builder makes the
+half tree about 150 ps later than the others. The tree stage then puts
+BUFx2 buffers between the pin and the root of each smaller tree until its
+mean latency at the crossing registers is within half a buffer of the
+latest tree (8 buffers on ``clk_root``, 6 on ``clk_qtr``), and keeps them
+from repair. The following table gives the routed lane's trees (run r1).
+
+==========================  ===============  ===============  =========
+Quantity                    SS               FF               Target
+==========================  ===============  ===============  =========
+Insertion delay             191 to 211 ps    107 to 123 ps    595, 714
+Skew within a tree          14.2 ps          15.8 ps          100
+Crossing registers apart    17.8 ps          10.9 ps          30
+==========================  ===============  ===============  =========
+
+The top is still timed with ideal clocks. Its trees start at the divider
+and must reach the lane pins and the crossing cluster within 30 ps of each
+other, with the SRAM clock pins about 70 ps ahead of the root leaves.
 
 6 Scan
 ======
@@ -450,7 +467,13 @@ Target                       Result
 ``top-floorplan-check``      the same for the top
 ``floorplan-check-bad``      a settings case with a wrong pin side, which
                              the check must fail
-``lane-equivalence``         the lane netlist proved equal to its RTL
+``lane-equivalence``         the lane's placed netlist proved equal to its RTL
+``lane-cts`` to              ``7_cts`` to ``10_route``: trees, repair at both
+``lane-route``               corners, global and detailed routing
+``lane-final``               timing, trees and crossings of the routed lane
+``lane-gds``                 ``build/bwdet_lane/final/bwdet_lane.gds``
+``lane-final-views``         abstract and timing views of the routed lane
+``lane-signoff``             the lane's whole sign-off
 ===========================  =================================================
 
 ``THREADS`` sets the threads of every tool (8 by default). The timing
