@@ -43,3 +43,15 @@ EQUIV_SCRIPT = tools/equivalence.sh
 # Four-state start-up test of the top. The testbench's delays are below a
 # nanosecond, so the time scale is given.
 XCHECK_RUN = $(SIM_RUN) --timescale 1ns/1ps --top xcheck_tb
+
+# ----------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------
+# Flat timing of a level with its blocks runs in OpenSTA. The layout tool
+# drops a block's port nets from a SPEF read with -path (STA-7714), so the
+# wires inside the block on those nets went untimed.
+TIMER     = sta
+TIMER_RUN = $(TIMER) -exit -no_splash -threads $(THREADS)
+
+# Scan shift of a final netlist with cell models derived from Liberty
+SCAN_SIM_RUN = $(SIM_RUN) --timescale 1ns/1ps --top scan_shift_tb --threads $(THREADS)
