@@ -143,7 +143,97 @@ and driving them away from that edge would remove the race. The
 crossings between the three radio clocks need entries in the sign-off
 configuration.
 
-5 Not Covered
+5 Own Checks
+============
+
+The project's own checks were run on the routed lane after ``lane-final``,
+from the final netlist, the routed database and the SPEF of each corner.
+They build nothing, so a missing file fails them. The following table
+gives their results against the targets of the requirements.
+
+=========================  ======================  ==========================  ========  ======
+Check                      Target                  Figure                      Limit     Result
+=========================  ======================  ==========================  ========  ======
+Crossings, SS              ``lane-crossings``      1,200 pairs, worst 17.7 ps  80 ps     pass
+Crossings, FF              ``lane-crossings``      1,200 pairs, worst 11.0 ps  80 ps     pass
+Flat setup, func, SS       ``lane-flat-timing``    +307.3 ps (``clk_qtr``)     0         pass
+Flat hold, func, FF        ``lane-flat-timing``    +5.1 ps (``clk_qtr``)       0         pass
+Flat setup, shift, SS      ``lane-flat-timing``    +5,130.3 ps (``clk_half``)  0         pass
+Flat hold, shift, FF       ``lane-flat-timing``    +5.4 ps (``clk_qtr``)       0         pass
+Skew in a tree, SS and FF  ``lane-clock-targets``  14.2, 15.8 ps               100 ps    pass
+Insertion delay, SS        ``lane-clock-targets``  210.8 root, 208.1 divided   595, 714  pass
+Insertion delay, FF        ``lane-clock-targets``  119.2 root, 123.2 divided   595, 714  pass
+SLVT share                 ``lane-clock-targets``  5 of 20,413 cells           35%       pass
+Scan shift                 ``lane-scan-shift``     6 chains, 0 errors          --        pass
+=========================  ======================  ==========================  ========  ======
+
+The crossing report is handed off as ``final/bwdet_lane_crossings.txt``. It
+finds the register pairs from the fan-in of every register's data inputs,
+because enumerating paths stops at a number of paths per end. The trees
+report of the flow, which enumerates paths, finds 1,192 pairs.
+The worst pairs at SS are ``u_combiner.word_data`` into
+``u_sram_writer.sram_data0`` and ``sram_data1``, and at FF ``reset_n`` into
+``u_stf.correlation_i``:
+
+.. code-block:: text
+
+   launch     capture      pairs    min_ps    max_ps  worst_ps    over
+   clk_half   clk_root       162      14.1      17.7      17.7       0
+   clk_qtr    clk_root        82       3.1       4.2       4.2       0
+   clk_qtr    clk_half       956     -16.3     -10.4      16.3       0
+
+Flat timing and the crossing report run in OpenSTA, because the layout
+tool leaves a block's port nets out of a SPEF that is read under an
+instance, and the top needs exactly that. The following table gives the
+worst slack of each clock. The register paths agree with the flow's final
+timing within 0.1 ps. OpenSTA takes the late arrival of the reference
+register for an output delay, so its ``clk_root`` setup is 29.5 ps better
+than the flow's +338.3 ps on ``scan_out[2]``. The flat check therefore
+leaves port budgets to the sign-off slack check and judges the paths
+between registers.
+
+==========  ==============  ==============  ==============  ==============
+Clock       Setup func SS   Hold func FF    Setup shift SS  Hold shift FF
+==========  ==============  ==============  ==============  ==============
+clk_root    +367.8 ps       +10.4 ps        +5,223.9 ps     +10.4 ps
+clk_half    +313.0 ps       +5.9 ps         +5,130.3 ps     +5.9 ps
+clk_qtr     +307.3 ps       +5.1 ps         +5,220.1 ps     +5.4 ps
+==========  ==============  ==============  ==============  ==============
+
+The scan shift simulation drives all three clock pins from one 100 MHz
+clock with ``scan_en`` high and shifts a random pattern for 2,150 cycles.
+Every chain returned it after exactly its length (1,950, 1,950, 1,950,
+1,948, 329 and 82 flops), inverted for the chain of odd length. The cell
+models are derived from the kit's Liberty views when the check runs, with
+a model of the clock gate written by the script. Their flops switch 10 ps
+after the clock edge, so that data never races the clock through the
+zero-delay buffers of the trees.
+
+Each check was seen to fail on a small bad case (``make own-checks-bad``),
+as the following table shows. A missing SPEF fails the crossing report as
+a file that was not read.
+
+==========================  ================================  ==============================
+Check                       Case in ``tests/cases/``          Result
+==========================  ================================  ==============================
+Crossings                   ``late_clock``, capture clock     409.7 ps apart at SS, exit 1
+                            behind 12 buffers
+Flat timing                 ``late_clock`` at FF              hold -181.3 ps, exit 1
+Clock targets               ``slvt_heavy``, RVT swapped to    SLVT 57.4%, exit 1
+                            SLVT in memory
+Scan shift                  ``scan_skip``, a chain that       chain 1 measured 3 flops of 4,
+                            skips a flop                      exit 1
+==========================  ================================  ==============================
+
+The same targets exist for the top (``top-crossings``, ``top-flat-timing``,
+``top-clock-targets``, ``top-scan-shift``). They read
+``build/bwdet_top/10_route.v``, ``10_route.odb``, ``bwdet_top.ss.spef`` and
+``bwdet_top.ff.spef`` with the lane's final netlist and SPEFs under
+``u_lane0`` to ``u_lane7``, and have not run on a routed top. A trial on the
+placed top linked the eight lanes and shifted all 54 chains correctly, but
+its figures have ideal top clocks and no top parasitics and are no result.
+
+6 Not Covered
 =============
 
 Power and the static drop were not computed, because their workload is the
