@@ -295,6 +295,8 @@ module bwdet_lane_tb;
       end
     endcase
 
+    // Cases load at time 0 or straight after a drive, so the configuration
+    // also changes on a falling edge of clk_root
     cfg_enable         = meta_mem[5][0];
     cfg_stf_ratio      = meta_mem[6][3:0];
     cfg_stf_min_len    = meta_mem[7][7:0];
@@ -388,19 +390,32 @@ module bwdet_lane_tb;
   int     origin_instant = 0;
   bit     abrupt_reset   = 1;
 
+  // Every input changes at a falling edge of clk_root, half a root period
+  // from any capturing edge. In a zero-delay netlist the input registers sit
+  // behind the clock tree, and a change made on the rising edge itself can
+  // be taken on that same edge.
+  logic [5:0] scan_noise = '0;
+
+  // Scan noise is drawn on the rising edge and the stimulus on the falling
+  // edge, so the random sequence does not depend on the order in which the
+  // simulator runs processes of one time step
   always @(posedge clk_root) begin
     logic [31:0] noise;
     noise = random_word();
-    scan_in <= noise[5:0];
+    scan_noise = noise[5:0];
   end
+
+  always @(negedge clk_root)
+    scan_in = scan_noise;
 
   task automatic drive(input logic reset_n, input logic valid,
                        input logic [2:0] stream, input logic [23:0] iq);
     @(posedge clk_qtr);
-    lane_rst_n  <= reset_n;
-    west_valid  <= valid;
-    west_stream <= stream;
-    west_iq     <= iq;
+    @(negedge clk_root);
+    lane_rst_n  = reset_n;
+    west_valid  = valid;
+    west_stream = stream;
+    west_iq     = iq;
     drive_count++;
   endtask
 
