@@ -162,9 +162,11 @@ lane-views: $(LANE_VIEWS)/$(LANE)_slow.lib
 TOP_LIST ?= rtl/top.f
 TOP_RTL  := $(TOP_LIST) $(shell cat $(TOP_LIST) 2>/dev/null)
 TOP_SDC  := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
-TOP_BLOCK_VIEWS := $(LANE_VIEWS)/$(LANE)_slow.lib $(LANE_VIEWS)/$(LANE).lef
+TOP_BLOCK_VIEWS := $(LANE_FINAL)/$(LANE)_slow.lib $(LANE_FINAL)/$(LANE)_fast.lib \
+                   $(LANE_FINAL)/$(LANE)_typical.lib $(LANE_FINAL)/$(LANE).lef
 
-LAYOUT_ENV_$(TOP) := BLOCK_LEF=$(LANE_VIEWS)/$(LANE).lef BLOCK_LIB=$(LANE_VIEWS)/$(LANE)_slow.lib
+# The top reads the routed lane's abstract and its timing view of each corner.
+LAYOUT_ENV_$(TOP) := BLOCK_LEF=$(LANE_FINAL)/$(LANE).lef BLOCK_VIEWS=$(LANE_FINAL)
 
 build/$(TOP)/stamps/synth.sum: $(TOP_RTL) $(SYNTH_SCRIPT) flow/settings/common.tcl \
                                constraints/$(TOP).func.sdc $(TOP_BLOCK_VIEWS) FORCE
@@ -173,7 +175,7 @@ build/$(TOP)/stamps/synth.sum: $(TOP_RTL) $(SYNTH_SCRIPT) flow/settings/common.t
 build/$(TOP)/synth/$(TOP).v: build/$(TOP)/stamps/synth.sum
 	@mkdir -p $(@D) build/$(TOP)/logs
 	$(SYNTH_RUN) $(TOP) $(TOP_LIST) constraints/$(TOP).func.sdc $(@D) $(THREADS) \
-	    $(LANE_VIEWS)/$(LANE)_slow.lib 2>&1 | tee build/$(TOP)/logs/synth.log > /dev/null
+	    $(LANE_FINAL)/$(LANE)_slow.lib 2>&1 | tee build/$(TOP)/logs/synth.log > /dev/null
 
 $(eval $(call layout_stage,$(TOP),1_floorplan,flow/floorplan.tcl,build/$(TOP)/synth/$(TOP).v $(TOP_SDC) $(TOP_BLOCK_VIEWS)))
 $(eval $(call layout_stage,$(TOP),2_power,flow/power.tcl,build/$(TOP)/1_floorplan.odb))
@@ -192,6 +194,60 @@ top-stitch:    build/$(TOP)/5_stitch.odb
 top-place:     build/$(TOP)/6_place.odb
 
 # ----------------------------------------------------------------------
+# Top routing
+# ----------------------------------------------------------------------
+$(eval $(call layout_stage,$(TOP),7_cts,flow/clock_tree.tcl,flow/report.tcl build/$(TOP)/6_place.odb $(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP),8_repair,flow/repair.tcl,flow/report.tcl build/$(TOP)/7_cts.odb $(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP),9_groute,flow/global_route.tcl,flow/report.tcl build/$(TOP)/8_repair.odb $(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP),10_route,flow/detail_route.tcl,build/$(TOP)/9_groute.odb $(TOP_SDC)))
+
+.PHONY: top-cts top-repair top-groute top-route
+top-cts:    build/$(TOP)/7_cts.odb
+top-repair: build/$(TOP)/8_repair.odb
+top-groute: build/$(TOP)/9_groute.odb
+top-route:  build/$(TOP)/10_route.odb
+
+# Timing of the routed top, functional at SS and FF and shift at FF
+TOP_FINAL := build/$(TOP)/final
+
+build/$(TOP)/stamps/final_report.sum: flow/final_report.tcl flow/report.tcl $(SETTINGS) \
+                                      flow/settings/$(TOP).tcl build/$(TOP)/10_route.odb $(TOP_SDC) FORCE
+	$(stamp)
+
+build/$(TOP)/reports/final_func_ss_setup.txt: build/$(TOP)/stamps/final_report.sum
+	LEVEL=$(TOP) BUILD_DIR=build/$(TOP) CORNER=SS $(LAYOUT_ENV_$(TOP)) $(PNR_RUN) flow/final_report.tcl \
+	    2>&1 | tee build/$(TOP)/logs/final_func_slow.log > /dev/null
+	LEVEL=$(TOP) BUILD_DIR=build/$(TOP) CORNER=FF $(LAYOUT_ENV_$(TOP)) $(PNR_RUN) flow/final_report.tcl \
+	    2>&1 | tee build/$(TOP)/logs/final_func_fast.log > /dev/null
+	LEVEL=$(TOP) BUILD_DIR=build/$(TOP) CORNER=FF MODE=shift $(LAYOUT_ENV_$(TOP)) $(PNR_RUN) flow/final_report.tcl \
+	    2>&1 | tee build/$(TOP)/logs/final_shift_fast.log > /dev/null
+	@test -s $@ && test -s build/$(TOP)/reports/final_shift_ff_hold.txt
+
+# GDS of the routed top, with the lane as an instance of its own GDS. The
+# kit ships the SRAM as an abstract only, so it stays an empty cell.
+TOP_MACRO_LEFS := $(LANE_FINAL)/$(LANE).lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+TOP_MACRO_GDS  := $(LANE_FINAL)/$(LANE).gds
+
+build/$(TOP)/stamps/gds.sum: flow/stream.py build/$(TOP)/10_route.odb $(TOP_MACRO_LEFS) $(TOP_MACRO_GDS) FORCE
+	$(stamp)
+
+$(TOP_FINAL)/$(TOP).gds: build/$(TOP)/stamps/gds.sum
+	@mkdir -p $(@D)
+	$(STREAM_RUN) flow/stream.py -rd def_file=build/$(TOP)/10_route.def -rd gds_file=$@ \
+	    -rd macro_lefs="$(TOP_MACRO_LEFS)" -rd macro_gds="$(TOP_MACRO_GDS)" \
+	    2>&1 | tee build/$(TOP)/logs/gds.log > /dev/null
+	@test -s $@
+
+.PHONY: top-final top-gds top-signoff
+top-final: build/$(TOP)/reports/final_func_ss_setup.txt
+top-gds:   $(TOP_FINAL)/$(TOP).gds
+
+# The whole sign-off of the routed top takes over two hours on 4 threads,
+# most of it in the design rule check of 166 windows.
+top-signoff: top-final top-gds
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP)
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 .PHONY: lane-floorplan-check top-floorplan-check floorplan-check-bad lane-equivalence
@@ -201,7 +257,8 @@ lane-floorplan-check: build/$(LANE)/6_place.odb
 	python3 scripts/check_floorplan.py $(LANE) build/$(LANE)/6_place.def
 
 top-floorplan-check: build/$(TOP)/6_place.odb
-	python3 scripts/check_floorplan.py $(TOP) build/$(TOP)/6_place.def
+	python3 scripts/check_floorplan.py $(TOP) build/$(TOP)/6_place.def \
+	    --lane-lef $(LANE_FINAL)/$(LANE).lef
 
 # The bad case must be caught as a miss of the pin sides (exit 1), not as
 # a check that could not run (exit 2).
@@ -246,7 +303,7 @@ doc/images/$(1)_place.png: build/$(1)/stamps/pictures.sum
 endef
 
 $(eval $(call picture,$(LANE),))
-$(eval $(call picture,$(TOP),BLOCK_LEF=$(LANE_VIEWS)/$(LANE).lef))
+$(eval $(call picture,$(TOP),BLOCK_LEF=$(LANE_FINAL)/$(LANE).lef))
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -269,3 +326,154 @@ XCHECK_MODELS := tb/models/fakeram7_256x32.sv tb/models/asap7_icg.sv tb/models/a
 
 xcheck:
 	$(XCHECK_RUN) -f rtl/top.f $(XCHECK_MODELS) tb/xcheck_tb.sv
+
+# ----------------------------------------------------------------------
+# Own checks of the routed levels
+# ----------------------------------------------------------------------
+# These read what lane-final (or the top's final timing) left in the
+# build folder and build nothing, so a missing file fails the check.
+# Crossings and flat timing link a level's final netlist with those of
+# its blocks and read each block's SPEF under its instance.
+LANE_INSTANCES := $(foreach index,0 1 2 3 4 5 6 7,u_lane$(index))
+CELL_LIBERTY   := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*
+
+lane_LEVEL    := $(LANE)
+lane_NETLISTS := build/$(LANE)/10_route.v
+lane_SPEFS     = SPEF=build/$(LANE)/$(LANE).$(1).spef
+lane_SCAN     := --netlist build/$(LANE)/10_route.v --chains build/$(LANE)/reports/scan_chains.txt \
+                 --clock clk_root --clock clk_half --clock clk_qtr --hold scan_en=1
+
+top_LEVEL     := $(TOP)
+top_NETLISTS  := build/$(TOP)/10_route.v build/$(LANE)/10_route.v
+top_SPEFS      = SPEF=build/$(TOP)/$(TOP).$(1).spef \
+                 BLOCK_SPEFS="$(foreach instance,$(LANE_INSTANCES),$(instance) build/$(LANE)/$(LANE).$(1).spef)"
+top_SCAN      := --netlist build/$(TOP)/10_route.v --netlist build/$(LANE)/10_route.v \
+                 --model tb/models/fakeram7_256x32.sv \
+                 --chains build/$(TOP)/reports/scan_chains.txt --block-chains build/$(LANE)/reports/scan_chains.txt \
+                 --clock clk_root --clock hclk --hold test_mode=1 --hold scan_en=1
+
+.PHONY: lane-crossings lane-flat-timing lane-clock-targets lane-scan-shift lane-own-checks
+.PHONY: top-crossings top-flat-timing top-clock-targets top-scan-shift top-own-checks
+
+# Crossing report at SS and FF, handed off from final/
+lane-crossings top-crossings: %-crossings:
+	@mkdir -p build/$($*_LEVEL)/reports build/$($*_LEVEL)/logs build/$($*_LEVEL)/final
+	@status=0; \
+	for corner in ss ff; do \
+	    rm -f build/$($*_LEVEL)/reports/crossings_$$corner.txt; \
+	    LEVEL=$($*_LEVEL) BUILD_DIR=build/$($*_LEVEL) CORNER=$${corner^^} NETLISTS="$($*_NETLISTS)" \
+	        $(call $*_SPEFS,$$corner) REPORT=build/$($*_LEVEL)/reports/crossings_$$corner.txt \
+	        $(TIMER_RUN) scripts/crossing_report.tcl > build/$($*_LEVEL)/logs/crossings_$$corner.log 2>&1 \
+	        || status=1; \
+	    grep -h '^crossings:\|^Error' build/$($*_LEVEL)/logs/crossings_$$corner.log; \
+	    cat build/$($*_LEVEL)/reports/crossings_$$corner.txt 2>/dev/null; echo; \
+	done > build/$($*_LEVEL)/final/$($*_LEVEL)_crossings.txt; \
+	grep -h '^crossings:\|^Error' build/$($*_LEVEL)/logs/crossings_*.log; \
+	exit $$status
+
+# Setup at SS and hold at FF, in both modes
+lane-flat-timing top-flat-timing: %-flat-timing:
+	@mkdir -p build/$($*_LEVEL)/reports build/$($*_LEVEL)/logs
+	@status=0; \
+	for mode in func shift; do \
+	    for corner in ss ff; do \
+	        rm -f build/$($*_LEVEL)/reports/flat_$${mode}_$$corner.txt; \
+	        LEVEL=$($*_LEVEL) BUILD_DIR=build/$($*_LEVEL) CORNER=$${corner^^} MODE=$$mode \
+	            NETLISTS="$($*_NETLISTS)" $(call $*_SPEFS,$$corner) \
+	            REPORT=build/$($*_LEVEL)/reports/flat_$${mode}_$$corner.txt \
+	            $(TIMER_RUN) scripts/flat_timing.tcl > build/$($*_LEVEL)/logs/flat_$${mode}_$$corner.log 2>&1 \
+	            || status=1; \
+	        grep -h '^timing:\|^flat timing:\|^Error' build/$($*_LEVEL)/logs/flat_$${mode}_$$corner.log; \
+	    done; \
+	done; \
+	exit $$status
+
+# Skew, insertion delay and SLVT share from the routed database
+lane-clock-targets top-clock-targets: %-clock-targets:
+	@mkdir -p build/$($*_LEVEL)/reports build/$($*_LEVEL)/logs
+	@status=0; \
+	for corner in SS FF; do \
+	    rm -f build/$($*_LEVEL)/reports/clock_targets_$${corner,,}.txt; \
+	    LEVEL=$($*_LEVEL) BUILD_DIR=build/$($*_LEVEL) CORNER=$$corner $(LAYOUT_ENV_$($*_LEVEL)) \
+	        REPORT=build/$($*_LEVEL)/reports/clock_targets_$${corner,,}.txt \
+	        $(PNR_RUN) scripts/clock_targets.tcl > build/$($*_LEVEL)/logs/clock_targets_$${corner,,}.log 2>&1 \
+	        || status=1; \
+	    grep -h '^clock targets:\|^Error' build/$($*_LEVEL)/logs/clock_targets_$${corner,,}.log; \
+	done; \
+	exit $$status
+
+# Shift through every chain of the final netlist
+lane-scan-shift top-scan-shift: %-scan-shift:
+	@mkdir -p build/$($*_LEVEL)/reports
+	@rm -f build/$($*_LEVEL)/reports/scan_shift.txt
+	python3 scripts/scan_shift_sim.py $($*_LEVEL) $($*_SCAN) --libraries "$(CELL_LIBERTY)" \
+	    --simulator "$(SCAN_SIM_RUN)" --work build/$($*_LEVEL)/scan_shift \
+	    --report build/$($*_LEVEL)/reports/scan_shift.txt
+
+lane-own-checks top-own-checks: %-own-checks:
+	@status=0; \
+	for check in crossings flat-timing clock-targets scan-shift; do \
+	    $(MAKE) --no-print-directory $*-$$check || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------
+# Bad cases of the own checks
+# ----------------------------------------------------------------------
+# Each case must fail as a miss (exit 1 with the miss in the report),
+# not as a check that could not run.
+LATE_CLOCK := LEVEL=$(LANE) BUILD_DIR=build/$(LANE) TOP_MODULE=late_clock \
+              NETLISTS=tests/cases/late_clock/late_clock.v SPEF=tests/cases/late_clock/late_clock.spef \
+              SDC=tests/cases/late_clock/late_clock.sdc
+BAD_DIR    := build/own_checks_bad
+
+.PHONY: own-checks-bad crossings-bad flat-timing-bad clock-targets-bad scan-shift-bad
+own-checks-bad: crossings-bad flat-timing-bad clock-targets-bad scan-shift-bad
+
+crossings-bad:
+	@mkdir -p $(BAD_DIR) && rm -rf $(BAD_DIR)/crossings*
+	@status=0; $(LATE_CLOCK) CORNER=SS REPORT=$(BAD_DIR)/crossings.txt \
+	    $(TIMER_RUN) scripts/crossing_report.tcl > $(BAD_DIR)/crossings.log 2>&1 || status=$$?; \
+	cat $(BAD_DIR)/crossings.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  1 pairs' $(BAD_DIR)/crossings.txt; then \
+	    echo "bad case caught"; \
+	else \
+	    echo "bad case not caught (exit $$status)"; exit 1; \
+	fi
+
+flat-timing-bad:
+	@mkdir -p $(BAD_DIR) && rm -rf $(BAD_DIR)/flat_timing*
+	@status=0; $(LATE_CLOCK) CORNER=FF REPORT=$(BAD_DIR)/flat_timing.txt \
+	    $(TIMER_RUN) scripts/flat_timing.tcl > $(BAD_DIR)/flat_timing.log 2>&1 || status=$$?; \
+	grep '^timing:\|^flat timing:\|^Error' $(BAD_DIR)/flat_timing.log; \
+	if [ $$status -eq 1 ] && grep -q '^flat timing: FAIL hold func FF on clk_half' $(BAD_DIR)/flat_timing.log; then \
+	    echo "bad case caught"; \
+	else \
+	    echo "bad case not caught (exit $$status)"; exit 1; \
+	fi
+
+clock-targets-bad:
+	@mkdir -p $(BAD_DIR) && rm -rf $(BAD_DIR)/clock_targets*
+	@status=0; LEVEL=$(LANE) BUILD_DIR=build/$(LANE) CORNER=SS EDIT=tests/cases/slvt_heavy/flavour_swap.tcl \
+	    REPORT=$(BAD_DIR)/clock_targets.txt $(PNR_RUN) scripts/clock_targets.tcl \
+	    > $(BAD_DIR)/clock_targets.log 2>&1 || status=$$?; \
+	cat $(BAD_DIR)/clock_targets.txt; \
+	if [ $$status -eq 1 ] && grep -q '^$(LANE) .*FAIL$$' $(BAD_DIR)/clock_targets.txt; then \
+	    echo "bad case caught"; \
+	else \
+	    echo "bad case not caught (exit $$status)"; exit 1; \
+	fi
+
+scan-shift-bad:
+	@mkdir -p $(BAD_DIR) && rm -rf $(BAD_DIR)/scan_shift*
+	@status=0; python3 scripts/scan_shift_sim.py scan_skip --netlist tests/cases/scan_skip/scan_skip.v \
+	    --chains tests/cases/scan_skip/scan_chains.txt --clock clk_root --hold scan_en=1 \
+	    --libraries "$(CELL_LIBERTY)" --simulator "$(SCAN_SIM_RUN)" --work $(BAD_DIR)/scan_shift \
+	    --report $(BAD_DIR)/scan_shift.txt || status=$$?; \
+	cat $(BAD_DIR)/scan_shift.txt; \
+	if [ $$status -eq 1 ] && grep -q '^ *1 .*FAIL$$' $(BAD_DIR)/scan_shift.txt \
+	    && grep -q '^ *0 .*PASS$$' $(BAD_DIR)/scan_shift.txt; then \
+	    echo "bad case caught"; \
+	else \
+	    echo "bad case not caught (exit $$status)"; exit 1; \
+	fi

@@ -11,6 +11,35 @@ read_constraints func
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+set block [ord::get_db_block]
+set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Sinks held off the trees
+# ----------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, far
+# ahead of the registers, so their clock pins are taken off clk_root and
+# hung on the register tree once it stands. The divider's flops are the
+# sources of the divided trees and are kept out of the clk_root skew
+# group, because balancing them with the root leaves would make every
+# divided clock one full root tree late at the lanes.
+set held_sinks {}
+if {[info exists held_clock_sinks]} {
+    set root_net [$block findNet $root_clock]
+    foreach iterm [$root_net getITerms] {
+        set inst [$iterm getInst]
+        foreach {kind pattern} $held_clock_sinks {
+            set name [expr {$kind eq "master" ? [[$inst getMaster] getName] : [$inst getName]}]
+            if {[string match $pattern $name]} {
+                lappend held_sinks [list $kind $inst [$iterm getMTerm]]
+                $iterm disconnect
+                break
+            }
+        }
+    }
+    puts "clock tree: [llength $held_sinks] sinks held off $root_clock"
+}
+
 # ----------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------
@@ -24,11 +53,58 @@ clock_tree_synthesis \
 detailed_placement
 estimate_parasitics -placement
 
+# The divider's flops and the muxes' scan inputs go on the port's own
+# net, ahead of the root buffer and of any delay buffer of the root tree.
+proc hang_held_instances {} {
+    global held_sinks root_clock
+    set root_net [[[ord::get_db_block] findBTerm $root_clock] getNet]
+    foreach sink $held_sinks {
+        lassign $sink kind inst mterm
+        if {$kind eq "instance"} {
+            [$inst findITerm [$mterm getName]] connect $root_net
+        }
+    }
+}
+
+if {[llength $held_sinks]} {
+    hang_held_instances
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
+# SRAM clocks
+# ----------------------------------------------------------------------
+# Each SRAM clock pin gets a buffer of its own on the nearest root tree
+# net whose driver is ahead of the mean root leaf by ram_clock_advance and
+# the buffer's delay, which covers the SRAM's hold. The buffer stands at
+# the tap, so the tree sees neither the pin's 25 fF nor the wire to it.
+set ram_buffers {}
+if {[llength $held_sinks]} {
+    set leaves [dict values [dict get [register_latencies] $root_clock]]
+    set target [expr {[mean $leaves] - $ram_clock_advance - $ram_buffer_delay}]
+    set taps [tree_taps $target $clock_tap_window]
+    if {![llength $taps]} {
+        error [format "clock tree: no root tree net within %.0f ps of %.1f ps" [expr {$clock_tap_window / 2}] $target]
+    }
+    foreach sink $held_sinks {
+        lassign $sink kind inst mterm
+        if {$kind ne "master"} continue
+        set iterm [$inst findITerm [$mterm getName]]
+        lassign [nearest_tap $taps $iterm] distance net tap_x tap_y
+        $iterm connect $net
+        lappend ram_buffers [insert_buffer -load_pins [get_pins [$iterm getName /]] -buffer_cell $ram_clock_buffer \
+            -location [list [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]] \
+            -buffer_name ram_clock -net_name ram_clock]
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # ----------------------------------------------------------------------
 # Matching at the crossings
 # ----------------------------------------------------------------------
 # The trees differ in size, so the smaller ones come out earlier. Each
-# gets buffers between its port and its root until its mean latency at
+# gets buffers between its source and its root until its mean latency at
 # the crossing registers is within half a buffer of the latest tree's.
 # The buffers are kept from repair, which would take them out again.
 set pairs [crossing_pairs]
@@ -36,41 +112,118 @@ set means [crossing_means [register_latencies] $pairs]
 set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
 puts "clock tree: matching to $latest"
 
-set block [ord::get_db_block]
-set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set delay_buffers {}
 foreach clock [dict keys $means] {
     if {$clock eq $latest} continue
-    set port [$block findBTerm $clock]
-    lassign [$port getFirstPinLocation] found x y
-    set location [list [expr {double($x) / $dbu - 2.0}] [expr {double($y) / $dbu}]]
+    lassign [clock_source $clock] net x y
+    set location [list [expr {$x - 2.0}] $y]
     set step 0.0
+    set count 0
     while 1 {
         set means [crossing_means [register_latencies] $pairs]
         set gap [expr {[dict get $means $latest] - [dict get $means $clock]}]
-        if {$gap < $step / 2 || [llength $delay_buffers] >= $clock_delay_limit} break
-        set buffer [insert_buffer -net [get_nets $clock] -buffer_cell $clock_delay_buffer \
-                        -location $location -buffer_name ${clock}_delay]
-        lappend delay_buffers $buffer
+        if {$gap < $step / 2 || $count >= $clock_delay_limit} break
+        lappend delay_buffers [insert_buffer -net [get_nets [$net getName]] -buffer_cell $clock_delay_buffer \
+                                   -location $location -buffer_name ${clock}_delay]
+        incr count
+        if {[llength $held_sinks] && $clock eq $root_clock} {
+            hang_held_instances
+        }
         detailed_placement
         estimate_parasitics -placement
         set after [dict get [crossing_means [register_latencies] $pairs] $clock]
         set step [expr {$after - [dict get $means $clock]}]
     }
-    puts [format "clock tree: %s %.1f ps behind %s" $clock $gap $latest]
+    puts [format "clock tree: %s %.1f ps behind %s after %d buffers" $clock $gap $latest $count]
 }
-foreach buffer $delay_buffers {
+
+# ----------------------------------------------------------------------
+# Scan clock taps
+# ----------------------------------------------------------------------
+# In shift mode the clock muxes pass clk_root from their scan input. Left
+# on the port, that input would run the divided trees well ahead of the
+# root leaves and fail hold along the chains, so it moves to the root tree
+# net nearest the mux whose driver is about as late as the divided clock
+# at the mux's functional input.
+foreach sink $held_sinks {
+    lassign $sink kind inst mterm
+    if {$kind ne "instance" || [[$inst getMaster] isSequential]} continue
+    set target [pin_latency [get_pins [$inst getName]/$clock_mux_function_pin]]
+    set window $clock_tap_window
+    while {![llength [set taps [tree_taps $target $window]]]} {
+        set window [expr {2 * $window}]
+        if {$window > 8 * $clock_tap_window} {
+            error [format "clock tree: no root tree net near %.1f ps for %s" $target [$inst getName]]
+        }
+    }
+    set iterm [$inst findITerm [$mterm getName]]
+    $iterm connect [lindex [nearest_tap $taps $iterm] 1]
+    puts [format "clock tree: %s scan clock tapped at %.1f ps" [$inst getName] $target]
+}
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Matching at the lane pins
+# ----------------------------------------------------------------------
+# The builder clocks a lane pin early by the lane's own tree, but it
+# misjudges the root tree's leaves, so the three clocks reach the lanes
+# apart even where the top's registers agree. Each lane pin of an early
+# clock gets delay buffers of its own until the clock's mean at the lane
+# pins is within half a buffer of the latest clock's.
+proc lane_means {} {
+    dict map {clock lanes} [lane_pin_latencies] { mean [dict values $lanes] }
+}
+
+set lane_buffers {}
+if {[info exists lane_instances]} {
+    set means [lane_means]
+    set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
+    foreach clock [dict keys $means] {
+        if {$clock eq $latest} continue
+        set step $lane_buffer_delay
+        set count 0
+        while 1 {
+            set means [lane_means]
+            set gap [expr {[dict get $means $latest] - [dict get $means $clock]}]
+            if {$gap < $step / 2 || $count >= $clock_delay_limit} break
+            foreach lane $lane_instances {
+                set pin [get_pins $lane/$clock]
+                lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+                lappend lane_buffers [insert_buffer -load_pins $pin -buffer_cell $clock_delay_buffer \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                    -buffer_name ${clock}_lane_delay -net_name ${clock}_lane_delay]
+            }
+            incr count
+            detailed_placement
+            estimate_parasitics -placement
+            set step [expr {[dict get [lane_means] $clock] - [dict get $means $clock]}]
+        }
+        puts [format "clock tree: %s lane pins %.1f ps behind %s after %d buffers each" $clock $gap $latest $count]
+    }
+}
+
+foreach buffer [concat $ram_buffers $delay_buffers $lane_buffers] {
     set_dont_touch $buffer
 }
-puts "clock tree: [llength $delay_buffers] delay buffers"
+puts "clock tree: [llength $delay_buffers] delay buffers at the sources, [llength $lane_buffers] at lane pins"
 
 # ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------
 set crossing [report_clock_trees $build_dir/reports/cts_trees.txt]
 report_clock_skew > $build_dir/reports/cts_skew.txt
+if {[info exists lane_instances]} {
+    set lanes [report_lane_clocks $build_dir/reports/cts_lane_clocks.txt]
+    puts [format "clock tree: lane pins within %.1f ps" $lanes]
+    set crossing [expr {max($crossing, $lanes)}]
+}
 if {$crossing > $crossing_skew} {
-    error [format "clock tree: crossings differ by %.1f ps, over %.1f" $crossing $crossing_skew]
+    set message [format "clock tree: crossings differ by %.1f ps, over %.1f" $crossing $crossing_skew]
+    if {[info exists crossing_check] && $crossing_check eq "report"} {
+        puts $message
+    } else {
+        error $message
+    }
 }
 
 save_stage 7_cts

@@ -28,18 +28,20 @@ proc read_physical {} {
 # With several corners, each is read as a corner of its own. The fast
 # RVT XOR and XNOR views carry an arc that the slow ones lack, which the
 # timer names once as it builds the graph. The graph is built here, so
-# that only the constraints' own warnings stop a stage.
+# that only the constraints' own warnings stop a stage. The SRAM has a
+# typical view only, which serves every corner.
 proc read_timing {corners} {
     global ram_lib level dont_use_cells
     set several [expr {[llength $corners] > 1}]
     if {$several} {
-        if {$level eq "bwdet_top"} {
-            error "timing: the top has only the slow view of the lane, so it is timed one corner at a time"
-        }
         define_corners {*}$corners
     }
     foreach corner $corners {
-        foreach lib [kit_libs $corner] {
+        set libs [kit_libs $corner]
+        if {$level eq "bwdet_top"} {
+            lappend libs $ram_lib [block_lib $corner]
+        }
+        foreach lib $libs {
             if {$several} {
                 read_liberty -corner $corner $lib
             } else {
@@ -47,14 +49,17 @@ proc read_timing {corners} {
             }
         }
     }
-    if {$level eq "bwdet_top"} {
-        read_liberty $ram_lib
-        read_liberty $::env(BLOCK_LIB)
-    }
     set_dont_use $dont_use_cells
     if {$several} {
         report_worst_slack -max
     }
+}
+
+# Timing view of the lane for a corner
+proc block_lib {corner} {
+    global lane_cell
+    set name [dict get {SS slow FF fast TT typical} $corner]
+    return $::env(BLOCK_VIEWS)/${lane_cell}_$name.lib
 }
 
 # A constraint that matches nothing only warns, so any warning while the
@@ -104,11 +109,14 @@ proc read_constraints_on_tree {mode {parasitics placement}} {
 
 # Unconstrained endpoints, ports without delays, unclocked registers and
 # loops stop the stage. Before stitching, the scan inputs of the flops
-# are open and left out.
+# are open and left out. Behind the tree the timer also names the input
+# ports that drive nothing (unused AHB address and data bits), which are
+# left out too.
 proc check_constraints {{scan_open 0}} {
     utl::teeStringBegin
     check_setup -verbose
     set messages [utl::teeStringEnd]
+    set block [ord::get_db_block]
     set gaps {}
     set header ""
     foreach line [split $messages \n] {
@@ -117,9 +125,13 @@ proc check_constraints {{scan_open 0}} {
             set header $line
             continue
         }
+        set item [string trim $line]
         if {$scan_open && [string match "*unconstrained endpoints*" $header]
-            && [string match */SI [string trim $line]]} continue
-        lappend gaps "$header [string trim $line]"
+            && [string match */SI $item]} continue
+        set port [$block findBTerm $item]
+        if {[string match "*unconstrained endpoints*" $header] && $port ne "NULL"
+            && [$port getIoType] eq "INPUT" && ![llength [[$port getNet] getITerms]]} continue
+        lappend gaps "$header $item"
     }
     if {[llength $gaps]} {
         error "constraints: check_setup finds [llength $gaps] gaps, first: [lindex $gaps 0]"

@@ -186,6 +186,34 @@ set track_pitch  {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set track_offset {M4 0.012 M5 0.012 M6 0.016 M7 0.016}
 set placed_pins {}
 
+# On the layers named in pin_strap_layers the supply straps run out to
+# the die edge, each pair a strap width and spacing apart, from the core's
+# origin plus the offset. A pin on the side edges that would touch a pair
+# goes to the nearer side of it, onto the next track.
+proc clear_of_straps {layer y} {
+    global core_straps core_margin track_pitch track_offset pin_strap_layers
+    if {![info exists pin_strap_layers] || $layer ni $pin_strap_layers} {
+        return $y
+    }
+    set strap   [dict get $core_straps $layer]
+    set width   [dict get $strap width]
+    set spacing [dict get $strap spacing]
+    set pitch   [dict get $strap pitch]
+    set first   [expr {$core_margin + [dict get $strap offset]}]
+    set pair    [expr {round(($y - $first - ($width + $spacing) / 2) / $pitch)}]
+    set low     [expr {$first + $pair * $pitch - $width / 2 - 0.1}]
+    set high    [expr {$first + $pair * $pitch + 1.5 * $width + $spacing + 0.1}]
+    if {$y <= $low || $y >= $high} {
+        return $y
+    }
+    set track  [dict get $track_pitch $layer]
+    set offset [dict get $track_offset $layer]
+    if {$y - $low < $high - $y} {
+        return [expr {$offset + floor(($low - $offset) / $track) * $track}]
+    }
+    return [expr {$offset + ceil(($high - $offset) / $track) * $track}]
+}
+
 foreach {edge layer from to patterns} $pin_sides {
     set names  [ordered_ports $patterns]
     set pitch  [dict get $track_pitch $layer]
@@ -199,8 +227,8 @@ foreach {edge layer from to patterns} $pin_sides {
         set along [expr {$first + ($index + 0.5) * $step}]
         set along [expr {$offset + round(($along - $offset) / $pitch) * $pitch}]
         switch $edge {
-            left   { set location [list 0 [expr {$die_height - $along}]] }
-            right  { set location [list $die_width [expr {$die_height - $along}]] }
+            left   { set location [list 0 [clear_of_straps $layer [expr {$die_height - $along}]]] }
+            right  { set location [list $die_width [clear_of_straps $layer [expr {$die_height - $along}]]] }
             top    { set location [list $along $die_height] }
             bottom { set location [list $along 0] }
         }
@@ -222,8 +250,12 @@ if {[llength $unplaced]} {
 # ----------------------------------------------------------------------
 # Macros and keep-outs
 # ----------------------------------------------------------------------
+# The router reaches a block's pins only on the tracks of their layer.
+# The lane and the SRAM have their M4 pins a whole number of tracks from
+# their origin, so each goes down to the next multiple of the pitch.
 if {[info exists macro_places]} {
     foreach {instance x y orientation} $macro_places {
+        set y [expr {floor($y / $macro_track_pitch + 1e-6) * $macro_track_pitch}]
         place_macro -macro_name $instance -location [list $x $y] -orientation $orientation -exact
         [[ord::get_db_block] findInst $instance] setPlacementStatus FIRM
     }

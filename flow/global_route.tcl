@@ -25,8 +25,13 @@ estimate_parasitics -global_routing
 report_clock_slack $build_dir/reports/groute_setup.txt max $slow
 report_clock_slack $build_dir/reports/groute_hold.txt min $fast
 
-repair_design
-repair_timing -setup -setup_margin $setup_margin
+set buffering [expr {[info exists route_repair_buffering] ? $route_repair_buffering : 1}]
+if {$buffering} {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+} else {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 

@@ -147,8 +147,12 @@ proc register_latencies {} {
 # {launch_clock capture_clock launch_pin capture_pin}
 proc crossing_pairs {} {
     set pairs {}
-    foreach launch [all_clocks] {
-        foreach capture [all_clocks] {
+    set clocks [all_clocks]
+    if {[info exists ::related_clocks]} {
+        set clocks [get_clocks $::related_clocks]
+    }
+    foreach launch $clocks {
+        foreach capture $clocks {
             if {$launch eq $capture} continue
             set ends [find_timing_paths -from $launch -to $capture -path_delay max \
                           -group_path_count 1000000 -endpoint_path_count 100 -unique_paths_to_endpoint]
@@ -156,6 +160,7 @@ proc crossing_pairs {} {
                 set start [get_property $path_end startpoint]
                 set end   [get_property $path_end endpoint]
                 if {[get_property $start is_port] || [get_property $end is_port]} continue
+                if {[string match ICG* [get_property [get_property $end instance] ref_name]]} continue
                 set start_clock_pin [get_full_name [get_pins -of_objects [get_property $start instance] -filter "name == CLK"]]
                 set end_clock_pin   [get_full_name [get_pins -of_objects [get_property $end instance] -filter "name == CLK"]]
                 dict set pairs [list [get_name $launch] [get_name $capture] $start_clock_pin $end_clock_pin] 1
@@ -224,4 +229,118 @@ proc report_clock_trees {file} {
     }
     close $out
     return $worst
+}
+
+# Net of a clock's source and its place in um, the port for a clock of
+# the port and the driver's output for a generated clock
+proc clock_source {name} {
+    set block [ord::get_db_block]
+    set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set source [lindex [get_property [get_clocks $name] sources] 0]
+    if {[get_property $source is_port]} {
+        set bterm [$block findBTerm [get_full_name $source]]
+        lassign [$bterm getFirstPinLocation] found x y
+        set net [$bterm getNet]
+    } else {
+        set iterm [sta::sta_to_db_pin $source]
+        lassign [$iterm getAvgXY] found x y
+        set net [$iterm getNet]
+    }
+    list $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+}
+
+# Nets of a tree, found from its root net through the tree's buffers
+proc tree_nets {root} {
+    global clock_buffers clock_root_buffer clock_delay_buffer
+    set cells [concat $clock_buffers $clock_root_buffer $clock_delay_buffer]
+    set nets [list $root]
+    set found {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        lappend found $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ni $cells} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Root tree nets whose driver lies within the window around a latency,
+# with the driver's place in database units
+proc tree_taps {target window} {
+    global root_clock
+    set taps {}
+    foreach net [tree_nets [[[ord::get_db_block] findBTerm $root_clock] getNet]] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {abs([pin_latency [get_pins [$driver getName /]]] - $target) > $window / 2} continue
+        lassign [$driver getAvgXY] found x y
+        lappend taps [list $net $x $y]
+    }
+    return $taps
+}
+
+# Tap of a list nearest to a pin, as {distance net x y}
+proc nearest_tap {taps iterm} {
+    lassign [$iterm getAvgXY] found x y
+    lindex [lsort -real -index 0 [lmap tap $taps {
+        lassign $tap net tap_x tap_y
+        list [expr {abs($tap_x - $x) + abs($tap_y - $y)}] $net $tap_x $tap_y
+    }]] 0
+}
+
+proc pin_latency {pin} {
+    expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}
+}
+
+# Latency of each lane clock pin, by clock
+proc lane_pin_latencies {} {
+    global lane_instances lane_clock_pins
+    set latencies {}
+    foreach clock $lane_clock_pins {
+        foreach lane $lane_instances {
+            dict set latencies $clock $lane [pin_latency [get_pins $lane/$clock]]
+        }
+    }
+    return $latencies
+}
+
+# Clock arrival at each lane's pins and the spread among its clocks, then
+# the SRAM clock pins against the mean root leaf. Returns the widest
+# spread at a lane.
+proc report_lane_clocks {file} {
+    global lane_instances lane_clock_pins ram_cell root_clock
+    set latencies [lane_pin_latencies]
+    set out [open $file w]
+    puts $out [format "%-8s %s %9s" lane [join [lmap clock $lane_clock_pins {format %9s $clock}]] spread_ps]
+    set widest 0.0
+    foreach lane $lane_instances {
+        set values [lmap clock $lane_clock_pins { dict get $latencies $clock $lane }]
+        set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        set widest [expr {max($widest, $spread)}]
+        puts $out [format "%-8s %s %9.1f" $lane [join [lmap value $values {format %9.1f $value}]] $spread]
+    }
+    puts $out [format "\nwidest spread at a lane %.1f ps" $widest]
+
+    set leaves [mean [dict values [dict get [register_latencies] $root_clock]]]
+    set rams {}
+    foreach pin [get_pins -hierarchical */clk] {
+        if {[get_property [get_property $pin instance] ref_name] ne $ram_cell} continue
+        lappend rams [expr {$leaves - [pin_latency $pin]}]
+    }
+    if {[llength $rams]} {
+        puts $out [format "\nSRAM clock pins ahead of the mean %s leaf (%.1f ps): %.1f to %.1f ps, mean %.1f ps" \
+                       $root_clock $leaves [tcl::mathfunc::min {*}$rams] [tcl::mathfunc::max {*}$rams] [mean $rams]]
+        puts [format "clock tree: SRAM clocks %.1f to %.1f ps ahead of the %s leaves" \
+                  [tcl::mathfunc::min {*}$rams] [tcl::mathfunc::max {*}$rams] $root_clock]
+    }
+    close $out
+    return $widest
 }

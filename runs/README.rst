@@ -97,8 +97,29 @@ level's own cells, from the placement log.
      - --
      - --
      - 43,197 with lanes and SRAMs
+   * - r2
+     - 4e46faf
+     - top
+     - global route, trees built
+     - -199.9 (clk_root)
+     - -379.2
+     - +5.7 (FF)
+     - 0
+     - --
+     - 65,979 with lanes and SRAMs
+   * - r2
+     - 4e46faf
+     - top
+     - detailed route, extracted
+     - -172.9 (clk_root)
+     - -324.7
+     - -15.9 (FF)
+     - 0
+     - 0
+     - 65,979 with lanes and SRAMs
 
 Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
-``r1_lane_route.rst``, ``t1_pair_engine_pipeline.rst``. The figures that
+``r1_lane_route.rst``, ``t1_pair_engine_pipeline.rst``,
+``r2_top_route.rst``. The figures that
 the sign-off command compares with its own are in ``signoff.csv``, written
 by ``signoff run --record``.

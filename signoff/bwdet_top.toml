@@ -12,7 +12,7 @@ patience = 4
 # ----------------------------------------------------------------------
 [files]
 synth = "build/bwdet_top/synth/bwdet_top.v"
-def   = "build/bwdet_top/final/bwdet_top.def"
+def   = "build/bwdet_top/10_route.def"
 gds   = "build/bwdet_top/final/bwdet_top.gds"
 
 # ----------------------------------------------------------------------
@@ -35,9 +35,9 @@ model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "bwdet_lane"
-lef  = "build/bwdet_lane/views/bwdet_lane.lef"
+lef  = "build/bwdet_lane/final/bwdet_lane.lef"
 gds  = "build/bwdet_lane/final/bwdet_lane.gds"
-lib  = { slow = "build/bwdet_lane/views/bwdet_lane_slow.lib", typical = "build/bwdet_lane/views/bwdet_lane_typical.lib", fast = "build/bwdet_lane/views/bwdet_lane_fast.lib" }
+lib  = { slow = "build/bwdet_lane/final/bwdet_lane_slow.lib", typical = "build/bwdet_lane/final/bwdet_lane_typical.lib", fast = "build/bwdet_lane/final/bwdet_lane_fast.lib" }
 
 # ----------------------------------------------------------------------
 # Scan

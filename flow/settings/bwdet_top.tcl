@@ -75,6 +75,13 @@ set centre_height 16.2
 set tap_distance 25.0
 set macro_halo   1.0
 
+# M4 track pitch, on which the lanes and SRAMs are placed
+set macro_track_pitch 0.048
+
+# The M6 supply pins reach the west and east edges, so the M6 signal
+# pins there keep clear of them.
+set pin_strap_layers M6
+
 # ----------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------
@@ -142,3 +149,70 @@ set sync_first_stages {*sync_stage1*}
 set place_density 0.62
 set max_fanout    24
 set setup_margin  0
+
+# ----------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------
+# Skew bound of each tree, slew aim at the registers at SS, and the most
+# that the three radio clocks may differ by at a lane's pins or across a
+# crossing, all in ps
+set clock_wire_layer  M5
+set clock_max_skew    40
+set clock_max_slew    50
+set crossing_skew     30
+set clock_delay_limit 24
+
+# hclk is asynchronous to the radio clocks, so its crossings are left
+# out of the matching.
+set root_clock      clk_root
+set related_clocks  {clk_root clk_half clk_qtr}
+set lane_clock_pins {clk_root clk_half clk_qtr}
+
+# The quarter tree reaches the edge strips over the lanes, where it can
+# place no buffer, and its own skew alone can pass the crossing limit. A
+# miss is reported and the stage goes on, so that the routed timing shows
+# what it costs.
+set crossing_check report
+
+# The SRAMs, the divider's flops and the scan inputs of the clock muxes
+# stay off the root tree while it is built, each given as a master or
+# instance name pattern.
+set held_clock_sinks {
+    master   fakeram7_256x32
+    instance u_clock_divider.*
+    instance u_half_mux.*
+    instance u_qtr_mux.*
+}
+
+# Input of the clock muxes that takes the divided clock
+set clock_mux_function_pin A1
+
+# SRAM clock pins sit this far ahead of the root leaves, each behind a
+# buffer on a tree net whose driver lies within the tap window around
+# that advance and the buffer's delay
+set ram_clock_advance 70
+set ram_clock_buffer  BUFx4_ASAP7_75t_L
+set ram_buffer_delay  80
+set clock_tap_window  40
+
+# Delay of a buffer put in front of a lane pin, as the first guess of the
+# step by which the pin is matched
+set lane_buffer_delay 30
+
+# ----------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------
+set repair_corners      {SS FF}
+set hold_margin         5
+set hold_buffer_percent 40
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+set route_adjustment 0.25
+
+# On the first routes the top is repaired by sizing alone, and only hold
+# gets new buffers. Buffering there took 13,000 cells, most of them on
+# nets over the lanes that broke no limit, and the spine then overflowed
+# by 930 tracks.
+set route_repair_buffering 0
