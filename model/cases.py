@@ -14,7 +14,8 @@ from .top import (ACTION_BUS_RESET, ACTION_RADIO_RESET, ACTION_READ,
                   ACTION_WRITE, CLOSE_DELAY, ID_VALUE, REG_CTRL, REG_DROPS,
                   REG_ID, REG_LINK_CFG, REG_LTF_CFG, REG_SEARCHES,
                   REG_STATUS, REG_STF_CFG, REG_TAGS, REG_TRACK_CFG,
-                  SEARCH_INSTANTS, ScheduleEntry)
+                  SEARCH_INSTANTS, Config, ScheduleEntry, Top, channel_of, pair_score,
+                  reduce_sum, word_fields)
 
 # ----------------------------------------------------------------------
 # Timing of a scene
@@ -44,6 +45,7 @@ class Case:
     lane_config: dict = field(default_factory=dict)
     notes: list = field(default_factory=list)
     noise_rms: float = 12.0
+    settings: dict = field(default_factory=dict)
 
 
 def after(ppdu):
@@ -780,3 +782,542 @@ def case_lane_arm_timer():
                         "subchannel, at 1, and one completion after it ran "
                         "out.")
     return case
+
+
+# ----------------------------------------------------------------------
+# Top cases at the margins of the decisions
+# ----------------------------------------------------------------------
+
+def top_scene(name, ppdus, description, settings=None, schedule=(), **options):
+    """Top case that programs settings during the warm-up and reads the
+    counters and STATUS at its end."""
+    end = max(ppdu.ltf_end for ppdu in ppdus) + TAIL
+    writes = []
+    if settings:
+        base = Config().registers()
+        wanted = replace(Config(), **settings).registers()
+        writes = [ScheduleEntry(PROGRAM_AT + offset, ACTION_WRITE, address,
+                                wanted[address])
+                  for offset, address in enumerate(
+                      address for address in sorted(wanted)
+                      if wanted[address] != base[address])]
+    case = Case(name, "top", end, ppdus, description,
+                schedule=writes + list(schedule),
+                settings=dict(settings or {}), **options)
+    return with_end_reads(case)
+
+
+def with_end_reads(case, status=True):
+    """Read checks of the counters, and of STATUS unless a test of the case
+    changes sync_mismatch, six to three instants before the end."""
+    addresses = (REG_DROPS, REG_TAGS, REG_SEARCHES)
+    if status:
+        addresses += (REG_STATUS,)
+    case.schedule = case.schedule + [
+        ScheduleEntry(case.instants - 6 + offset, ACTION_READ, address, None)
+        for offset, address in enumerate(addresses)]
+    return case
+
+
+def top_stimulus(case):
+    return pack(render(case.ppdus, case.instants, noise_rms=case.noise_rms,
+                       seed=case.noise_seed))
+
+
+def search_inputs(case):
+    """Trigger, SRAM contents and configuration at every search start."""
+    top = Top()
+    snapshots = []
+    start = top._start
+
+    def recording(trigger, instant):
+        snapshots.append((trigger, [list(words) for words in top.words],
+                          top.config))
+        start(trigger, instant)
+
+    top._start = recording
+    writes = {}
+    for entry in case.schedule:
+        if entry.action == ACTION_WRITE:
+            writes.setdefault(entry.instant, []).append(entry)
+    for instant, samples in enumerate(top_stimulus(case).tolist()):
+        for entry in writes.get(instant, []):
+            top.set_config(top.config.write(entry.arg1, entry.arg2))
+        top.step(instant, samples)
+    return snapshots
+
+
+def operands(words, trigger, sub, floor):
+    start = (trigger.t0 - 129) & 0xFF
+    length = ((trigger.tlast - trigger.t0) & 0xFF) + 132
+    return [max(word_fields(words[sub][(start + n) & 0xFF])[2] - floor, 0)
+            for n in range(length)]
+
+
+def pair_terms(snapshot, a, b, floor):
+    """Best correlation S* and Pa + Pb of a pair at a given mf_floor."""
+    trigger, words, _ = snapshot
+    va, vb = (operands(words, trigger, sub, floor) for sub in (a, b))
+    shift = 0
+    if trigger.mask >> a & 1 and trigger.mask >> b & 1:
+        shift = (trigger.times[b] - trigger.times[a]) & 0xFF
+        shift = shift - 256 if shift > 127 else shift
+    return (pair_score(va, vb, shift),
+            sum(v * v for v in va) + sum(v * v for v in vb))
+
+
+def cfo_terms(snapshot, a, b):
+    """Real and imaginary part of A * conj(B) of the reduced lag-64 sums."""
+    trigger, words, _ = snapshot
+    sums = []
+    for sub in (a, b):
+        end = trigger.times[sub] if trigger.mask >> sub & 1 else trigger.t0
+        xi = xq = 0
+        for n in range(64):
+            lag_i, lag_q, _ = word_fields(words[sub][(end - n) & 0xFF])
+            xi += lag_i
+            xq += lag_q
+        sums.append(reduce_sum(xi, xq))
+    (ai, aq), (bi, bq) = sums
+    return ai * bi + aq * bq, aq * bi - ai * bq
+
+
+def margin_pair(name, kind, offset, ppdus, settings, description, lost="none",
+                **options):
+    """The _at case keeps the scene's tags, the _over case loses them."""
+    if offset:
+        ppdus = [replace(ppdu, expect=lost) for ppdu in ppdus]
+    case = top_scene(f"{name}_{'at' if offset == 0 else 'over'}", ppdus,
+                     description, settings, **options)
+    case.notes.append(f"{kind} " + ", ".join(f"{key} {value}" for key, value
+                                              in sorted(settings.items())))
+    return case
+
+
+# Link ratio and floor: the floor is chosen so that 32 * S* lies just above
+# a multiple of Pa + Pb, which leaves the score test with the least slack.
+# Pairs other than 14-15 put the margin on other pair units.
+LINK_PAIRS = {(14, 15): "link_ratio", (0, 2): "link_ratio_0_2",
+              (8, 12): "link_ratio_8_12", (1, 7): "link_ratio_1_7",
+              (2, 9): "link_ratio_2_9", (3, 8): "link_ratio_3_8",
+              (9, 12): "link_ratio_9_12", (10, 11): "link_ratio_10_11",
+              (6, 7): "link_ratio_6_7", (0, 1): "link_ratio_0_1",
+              (2, 3): "link_ratio_2_3", (4, 5): "link_ratio_4_5",
+              (8, 9): "link_ratio_8_9", (12, 13): "link_ratio_12_13"}
+
+
+def link_scene(pair=(14, 15), settings=None):
+    rng = np.random.default_rng(1101)
+    extra = 0 if pair == (14, 15) else 16 * pair[0] + pair[1]
+    # Seed 11046 gives an early event on 3, 64 instants before the L-LTF end
+    if pair == (2, 3):
+        extra += 300
+    ppdu = Ppdu(FIRST_START, pair, channel=channel_of(pair), snr_db=10,
+                cfo_hz=small_cfo(rng), seed=11011 + extra,
+                label=f"40 MHz on {pair[0]}-{pair[1]} at 10 dB SNR"
+                if channel_of(pair)[1] == 2 else
+                f"{pair[0]} and {pair[1]} at 10 dB SNR")
+    return top_scene(LINK_PAIRS[pair], [ppdu], "", settings,
+                     noise_seed=1102 + extra)
+
+
+@lru_cache
+def link_margin(pair=(14, 15)):
+    snapshot = search_inputs(link_scene(pair))[0]
+    best = None
+    for floor in range(0, 200):
+        score, power = pair_terms(snapshot, *pair, floor)
+        if power == 0 or score <= 0:
+            continue
+        ratio = 32 * score // power
+        slack = (32 * score - ratio * power) / max(ratio * power, 1)
+        if 3 <= ratio <= 30 and (best is None or slack < best[0]):
+            best = (slack, floor, ratio)
+    return best[1], best[2]
+
+
+def case_link_ratio(offset, pair=(14, 15)):
+    floor, ratio = link_margin(pair)
+    settings = {"mf_floor": floor, "link_ratio": ratio + offset}
+    case = link_scene(pair, settings)
+    if pair[1] == pair[0] + 1 and pair[0] % 2 == 0:
+        shape = f"40 MHz PPDU at 10 dB SNR on lane {pair[0] // 2}"
+    else:
+        shape = (f"PPDU on subchannels {pair[0]} and {pair[1]} alone at "
+                 "10 dB SNR")
+    return margin_pair(
+        LINK_PAIRS[pair], "link", offset, case.ppdus, settings,
+        f"{shape} with mf_floor {floor} and link_ratio {ratio + offset}, "
+        + ("equal to" if offset == 0 else "one above")
+        + " the pair score 32 * S* / (Pa + Pb), so that "
+        + ("both are tagged together." if offset == 0 else
+           "each subchannel is tagged alone."), lost="split",
+        noise_seed=case.noise_seed)
+
+
+def floor_scene(settings=None):
+    rng = np.random.default_rng(1111)
+    ppdu = Ppdu(FIRST_START, (4, 5), snr_db=14, cfo_hz=small_cfo(rng),
+                seed=11111, label="40 MHz on 4-5 at 14 dB SNR")
+    return top_scene("mf_floor", [ppdu], "", settings, noise_seed=1112)
+
+
+@lru_cache
+def floor_margin():
+    snapshot = search_inputs(floor_scene())[0]
+    ratio = Config().link_ratio
+    for floor in range(Config().mf_floor, 255):
+        score, power = pair_terms(snapshot, 4, 5, floor + 1)
+        if not (score > 0 and 32 * score >= ratio * power):
+            return floor
+    raise RuntimeError("mf_floor: the pair never unlinks")
+
+
+def case_mf_floor(offset):
+    floor = floor_margin() + offset
+    case = floor_scene({"mf_floor": floor})
+    return margin_pair(
+        "mf_floor", "floor", offset, case.ppdus, {"mf_floor": floor},
+        f"40 MHz PPDU at 14 dB SNR with mf_floor {floor}, "
+        + ("the highest floor at which" if offset == 0 else
+           "one above the highest floor at which")
+        + " its pair passes the score test at link_ratio 11.",
+        lost="split", noise_seed=1112)
+
+
+# Two networks whose L-LTFs end two instants apart, so that one trigger
+# holds both and only the CFO test keeps them apart. Networks of one
+# subchannel each put the margin on a single pair.
+CFO_NETWORKS = {((8, 9), (10, 11)): "cfo_tol", ((12,), (15,)): "cfo_tol_12_15",
+                ((8,), (13,)): "cfo_tol_8_13", ((1,), (2,)): "cfo_tol_1_2",
+                ((4,), (6,)): "cfo_tol_4_6", ((0,), (3,)): "cfo_tol_0_3"}
+
+# Networks at a high SNR, where the input gain takes its upper bits
+CFO_SNR = {((4,), (6,)): 36}
+
+
+def network_label(group, offset_hz):
+    width = 20 * len(group)
+    where = f"{group[0]}-{group[-1]}" if len(group) > 1 else f"{group[0]}"
+    return f"{width} MHz on {where} at {offset_hz / 1e3:+.0f} kHz"
+
+
+def cfo_scene(networks, offset_hz, settings=None):
+    first, second = networks
+    extra = 0 if len(first) > 1 else 16 * first[0] + second[0]
+    snr_db = CFO_SNR.get(networks, 20)
+    ppdus = [Ppdu(FIRST_START, first, snr_db=snr_db, cfo_hz=offset_hz,
+                  seed=11211 + extra, label=network_label(first, offset_hz)),
+             Ppdu(FIRST_START + 2, second, snr_db=snr_db, cfo_hz=-offset_hz,
+                  seed=11212 + extra, label=network_label(second, -offset_hz))]
+    return top_scene(CFO_NETWORKS[networks], ppdus, "", settings,
+                     noise_seed=1122 + extra)
+
+
+def cross_tolerance(snapshot, networks):
+    """Smallest cfo_tol at which a pair across the two networks links, and
+    the relative slack of that pair."""
+    config = snapshot[2]
+    best = None
+    for a in networks[0]:
+        for b in networks[1]:
+            score, power = pair_terms(snapshot, a, b, config.mf_floor)
+            if not (score > 0 and 32 * score >= config.link_ratio * power):
+                continue
+            product_i, product_q = cfo_terms(snapshot, a, b)
+            if product_i <= 0:
+                continue
+            tolerance = -(-4 * abs(product_q) // product_i)
+            slack = (tolerance * product_i - 4 * abs(product_q)) / product_i
+            if best is None or (tolerance, slack) < best:
+                best = (tolerance, slack)
+    return best
+
+
+@lru_cache
+def cfo_margin(networks=((8, 9), (10, 11))):
+    best = None
+    for offset_hz in range(12000, 40001, 2000):
+        snapshots = search_inputs(cfo_scene(networks, offset_hz))
+        found = snapshots and cross_tolerance(snapshots[0], networks)
+        if not found or not 1 <= found[0] <= 15:
+            continue
+        if best is None or found[1] < best[1]:
+            best = (offset_hz, found[1], found[0])
+    return best[0], best[2]
+
+
+def case_cfo_tol(offset, networks=((8, 9), (10, 11))):
+    offset_hz, tolerance = cfo_margin(networks)
+    settings = {"cfo_tol": tolerance - offset}
+    case = cfo_scene(networks, offset_hz, settings)
+    widths = {20 * len(group) for group in networks}
+    kind = "40 MHz networks" if widths == {40} else "20 MHz networks"
+    if networks in CFO_SNR:
+        kind += f" at {CFO_SNR[networks]} dB SNR"
+    merged = 20 * channel_of(networks[0] + networks[1])[1]
+    case = margin_pair(
+        CFO_NETWORKS[networks], "cfo", offset, case.ppdus, settings,
+        f"Two {kind} at +{offset_hz / 1e3:.0f} and "
+        f"-{offset_hz / 1e3:.0f} kHz with L-LTF ends two instants apart and "
+        f"cfo_tol {tolerance - offset}, "
+        + ("the smallest tolerance at which they merge into one "
+           f"{merged} MHz tag." if offset == 0 else
+           "one below the tolerance at which they merge."),
+        lost="tag", noise_seed=case.noise_seed)
+    if offset == 0:
+        case.ppdus = [replace(ppdu, expect="merged") for ppdu in case.ppdus]
+    return case
+
+
+# Lone 20 MHz PPDUs on every subchannel in turn, each found by a search
+# of its own
+def case_lone_sweep():
+    rng = np.random.default_rng(1171)
+    order = [int(sub) for sub in rng.permutation(16)]
+    ppdus = [Ppdu(FIRST_START + 60 * index, (sub,), cfo_hz=small_cfo(rng),
+                  seed=11710 + sub, label=f"20 MHz on {sub}")
+             for index, sub in enumerate(order)]
+    return top_scene("lone_sweep", ppdus,
+                     "One lone 20 MHz PPDU on each subchannel, with L-LTF "
+                     "ends 60 instants apart.", noise_seed=1172)
+
+
+def lane_copy(case, lane, **changes):
+    """Lane view of a top scene, for the lane model's margin searches."""
+    lane_fields = vars(LaneConfig())
+    settings = {key: value for key, value in case.settings.items()
+                if key in lane_fields}
+    config = lane_settings(**{**settings, **changes})
+    return replace(case, kind="lane", lane=lane, lane_config=config,
+                   schedule=[entry for entry in case.schedule
+                             if entry.action == ACTION_RADIO_RESET])
+
+
+LTF_SCENES = {(7, 20): "ltf_thresh", (4, 36): "ltf_thresh_strong",
+              (0, 20): "ltf_thresh_0", (3, 20): "ltf_thresh_3",
+              (10, 20): "ltf_thresh_10", (13, 20): "ltf_thresh_13"}
+
+
+def top_ltf_scene(sub=7, snr_db=20, settings=None):
+    rng = np.random.default_rng(1131)
+    extra = 0 if (sub, snr_db) == (7, 20) else 16 * snr_db + sub
+    ppdu = Ppdu(FIRST_START, (sub,), snr_db=snr_db, cfo_hz=small_cfo(rng),
+                seed=11311 + extra, label=f"20 MHz on {sub}"
+                + (f" at {snr_db} dB SNR" if extra else ""))
+    return top_scene(LTF_SCENES[(sub, snr_db)], [ppdu], "", settings,
+                     noise_seed=1132 + extra)
+
+
+@lru_cache
+def top_lower_peak(sub=7, snr_db=20):
+    history = lane_history(lane_copy(top_ltf_scene(sub, snr_db), sub // 2))
+    return min(event[2] for step in history for event in step.events)
+
+
+def case_top_ltf_thresh(offset, sub=7, snr_db=20):
+    threshold = top_lower_peak(sub, snr_db) + offset
+    case = top_ltf_scene(sub, snr_db, {"ltf_thresh": threshold})
+    return margin_pair(
+        LTF_SCENES[(sub, snr_db)], "threshold", offset, case.ppdus,
+        {"ltf_thresh": threshold},
+        f"20 MHz PPDU on lane {sub // 2}"
+        + (f" at {snr_db} dB SNR" if snr_db != 20 else "")
+        + f" with ltf_thresh {threshold}, "
+        + ("equal to" if offset == 0 else "one above")
+        + " the lower of its two L-LTF peaks.", noise_seed=case.noise_seed)
+
+
+def top_stf_len_scene(settings=None):
+    rng = np.random.default_rng(1141)
+    ppdu = TrimmedPpdu(FIRST_START, (2,), cfo_hz=small_cfo(rng), seed=11411,
+                       stf_kept=100, label="20 MHz on 2 with 100 L-STF samples")
+    return top_scene("stf_len", [ppdu], "", settings, noise_seed=1142)
+
+
+def stf_settings(**changes):
+    config = replace(Config(), **changes)
+    return {"stf_ratio": config.stf_ratio, "stf_min_len": config.stf_min_len,
+            "stf_energy_min": config.stf_energy_min}
+
+
+@lru_cache
+def top_plateau():
+    case = lane_copy(top_stf_len_scene(), 1, stf_min_len=255)
+    return max(max(step.runs) for step in lane_history(case))
+
+
+def case_top_stf_len(offset):
+    length = top_plateau() + offset
+    settings = stf_settings(stf_min_len=length)
+    case = top_stf_len_scene(settings)
+    return margin_pair(
+        "stf_len", "plateau", offset, case.ppdus, settings,
+        f"20 MHz PPDU on lane 1 whose L-STF is cut to 100 samples, with "
+        f"stf_min_len {length}, "
+        + ("equal to" if offset == 0 else "one above")
+        + " its longest plateau.", noise_seed=1142)
+
+
+def top_stf_ratio_scene(settings=None):
+    rng = np.random.default_rng(1151)
+    ppdu = Ppdu(FIRST_START, (9,), cfo_hz=small_cfo(rng), seed=11511,
+                label="20 MHz on 9")
+    return top_scene("stf_ratio", [ppdu], "", settings, noise_seed=1152)
+
+
+@lru_cache
+def top_highest_ratio():
+    return max(ratio for ratio in range(16)
+               if detects(lane_copy(top_stf_ratio_scene(), 4, stf_ratio=ratio)))
+
+
+def case_top_stf_ratio(offset):
+    ratio = top_highest_ratio() + offset
+    settings = stf_settings(stf_ratio=ratio)
+    case = top_stf_ratio_scene(settings)
+    return margin_pair(
+        "stf_ratio", "ratio", offset, case.ppdus, settings,
+        f"20 MHz PPDU on lane 4 with stf_ratio {ratio}, "
+        + ("the highest" if offset == 0 else "one above the highest")
+        + " ratio at which it is detected.", noise_seed=1152)
+
+
+# L-STF at both edges: the highest stf_ratio that still detects, and at
+# that ratio stf_min_len at the longest plateau
+def stf_edge_scene(sub, settings=None):
+    rng = np.random.default_rng(1181 + sub)
+    ppdu = Ppdu(FIRST_START, (sub,), cfo_hz=small_cfo(rng), seed=11810 + sub,
+                label=f"20 MHz on {sub}")
+    return top_scene(f"stf_edge_{sub}", [ppdu], "", settings,
+                     noise_seed=1182 + sub)
+
+
+@lru_cache
+def stf_edges(sub):
+    scene = stf_edge_scene(sub)
+    ratio = max(ratio for ratio in range(16)
+                if detects(lane_copy(scene, sub // 2, stf_ratio=ratio)))
+    history = lane_history(lane_copy(scene, sub // 2, stf_ratio=ratio,
+                                     stf_min_len=255))
+    return ratio, max(max(step.runs[4 * (sub % 2):4 * (sub % 2) + 4])
+                      for step in history)
+
+
+def case_stf_edge(offset, sub):
+    ratio, length = stf_edges(sub)
+    settings = stf_settings(stf_ratio=ratio, stf_min_len=length + offset)
+    case = stf_edge_scene(sub, settings)
+    return margin_pair(
+        f"stf_edge_{sub}", "edge", offset, case.ppdus, settings,
+        f"20 MHz PPDU on lane {sub // 2} with stf_ratio {ratio}, the highest "
+        f"at which it is detected, and stf_min_len {length + offset}, "
+        + ("equal to" if offset == 0 else "one above")
+        + " its longest plateau at that ratio.", noise_seed=case.noise_seed)
+
+
+# A radio reset in the middle of an L-STF. Only the plateau after the reset
+# may count towards stf_min_len, and the reset is released at stream 3.
+def reset_plateau_scene(settings=None):
+    rng = np.random.default_rng(1161)
+    ppdu = Ppdu(FIRST_START, (12, 13), cfo_hz=small_cfo(rng), seed=11611,
+                label="40 MHz on 12-13, radio reset in its L-STF")
+    reset = ppdu.start + 70
+    schedule = [ScheduleEntry(reset, ACTION_RADIO_RESET, 3, 8)]
+    return top_scene("reset_plateau", [ppdu], "", settings, schedule=schedule,
+                     noise_seed=1162)
+
+
+@lru_cache
+def plateau_after_reset():
+    case = lane_copy(reset_plateau_scene(), 6, stf_min_len=255)
+    reset = case.schedule[0].instant
+    return max(max(step.runs) for instant, step in enumerate(lane_history(case))
+               if instant >= reset)
+
+
+def case_reset_plateau(offset):
+    length = plateau_after_reset() + offset
+    settings = stf_settings(stf_min_len=length)
+    case = reset_plateau_scene(settings)
+    return margin_pair(
+        "reset_plateau", "plateau", offset, case.ppdus, settings,
+        f"40 MHz PPDU on lane 6 with a radio reset 70 instants into its "
+        f"L-STF, released at stream 3, and stf_min_len {length}, "
+        + ("equal to" if offset == 0 else "one above")
+        + " the longest plateau after the reset.",
+        schedule=[entry for entry in case.schedule
+                  if entry.action == ACTION_RADIO_RESET], noise_seed=1162)
+
+
+def top_from_lane(case, name):
+    """A lane scene with radio resets, run on the whole top."""
+    settings = {key: value for key, value in case.lane_config.items()
+                if getattr(Config(), key) != value}
+    schedule = [entry for entry in case.schedule
+                if entry.action == ACTION_RADIO_RESET]
+    return top_scene(name, case.ppdus, case.description.replace(
+        f"Lane {case.lane}", f"The top, with lane {case.lane}", 1),
+        settings, schedule=schedule, noise_seed=case.noise_seed)
+
+
+def case_reset_early_ltf():
+    return top_from_lane(case_lane_early_ltf(), "reset_early_ltf")
+
+
+def case_reset_stale_sums():
+    return top_from_lane(case_lane_stale_sums(), "reset_stale_sums")
+
+
+# Radio resets inside the L-STF of a 320 MHz PPDU, so that every lane must
+# clear its run lengths and sample counts
+def reset_plateau_wide_scene(settings=None):
+    rng = np.random.default_rng(1191)
+    ppdu = Ppdu(FIRST_START, subs(0, 15), cfo_hz=small_cfo(rng), seed=11911,
+                label="320 MHz, radio reset in its L-STF")
+    schedule = [ScheduleEntry(ppdu.start + 70, ACTION_RADIO_RESET, 5, 8)]
+    return top_scene("reset_plateau_320", [ppdu], "", settings,
+                     schedule=schedule, noise_seed=1192)
+
+
+@lru_cache
+def wide_plateau_after_reset():
+    case = reset_plateau_wide_scene()
+    reset = case.schedule[0].instant
+    longest = 0
+    for lane in range(8):
+        history = lane_history(lane_copy(case, lane, stf_min_len=255))
+        longest = max([longest] + [max(step.runs) for instant, step
+                                   in enumerate(history) if instant >= reset])
+    return longest
+
+
+def case_reset_plateau_wide(offset):
+    length = wide_plateau_after_reset() + offset
+    settings = stf_settings(stf_min_len=length)
+    case = reset_plateau_wide_scene(settings)
+    return margin_pair(
+        "reset_plateau_320", "plateau", offset, case.ppdus, settings,
+        f"320 MHz PPDU with a radio reset 70 instants into its L-STF, "
+        f"released at stream 5, and stf_min_len {length}, "
+        + ("equal to" if offset == 0 else "one above")
+        + " the longest plateau of any lane after the reset.",
+        schedule=[entry for entry in case.schedule
+                  if entry.action == ACTION_RADIO_RESET], noise_seed=1192)
+
+
+def case_reset_early_wide():
+    rng = np.random.default_rng(1201)
+    early = Ppdu(FIRST_START, subs(0, 15), cfo_hz=small_cfo(rng), seed=12011,
+                 expect="none", label="320 MHz, L-LTF end 193 after the reset")
+    reset = early.ltf_end - 193
+    late = Ppdu(reset + WARM_UP, subs(0, 15), cfo_hz=small_cfo(rng),
+                seed=12012, label="320 MHz after the reset")
+    schedule = [ScheduleEntry(reset, ACTION_RADIO_RESET, 0, 8)]
+    return top_scene("reset_early_320", [early, late],
+                     "A radio reset during the L-STF of a 320 MHz PPDU, with "
+                     "stf_min_len 8 so that its tail arms. Its L-LTF ends 193 "
+                     "samples after the reset and raises no event, so only "
+                     "the 320 MHz PPDU that follows is tagged.",
+                     stf_settings(stf_min_len=8), schedule=schedule,
+                     noise_seed=1202)

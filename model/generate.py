@@ -39,15 +39,51 @@ GI_PEAK_SEED = 9611
 def build_cases(reset_config):
     """Case factories by name, so that only the requested cases are built."""
     factories = {
-        "basic":                     scenes.case_basic,
-        "puncture":                  scenes.case_puncture,
-        "puncture_320":              scenes.case_puncture_320,
-        "cfo_csd":                   scenes.case_cfo_csd,
-        "overlap":                   scenes.case_overlap,
-        "tracker":                   scenes.case_tracker,
+        "basic":                     lambda: ends(scenes.case_basic(), status=False),
+        "puncture":                  lambda: ends(scenes.case_puncture()),
+        "puncture_320":              lambda: ends(scenes.case_puncture_320()),
+        "cfo_csd":                   lambda: ends(scenes.case_cfo_csd()),
+        "overlap":                   lambda: ends(scenes.case_overlap()),
+        "tracker":                   lambda: ends(scenes.case_tracker()),
         "workload":                  scenes.case_workload,
-        "reset_radio":               scenes.case_reset_radio,
-        "reset_bus":                 lambda: scenes.case_reset_bus(reset_config),
+        "reset_radio":               lambda: ends(scenes.case_reset_radio()),
+        "reset_bus":                 lambda: ends(scenes.case_reset_bus(reset_config)),
+        "link_ratio_at":             lambda: scenes.case_link_ratio(0),
+        "link_ratio_over":           lambda: scenes.case_link_ratio(1),
+        **{f"{name}_{'at' if offset == 0 else 'over'}":
+           (lambda offset=offset, pair=pair: scenes.case_link_ratio(offset, pair))
+           for pair, name in scenes.LINK_PAIRS.items() if pair != (14, 15)
+           for offset in (0, 1)},
+        **{f"{name}_{'at' if offset == 0 else 'over'}":
+           (lambda offset=offset, networks=networks:
+            scenes.case_cfo_tol(offset, networks))
+           for networks, name in scenes.CFO_NETWORKS.items()
+           if name != "cfo_tol" for offset in (0, 1)},
+        **{f"{name}_{'at' if offset == 0 else 'over'}":
+           (lambda offset=offset, key=key: scenes.case_top_ltf_thresh(offset, *key))
+           for key, name in scenes.LTF_SCENES.items()
+           if name != "ltf_thresh" for offset in (0, 1)},
+        **{f"stf_edge_{sub}_{'at' if offset == 0 else 'over'}":
+           (lambda offset=offset, sub=sub: scenes.case_stf_edge(offset, sub))
+           for sub in (0, 6) for offset in (0, 1)},
+        "lone_sweep":                scenes.case_lone_sweep,
+        "reset_plateau_320_at":      lambda: scenes.case_reset_plateau_wide(0),
+        "reset_plateau_320_over":    lambda: scenes.case_reset_plateau_wide(1),
+        "reset_early_320":           scenes.case_reset_early_wide,
+        "mf_floor_at":               lambda: scenes.case_mf_floor(0),
+        "mf_floor_over":             lambda: scenes.case_mf_floor(1),
+        "cfo_tol_at":                lambda: scenes.case_cfo_tol(0),
+        "cfo_tol_over":              lambda: scenes.case_cfo_tol(1),
+        "ltf_thresh_at":             lambda: scenes.case_top_ltf_thresh(0),
+        "ltf_thresh_over":           lambda: scenes.case_top_ltf_thresh(1),
+        "stf_len_at":                lambda: scenes.case_top_stf_len(0),
+        "stf_len_over":              lambda: scenes.case_top_stf_len(1),
+        "stf_ratio_at":              lambda: scenes.case_top_stf_ratio(0),
+        "stf_ratio_over":            lambda: scenes.case_top_stf_ratio(1),
+        "reset_plateau_at":          lambda: scenes.case_reset_plateau(0),
+        "reset_plateau_over":        lambda: scenes.case_reset_plateau(1),
+        "reset_early_ltf":           scenes.case_reset_early_ltf,
+        "reset_stale_sums":          scenes.case_reset_stale_sums,
         "lane_basic":                scenes.case_lane_basic,
         "lane_burst":                scenes.case_lane_burst,
         "lane_dense":                scenes.case_lane_dense,
@@ -76,6 +112,10 @@ def build_cases(reset_config):
         "lane_arm_timer":            scenes.case_lane_arm_timer,
     }
     return factories
+
+
+def ends(case, status=True):
+    return scenes.with_end_reads(case, status)
 
 
 def lane_share(case, lane):
@@ -183,6 +223,8 @@ def check_top(case, tags):
                          "legal": tags[i].legal}) for i in hits]
         if ppdu.expect == "tag":
             verdict = "ok" if got == [describe(expected)] else "WRONG"
+        elif ppdu.expect in ("split", "merged"):
+            verdict = "ok" if hits and got != [describe(expected)] else "WRONG"
         else:
             verdict = "ok" if not hits else "WRONG"
         rows.append((case.name, ppdu.label, ppdu.ltf_end,
@@ -407,9 +449,33 @@ the number of expected tags.
 
 {rst_table(("Case", "Instants", "Tags", "Contents"), top_rows)}
 
-The ``workload`` case ends with read checks of DROPS, TAGS, SEARCHES and
-STATUS. In ``tags.hex`` the flags bit 0 is 0 only for the tags of the
+Every top case ends with read checks of DROPS, TAGS and SEARCHES, and all
+but ``basic`` also of STATUS. ``basic`` leaves STATUS out because one test
+that runs it sets ``sync_mismatch``. In ``tags.hex`` the flags bit 0 is 0 only for the tags of the
 trigger that waits in the hold slot during the deliberate overload.
+
+The top cases that end in ``_at`` and ``_over`` are pairs on one scene,
+whose setting is written during the warm-up. The generator finds the
+margin with the model. For the ``link_ratio`` cases it runs the scene once,
+takes the SRAM contents at the start of the search, and picks the
+``mf_floor`` at which ``32 * S*`` of the pair lies closest above a multiple
+of ``Pa + Pb``. ``link_ratio`` is that multiple in the ``_at`` case and one
+more in the ``_over`` case, which tags the two subchannels apart. The pairs
+other than 14-15 are two subchannels of one PPDU whose others are
+punctured, so that the margin falls on other pair units. ``mf_floor``
+takes the highest floor at which its pair still links at the reset
+``link_ratio``. The ``cfo_tol`` cases hold two networks in one trigger and
+take, over a set of offsets, the one whose smallest merging tolerance has
+the least slack in ``4 * |PQ| <= cfo_tol * PI``. Their ``_over`` case is
+one below that tolerance and keeps the networks apart. The
+``ltf_thresh``, ``stf_len``, ``stf_ratio`` and ``stf_edge`` cases take the
+lane model's edge of detection as the lane cases do, ``stf_edge`` at the
+highest ``stf_ratio`` that still detects. The ``reset_plateau`` cases reset
+the radio 70 instants into an L-STF, so that only the plateau after the
+reset may count. ``reset_early_ltf`` and ``reset_stale_sums`` run the lane
+scenes of the same names on the top, and ``reset_early_320`` does the same
+for all lanes at once. ``lone_sweep`` sends a lone 20 MHz PPDU on every
+subchannel in turn.
 
 3 Lane Cases
 ============

@@ -130,6 +130,7 @@ module bwdet_top_tb;
   string        case_name;
   string        case_dir;
   string        pattern_name;
+  string        case_names [$];
   int           seed = 0;
   int           inject = 0;
   bit           burst = 0;
@@ -301,7 +302,31 @@ module bwdet_top_tb;
     hclk_low_ns   = (total_ps - total_ps / 2) / 1000.0;
     hclk_phase_ns = phase_ns;
 
-    // Case files
+    // +cases=a,b,c runs the cases in turn after one start-up
+    if ($value$plusargs("cases=%s", text)) begin
+      split_names(text);
+      if (!$test$plusargs("test="))
+        test_name = "cases";
+      case_name = case_names[0];
+    end else begin
+      case_names.push_back(case_name);
+    end
+    load_case(case_name);
+  endtask
+
+  task automatic split_names(string list);
+    int start;
+    start = 0;
+    for (int position = 0; position <= list.len(); position++)
+      if (position == list.len() || list[position] == ",") begin
+        if (position > start)
+          case_names.push_back(list.substr(start, position - 1));
+        start = position + 1;
+      end
+  endtask
+
+  task automatic load_case(string name);
+    case_name = name;
     case_dir = {"tests/cases/top/", case_name};
     foreach (meta_mem[i])
       meta_mem[i] = '0;
@@ -341,7 +366,7 @@ module bwdet_top_tb;
     end
 
     // Sixty microseconds above the stimulus covers every test's extra passes
-    watchdog_ns = 60000.0 + 53.0 * instant_count;
+    watchdog_ns = $realtime + 60000.0 + 53.0 * instant_count;
     if (test_name == "reset_combo")
       watchdog_ns = 400000.0;
     $display("Test %s, case %s, %0d instants, %0d tags, %0d actions, %s pattern, seed %0d",
@@ -1296,44 +1321,86 @@ module bwdet_top_tb;
   // Tests
   // ====================================================================
 
-  // A case run as its schedule says
-  task automatic test_case();
+  bit actions_done = 1'b1;
+
+  // Stream of instant 0 that the case's opening radio reset releases at
+  function automatic int first_stream();
     int          entry, instant;
-    int          stream;
-    int          bus_cycles_first;
     logic [7:0]  action;
     logic [31:0] arg1, arg2;
+    entry = first_reset_entry();
+    if (entry < 0)
+      return 0;
+    action_fields(entry, instant, action, arg1, arg2);
+    return int'(arg1);
+  endfunction
 
-    stream = 0;
-    entry  = first_reset_entry();
-    if (entry >= 0) begin
-      action_fields(entry, instant, action, arg1, arg2);
-      stream = int'(arg1);
-    end
-    bus_cycles_first = 10;
+  function automatic int first_bus_cycles();
+    int          instant;
+    logic [7:0]  action;
+    logic [31:0] arg1, arg2;
     for (int i = 0; i < action_count; i++) begin
       action_fields(i, instant, action, arg1, arg2);
       if (instant == 0 && action == ACTION_BUS_RESET && arg2 > 8)
-        bus_cycles_first = int'(arg2);
+        return int'(arg2);
     end
-    power_up(bus_cycles_first);
-    if (test_name == "div_sync")
-      strobe(rand_range(1, 3), 1'b1);
+    return 10;
+  endfunction
 
+  // The loaded case from the release of rst_n to its last tag
+  task automatic run_case(int margin);
     status_watch_on = 1'b1;
     fork
-      first_pass(stream, instant_count - 1, tag_total);
+      first_pass(first_stream(), instant_count - 1, tag_total, margin);
     join_none
     #1;
     run_radio_resets();
+    actions_done = 1'b0;
     fork
-      run_bus_actions();
+      begin
+        run_bus_actions();
+        actions_done = 1'b1;
+      end
     join_none
     if (test_name == "div_sync")
       fork
         strobes_in_traffic();
       join_none
     finish_pass();
+  endtask
+
+  // Both resets between two cases, with the strobe inside the radio reset
+  task automatic case_reset();
+    int fall;
+    repeat (rand_range(8, 40))
+      @(qtr_tick);
+    fall = cycle + 1;
+    wait_cycle(fall);
+    #(mid_offset());
+    rst_n = 1'b0;
+    fork
+      bus_reset(first_bus_cycles());
+    join_none
+    wait_cycle(fall + 2);
+    strobe(0, 1'b1);
+  endtask
+
+  // Cases in turn, each ended by the end-of-run checks
+  task automatic test_cases();
+    foreach (case_names[number]) begin
+      if (number == 0) begin
+        power_up(first_bus_cycles());
+        if (test_name == "div_sync")
+          strobe(rand_range(1, 3), 1'b1);
+      end else begin
+        load_case(case_names[number]);
+        case_reset();
+      end
+      run_case(number == 0 ? 24 : 12);
+      wait (actions_done);
+      if (number < case_names.size() - 1)
+        final_checks();
+    end
   endtask
 
   // Agreeing, disagreeing and again agreeing strobes in traffic
@@ -1745,7 +1812,7 @@ module bwdet_top_tb;
     case (test_name)
       "ahb":         test_ahb();
       "reset_combo": test_reset_combo();
-      default:       test_case();
+      default:       test_cases();
     endcase
     if (test_name == "div_sync")
       test_div_sync_tail();
