@@ -43,7 +43,9 @@ The west ports are sampled on ``clk_qtr``, which the block divides from
 ``clk_root`` in phase with the channelizer's and the capture engine's
 divided clocks. The chip must therefore pulse ``div_sync`` from the same
 divider phase while ``rst_n`` is low, in the start-up order of the
-Detector Interface, section 2.3.
+Detector Interface, section 2.3. The block registers the strobe before its
+divider, so the pulse is sampled one ``clk_root`` cycle ahead of the
+``clk_qtr`` rising edge that it marks (Detector Interface, section 3).
 
 3 Clocks and Resets
 ===================

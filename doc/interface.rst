@@ -34,8 +34,8 @@ rst_n          in    async      radio reset, active low
 hresetn        in    hclk       register port reset, active low, synchronous
 test_mode      in    static     1 selects the scan configuration
 scan_en        in    clk_root   1 shifts the scan chains
-scan_in[53:0]  in    clk_root   scan chain inputs
-scan_out[53:0] out   clk_root   scan chain outputs
+scan_in[54:0]  in    clk_root   scan chain inputs
+scan_out[54:0] out   clk_root   scan chain outputs
 =============  ====  =========  ===============================================
 
 ``clk_half`` (531.25 MHz) and ``clk_qtr`` (265.625 MHz) are made inside the
@@ -185,10 +185,11 @@ the inverse of bit 0 and ``clk_qtr`` is bit 1, so both rise as the count
 enters 2, and every rising edge of ``clk_qtr`` is also a rising edge of
 ``clk_half``.
 
-A ``div_sync`` pulse sampled high on a ``clk_root`` edge marks that edge as a
-rising edge of ``clk_qtr``: the count enters 2 on that edge. While the radio
-logic is in reset (as seen by a two-stage synchronizer of ``rst_n`` on
-``clk_root``) the pulse loads the count. Out of reset, a pulse that agrees
+A ``div_sync`` pulse sampled high on a ``clk_root`` edge is registered on
+that edge and marks the next ``clk_root`` edge as a rising edge of
+``clk_qtr``: the count enters 2 on the edge after the one that samples the
+pulse. While the radio logic is in reset (as seen by a two-stage synchronizer
+of ``rst_n`` on ``clk_root``) the pulse loads the count. Out of reset, a pulse that agrees
 with the running count has no effect, and a pulse that disagrees is ignored
 and sets the sticky status bit ``STATUS.sync_mismatch``, which only ``rst_n``
 clears. The counter has no reset, so its phase is unknown until the first
@@ -331,5 +332,5 @@ scan_out[5:0]          out   root
 ``det_sub``, ``det_index``, ``sram_addr`` and ``sram_data`` hold their value
 until the next toggle of their ``seq`` signal. A word is held for at least 32
 ``clk_root`` cycles, so the top takes it in the next write slot. Lane ``k``
-takes top scan inputs ``scan_in[6k+5:6k]``; ``scan_in[53:48]`` are the top's
+takes top scan inputs ``scan_in[6k+5:6k]``; ``scan_in[54:48]`` are the top's
 own chains.

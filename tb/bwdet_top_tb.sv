@@ -66,8 +66,8 @@ module bwdet_top_tb;
   logic                   hresetn       = 1'b0;
   logic                   test_mode     = 1'b0;
   logic                   scan_en       = 1'b0;
-  logic [53:0]            scan_in       = '0;
-  wire  [53:0]            scan_out;
+  logic [54:0]            scan_in       = '0;
+  wire  [54:0]            scan_out;
 
   logic [LANES-1:0]       west_valid    = '0;
   logic [LANES-1:0][2:0]  west_stream   = '0;
@@ -152,6 +152,7 @@ module bwdet_top_tb;
   logic [1:0]   count = '0;
   bit           qtr_rose = 0;
   bit           strobe_loads = 0;
+  bit           load_pending = 0;
   int           cycle = 0;
   realtime      edge_ns = 0.0;
   bit           rst_at_edge = 0;
@@ -411,12 +412,15 @@ module bwdet_top_tb;
   // ====================================================================
 
   // The bench keeps its own copy of the clk_qtr phase. A strobe loads the
-  // count only where the bench has placed it inside a radio reset.
+  // count only where the bench has placed it inside a radio reset. The
+  // strobe is registered first, so the count enters 2 on the edge after
+  // the one that samples it.
   always @(posedge clk_root) begin
     logic [1:0] next_count;
-    next_count = (div_sync && strobe_loads) ? 2'd2 : count + 2'd1;
-    qtr_rose   = !count[1] && next_count[1];
-    count      = next_count;
+    next_count   = load_pending ? 2'd2 : count + 2'd1;
+    load_pending = div_sync && strobe_loads;
+    qtr_rose     = !count[1] && next_count[1];
+    count        = next_count;
     if (qtr_rose) begin
       edge_ns     = $realtime;
       rst_at_edge = rst_n;
@@ -691,27 +695,30 @@ module bwdet_top_tb;
     return !rst_n || !radio_normal;
   endfunction
 
-  // A strobe whose edge finds the count at 1 + shift (mod 4). Shift 0
-  // agrees with the running phase.
+  // A strobe sampled with the count at shift (mod 4), so that the edge it
+  // marks finds the count at 1 + shift. Shift 0 agrees with the running
+  // phase.
   task automatic strobe(int shift, bit in_reset);
     logic [1:0] prior;
     if (!in_reset)
       while (near_reset())
         @(qtr_tick);
-    prior = 2'(1 + shift);
+    prior = 2'(shift);
     do
       @(negedge clk_root);
     while (count != prior);
     div_sync     = 1'b1;
     strobe_loads = in_reset;
+    @(negedge clk_root);
+    div_sync     = 1'b0;
+    strobe_loads = 1'b0;
+
+    // A disagreeing strobe reaches the sticky bit on the marked edge
     if (!in_reset && shift != 0) begin
       if (!mismatch_expected)
         mismatch_change_ns = $realtime;
       mismatch_expected = 1'b1;
     end
-    @(negedge clk_root);
-    div_sync     = 1'b0;
-    strobe_loads = 1'b0;
   endtask
 
   // rst_n low from cycle fall_cycle to release_cycle, changing at offset_ns
@@ -1220,7 +1227,7 @@ module bwdet_top_tb;
       @(negedge clk_root);
     do
       @(negedge clk_root);
-    while (count != 2'd1);
+    while (count != 2'd0);
     cycle        = -1;
     div_sync     = 1'b1;
     strobe_loads = 1'b1;
@@ -1802,6 +1809,7 @@ module bwdet_top_tb;
       pipe[i] = '0;
     all_flagged        = 1'b1;
     count              = 2'd0;
+    load_pending       = 1'b0;
     cycle              = -1000;
     radio_change_ns    = 0.0;
     mismatch_change_ns = 0.0;

@@ -29,8 +29,8 @@ module xcheck_tb;
   logic                   hresetn    = 1'b0;
   logic                   test_mode  = 1'b0;
   logic                   scan_en    = 1'b0;
-  logic [53:0]            scan_in    = '0;
-  wire  [53:0]            scan_out;
+  logic [54:0]            scan_in    = '0;
+  wire  [54:0]            scan_out;
 
   logic [LANES-1:0]       west_valid  = '0;
   logic [LANES-1:0][2:0]  west_stream = '0;

@@ -11,8 +11,8 @@ module bwdet_top (
   input  logic        hresetn,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [53:0] scan_in,
-  output logic [53:0] scan_out,
+  input  logic [54:0] scan_in,
+  output logic [54:0] scan_out,
 
   input  logic        west_l0_valid,
   input  logic [2:0]  west_l0_stream,
@@ -561,7 +561,7 @@ module bwdet_top (
   );
 
   // Scan for the top's own registers is stitched in layout
-  assign scan_out[53:48] = 6'd0;
+  assign scan_out[54:48] = 7'd0;
 
   // ==================================================================
   // East port stages
