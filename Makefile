@@ -198,12 +198,14 @@ top-place:     build/$(TOP)/6_place.odb
 # ----------------------------------------------------------------------
 $(eval $(call layout_stage,$(TOP),7_cts,flow/clock_tree.tcl,flow/report.tcl build/$(TOP)/6_place.odb $(TOP_SDC)))
 $(eval $(call layout_stage,$(TOP),8_repair,flow/repair.tcl,flow/report.tcl build/$(TOP)/7_cts.odb $(TOP_SDC)))
-$(eval $(call layout_stage,$(TOP),9_groute,flow/global_route.tcl,flow/report.tcl build/$(TOP)/8_repair.odb $(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP),8_shift,flow/shift_hold.tcl,flow/report.tcl build/$(TOP)/8_repair.odb $(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP),9_groute,flow/global_route.tcl,flow/report.tcl build/$(TOP)/8_shift.odb $(TOP_SDC)))
 $(eval $(call layout_stage,$(TOP),10_route,flow/detail_route.tcl,build/$(TOP)/9_groute.odb $(TOP_SDC)))
 
-.PHONY: top-cts top-repair top-groute top-route
+.PHONY: top-cts top-repair top-shift top-groute top-route
 top-cts:    build/$(TOP)/7_cts.odb
 top-repair: build/$(TOP)/8_repair.odb
+top-shift:  build/$(TOP)/8_shift.odb
 top-groute: build/$(TOP)/9_groute.odb
 top-route:  build/$(TOP)/10_route.odb
 

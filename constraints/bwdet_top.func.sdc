@@ -77,28 +77,32 @@ set_output_delay {*}$ahb_outside -min 0    $ahb_outputs
 # ----------------------------------------------------------------------
 # clk_root interface, divider strobe and scan
 # ----------------------------------------------------------------------
-# Scan ports take the lanes' share of the root period. Chain 53 holds the
-# hclk flops, so its ports are timed on hclk.
+# Scan outputs take the lanes' share of the root period. Scan inputs are
+# static in this mode and take a tenth of it, because a lane's scan input
+# may feed a clk_qtr chain whose pin arrival lies 280 ps ahead of the
+# mean root leaf, and the same wire carries the hold padding of shift
+# mode. Chain 54 holds the hclk flops, so its ports are timed on hclk.
 set root_outside [at_mean_arrival clk_root]
-set scan_budget  [expr {round(0.40 * 941)}]
+set scan_budget    [expr {round(0.40 * 941)}]
+set scan_in_budget [expr {round(0.10 * 941)}]
 set root_scan_in  {}
 set root_scan_out {}
-for {set bit 0} {$bit < 53} {incr bit} {
+for {set bit 0} {$bit < 54} {incr bit} {
     lappend root_scan_in  [get_ports "scan_in\[$bit\]"]
     lappend root_scan_out [get_ports "scan_out\[$bit\]"]
 }
 set_input_delay  {*}$root_outside -max 420          [get_ports div_sync]
 set_input_delay  {*}$root_outside -min 0            [get_ports div_sync]
-set_input_delay  {*}$root_outside -max $scan_budget $root_scan_in
+set_input_delay  {*}$root_outside -max $scan_in_budget $root_scan_in
 set_input_delay  {*}$root_outside -min 0            $root_scan_in
 set_output_delay {*}$root_outside -max $scan_budget $root_scan_out
 set_output_delay {*}$root_outside -min 0            $root_scan_out
 
 set ahb_scan_budget [expr {round(0.40 * 4000)}]
-set_input_delay  {*}$ahb_outside -max $ahb_scan_budget [get_ports {scan_in[53]}]
-set_input_delay  {*}$ahb_outside -min 0                [get_ports {scan_in[53]}]
-set_output_delay {*}$ahb_outside -max $ahb_scan_budget [get_ports {scan_out[53]}]
-set_output_delay {*}$ahb_outside -min 0                [get_ports {scan_out[53]}]
+set_input_delay  {*}$ahb_outside -max $ahb_scan_budget [get_ports {scan_in[54]}]
+set_input_delay  {*}$ahb_outside -min 0                [get_ports {scan_in[54]}]
+set_output_delay {*}$ahb_outside -max $ahb_scan_budget [get_ports {scan_out[54]}]
+set_output_delay {*}$ahb_outside -min 0                [get_ports {scan_out[54]}]
 
 # ----------------------------------------------------------------------
 # Asynchronous reset

@@ -46,11 +46,11 @@ set budget [expr {round(0.40 * 10000)}]
 # ----------------------------------------------------------------------
 # clk_root interface
 # ----------------------------------------------------------------------
-# Chain 53 holds the hclk flops, so its ports are timed on hclk.
+# Chain 54 holds the hclk flops, so its ports are timed on hclk.
 set root_outside [at_mean_arrival clk_root]
 set root_inputs  [get_ports {scan_en div_sync west_*}]
 set root_outputs [get_ports {east_* tag_*}]
-for {set bit 0} {$bit < 53} {incr bit} {
+for {set bit 0} {$bit < 54} {incr bit} {
     lappend root_inputs  [get_ports "scan_in\[$bit\]"]
     lappend root_outputs [get_ports "scan_out\[$bit\]"]
 }
@@ -63,8 +63,8 @@ set_output_delay {*}$root_outside -min 0       $root_outputs
 # hclk interface
 # ----------------------------------------------------------------------
 set ahb_outside [at_mean_arrival hclk]
-set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn scan_in[53]}]
-set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[53]}]
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready hresetn scan_in[54]}]
+set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[54]}]
 set_input_delay  {*}$ahb_outside -max $budget $ahb_inputs
 set_input_delay  {*}$ahb_outside -min 0       $ahb_inputs
 set_output_delay {*}$ahb_outside -max $budget $ahb_outputs

@@ -82,10 +82,18 @@ set ram_buffers {}
 if {[llength $held_sinks]} {
     set leaves [dict values [dict get [register_latencies] $root_clock]]
     set target [expr {[mean $leaves] - $ram_clock_advance - $ram_buffer_delay}]
-    set taps [tree_taps $target $clock_tap_window]
-    if {![llength $taps]} {
-        error [format "clock tree: no root tree net within %.0f ps of %.1f ps" [expr {$clock_tap_window / 2}] $target]
+    # The tree's levels are quantized by its buffers, so the window widens
+    # by its own width until a net is found, at most three times.
+    set window $clock_tap_window
+    set taps [tree_taps $target $window]
+    while {![llength $taps] && $window < 3 * $clock_tap_window} {
+        set window [expr {$window + $clock_tap_window}]
+        set taps [tree_taps $target $window]
     }
+    if {![llength $taps]} {
+        error [format "clock tree: no root tree net within %.0f ps of %.1f ps" [expr {$window / 2}] $target]
+    }
+    puts [format "clock tree: SRAM taps within %.0f ps of %.1f ps" [expr {$window / 2}] $target]
     foreach sink $held_sinks {
         lassign $sink kind inst mterm
         if {$kind ne "master"} continue

@@ -5,7 +5,8 @@
 
 source flow/common.tcl
 source flow/report.tcl
-open_stage 8_repair $repair_corners
+# A level with a shift hold stage is routed from that stage
+open_stage [expr {[info exists shift_hold_margin] ? "8_shift" : "8_repair"}] $repair_corners
 read_constraints_on_tree func
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

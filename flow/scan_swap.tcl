@@ -20,11 +20,31 @@ if {$enable_net eq "NULL"} {
 # The scan flop has the plain flop's pins plus SE and SI, so each flop is
 # made anew under its own name and group and joined to the same nets. SE goes to
 # the scan enable now, and SI stays open until the chains are stitched.
+# Flops named in scan_excluded stay plain flops, each with its reason in
+# the level's settings.
+if {![info exists scan_excluded]} {
+    set scan_excluded {}
+}
 set swapped 0
+set excluded 0
+set matched {}
 set kept {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^(\w+)_ASAP7_75t_(L|R|SL)$} $master_name -> base flavour]} continue
+    set skip 0
+    foreach pattern $scan_excluded {
+        if {[string match $pattern [$inst getName]]} {
+            dict incr matched $pattern
+            set skip 1
+            break
+        }
+    }
+    if {$skip} {
+        puts "scan swap: [$inst getName] stays out of scan"
+        incr excluded
+        continue
+    }
     if {![dict exists $scan_twin $base]} {
         if {[string match DFF* $base] || [string match SDF* $base]} {
             lappend kept $master_name
@@ -60,7 +80,12 @@ foreach inst [$block getInsts] {
 if {[llength $kept]} {
     error "scan swap: flops without a scan twin: [lsort -unique $kept]"
 }
-puts "scan swap: $swapped flops"
+puts "scan swap: $swapped flops, $excluded left out"
+foreach pattern $scan_excluded {
+    if {![dict exists $matched $pattern]} {
+        error "scan swap: no flop matches $pattern"
+    }
+}
 
 global_connect
 save_stage 3_scan

@@ -120,19 +120,26 @@ set clock_layers  M4-M7
 # ----------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------
-# Chains 0 to 47 run through the lanes, and 48 to 53 are the top's own.
+# Chains 0 to 47 run through the lanes, and 48 to 54 are the top's own:
+# four on clk_root, one each on clk_half, clk_qtr and hclk. Every chain
+# keeps to one clock tree, so none needs a lockup latch.
 set scan_chains {
     48 clk_root 2000
     49 clk_root 2000
     50 clk_root 2000
-    51 clk_half 2000
-    52 clk_qtr  2000
-    53 hclk     2000
+    51 clk_root 2000
+    52 clk_half 2000
+    53 clk_qtr  2000
+    54 hclk     2000
 }
-# The top's root flops outnumber three chains of 2,000, so chains 51 and
-# 52 take the overflow. During shift all three radio clocks are clk_root,
-# so a chain that mixes them needs no lockup latch.
-set scan_spill {clk_root {51 52}}
+set scan_spill {}
+
+# The divider's two counter flops stay out of scan. They are clocked from
+# the clk_root port ahead of the root tree, so a chain through them would
+# put the whole root insertion delay (about 300 ps at FF) into the hold of
+# the next flop's scan input. In the scan configuration the divided clocks
+# are replaced by clk_root, so the counter drives no clock there.
+set scan_excluded {u_clock_divider.count*}
 
 set scan_enable   scan_en
 set scan_in_port  scan_in
@@ -174,12 +181,13 @@ set lane_clock_pins {clk_root clk_half clk_qtr}
 # what it costs.
 set crossing_check report
 
-# The SRAMs, the divider's flops and the scan inputs of the clock muxes
-# stay off the root tree while it is built, each given as a master or
-# instance name pattern.
+# The SRAMs, the divider's counter flops and the scan inputs of the clock
+# muxes stay off the root tree while it is built, each given as a master
+# or instance name pattern. The divider's reset synchronizer, strobe
+# flops and counter copy are ordinary root leaves.
 set held_clock_sinks {
     master   fakeram7_256x32
-    instance u_clock_divider.*
+    instance u_clock_divider.count*
     instance u_half_mux.*
     instance u_qtr_mux.*
 }
@@ -205,6 +213,13 @@ set lane_buffer_delay 30
 set repair_corners      {SS FF}
 set hold_margin         5
 set hold_buffer_percent 40
+
+# Shift paths are repaired with the shift constraints before routing,
+# with margin for the loss seen from placement to extracted routes, and
+# more on the root scan inputs, which lost up to 38 ps
+set shift_hold_margin     15
+set scan_input_hold_margin 45
+set scan_hclk_chain       54
 
 # ----------------------------------------------------------------------
 # Routing
