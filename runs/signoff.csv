@@ -11,6 +11,7 @@ bwdet_lane,excepted_endpoints,0
 bwdet_lane,exceptions,1
 bwdet_lane,hold_slack_ns,0.004928
 bwdet_lane,period_ns,0.941
+bwdet_lane,power_mw,2.95361
 bwdet_lane,setup_slack_ns,0.309155
 bwdet_lane,synth_cells,14739
 bwdet_lane,timed_endpoints,41337

@@ -7,6 +7,9 @@ include = "signoff/bwdet_top.limits.toml"
 design  = "designs/bwdet_top.json"
 patience = 4
 
+# The three radio clocks come from one divider in fixed phase
+related_clocks = [["clk_root", "clk_half", "clk_qtr"]]
+
 # ----------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------
@@ -49,13 +52,46 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement, so the RTL ties the top's own scan_out low"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register port inserts no wait state and never signals an error, so HREADYOUT is tied high and HRESP low (Detector Interface, section 1.4)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["tag_data[0]", "tag_data[1]"]
+reason = "bits 1:0 of the tag are reserved and always 0 (Detector Interface, section 5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "every access is a word access selected by HADDR[11:2], HSIZE is not decoded, NONSEQ and SEQ are told apart by HTRANS[1] alone, and no register holds bits 31:24 (Detector Interface, sections 1.4 and 4.1)"
+
+# ----------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "rst_n is asynchronous and enters only the two synchronizers of the reset control and the clock divider"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_transfer.send_toggle", "u_config_transfer.cfg_ack", "u_config_transfer.bus_reset", "u_config_transfer.cfg_request", "u_status_transfer.snapshot_request", "u_status_transfer.snapshot_ack"]
+reason = "single-bit toggles and levels between hclk and the radio clocks, each taken through a two-stage synchronizer (Blind Bandwidth and Primary-Channel Detector Specification, section 4.7)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_transfer.shadow_*"]
+reason = "configuration words are held in the hclk shadow registers from one send toggle to its acknowledge, and the clk_qtr side loads them only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_transfer.snapshot_*"]
+reason = "status words are held in the root snapshot registers from one request to the next, and the hclk side loads them only on the synchronized acknowledge"
 
 # ----------------------------------------------------------------------
 # Port budgets set by the project
@@ -65,7 +101,7 @@ reason = "rst_n is asynchronous and enters only the two synchronizers of the res
 [[timing.port]]
 name      = ["scan_in*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.376]
+input_ns  = [0.0, 0.094]
 
 [[timing.port]]
 name      = ["scan_out*"]
