@@ -19,6 +19,16 @@ set_clock_uncertainty -setup 56  [get_clocks clk_half]
 set_clock_uncertainty -setup 113 [get_clocks clk_qtr]
 set_clock_uncertainty -hold  8   [get_clocks {clk_root clk_half clk_qtr}]
 
+# The top brings the three clocks to the lane's pins within 30 ps of each
+# other, so every hold check between two of them carries those 30 ps too.
+foreach launch {clk_root clk_half clk_qtr} {
+    foreach capture {clk_root clk_half clk_qtr} {
+        if {$launch ne $capture} {
+            set_clock_uncertainty -hold 38 -from [get_clocks $launch] -to [get_clocks $capture]
+        }
+    }
+}
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
