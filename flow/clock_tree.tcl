@@ -41,6 +41,32 @@ if {[info exists held_clock_sinks]} {
 }
 
 # ----------------------------------------------------------------------
+# Divider cells
+# ----------------------------------------------------------------------
+# The root tree is delayed at its source until it matches the divided
+# trees, which start behind the counter. The counter's flops and the
+# inverters between them and the drivers are therefore made strong, since
+# every picosecond saved there comes off the root insertion delay.
+if {[info exists divider_cells]} {
+    set db [ord::get_db]
+    foreach driver $divider_drivers {
+        set inst [$block findInst $driver]
+        set source [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+        set kind [string range [[$source getMaster] getName] 0 2]
+        if {$kind in {INV BUF}} {
+            $source swapMaster [$db findMaster [dict get $divider_cells $kind]]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match $divider_flops [$inst getName]]} {
+            $inst swapMaster [$db findMaster [dict get $divider_cells DFF]]
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------
 clock_tree_synthesis \
@@ -55,20 +81,87 @@ estimate_parasitics -placement
 
 # The divider's flops and the muxes' scan inputs go on the port's own
 # net, ahead of the root buffer and of any delay buffer of the root tree.
+# The flops share one buffer of their own, so that they too are clocked
+# through a tree.
+set divider_buffer NULL
 proc hang_held_instances {} {
-    global held_sinks root_clock
-    set root_net [[[ord::get_db_block] findBTerm $root_clock] getNet]
+    global held_sinks root_clock divider_buffer divider_clock_buffer block
+    set root_net [[$block findBTerm $root_clock] getNet]
     foreach sink $held_sinks {
         lassign $sink kind inst mterm
-        if {$kind eq "instance"} {
+        if {$kind ne "instance"} continue
+        if {![[$inst getMaster] isSequential]} {
             [$inst findITerm [$mterm getName]] connect $root_net
+            continue
         }
+        if {$divider_buffer eq "NULL"} {
+            lassign [$inst getLocation] x y
+            set divider_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $divider_clock_buffer] divider_clock_buffer]
+            $divider_buffer setLocation $x $y
+            $divider_buffer setPlacementStatus PLACED
+            set net [odb::dbNet_create $block divider_clock]
+            $net setSigType CLOCK
+            [$divider_buffer findITerm Y] connect $net
+        }
+        [$inst findITerm [$mterm getName]] connect [[$divider_buffer findITerm Y] getNet]
+    }
+    if {$divider_buffer ne "NULL"} {
+        [$divider_buffer findITerm A] connect $root_net
     }
 }
 
 if {[llength $held_sinks]} {
     hang_held_instances
+    detailed_placement
     estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------
+# Strip buffers
+# ----------------------------------------------------------------------
+# Leaf nets that reach the edge strips cross a lane, where no buffer can
+# stand, and their flops in the strips saw up to 150 ps of slew at TT.
+# The strip sinks of each such net get a buffer of their own at their
+# centre in the strip, so that the long wire drives a single input.
+set strip_buffers {}
+if {[info exists strip_sinks]} {
+    set clock_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL"} {
+            lappend clock_nets $net
+        }
+    }
+    foreach net $clock_nets {
+        lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+        set groups {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set name [[$iterm getInst] getName]
+            foreach pattern $strip_sinks {
+                if {[string match $pattern $name]} {
+                    lassign [$iterm getAvgXY] found x y
+                    dict lappend groups [expr {$x < $driver_x ? "west" : "east"}] [list $x $y $iterm]
+                    break
+                }
+            }
+        }
+        dict for {side sinks} $groups {
+            set xs [lmap sink $sinks { lindex $sink 0 }]
+            set ys [lmap sink $sinks { lindex $sink 1 }]
+            set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+            if {abs($x - $driver_x) < $strip_buffer_distance * $dbu} continue
+            set pins [lmap sink $sinks { get_pins [[lindex $sink 2] getName /] }]
+            lappend strip_buffers [insert_buffer -load_pins $pins -buffer_cell $strip_clock_buffer \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+                -buffer_name strip_clock -net_name strip_clock]
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    puts "clock tree: [llength $strip_buffers] strip buffers"
 }
 
 # ----------------------------------------------------------------------
@@ -175,43 +268,43 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------
 # The builder clocks a lane pin early by the lane's own tree, but it
 # misjudges the root tree's leaves, so the three clocks reach the lanes
-# apart even where the top's registers agree. Each lane pin of an early
-# clock gets delay buffers of its own until the clock's mean at the lane
-# pins is within half a buffer of the latest clock's.
-proc lane_means {} {
-    dict map {clock lanes} [lane_pin_latencies] { mean [dict values $lanes] }
-}
-
+# apart even where the top's registers agree. At each lane, the pins of
+# the early clocks get delay buffers of their own until each is within
+# half a buffer of that lane's latest pin.
 set lane_buffers {}
 if {[info exists lane_instances]} {
-    set means [lane_means]
-    set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
-    foreach clock [dict keys $means] {
-        if {$clock eq $latest} continue
-        set step $lane_buffer_delay
-        set count 0
-        while 1 {
-            set means [lane_means]
-            set gap [expr {[dict get $means $latest] - [dict get $means $clock]}]
-            if {$gap < $step / 2 || $count >= $clock_delay_limit} break
-            foreach lane $lane_instances {
+    foreach lane $lane_instances {
+        set counts {}
+        for {set round 0} {$round < $clock_delay_limit} {incr round} {
+            set latencies [lane_pin_latencies]
+            set arrivals [lmap clock $lane_clock_pins { dict get $latencies $clock $lane }]
+            set latest [tcl::mathfunc::max {*}$arrivals]
+            set moved 0
+            foreach clock $lane_clock_pins arrival $arrivals {
+                if {$latest - $arrival < $lane_buffer_delay / 2.0} continue
                 set pin [get_pins $lane/$clock]
                 lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
                 lappend lane_buffers [insert_buffer -load_pins $pin -buffer_cell $clock_delay_buffer \
                     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                     -buffer_name ${clock}_lane_delay -net_name ${clock}_lane_delay]
+                dict incr counts $clock
+                set moved 1
             }
-            incr count
+            if {!$moved} break
             detailed_placement
             estimate_parasitics -placement
-            set step [expr {[dict get [lane_means] $clock] - [dict get $means $clock]}]
         }
-        puts [format "clock tree: %s lane pins %.1f ps behind %s after %d buffers each" $clock $gap $latest $count]
+        set arrivals [lmap clock $lane_clock_pins { dict get [lane_pin_latencies] $clock $lane }]
+        puts [format "clock tree: %s pins within %.1f ps after buffers %s" $lane \
+            [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $counts]
     }
 }
 
-foreach buffer [concat $ram_buffers $delay_buffers $lane_buffers] {
+foreach buffer [concat $ram_buffers $delay_buffers $lane_buffers $strip_buffers] {
     set_dont_touch $buffer
+}
+if {$divider_buffer ne "NULL"} {
+    set_dont_touch [get_cells [$divider_buffer getName]]
 }
 puts "clock tree: [llength $delay_buffers] delay buffers at the sources, [llength $lane_buffers] at lane pins"
 
@@ -234,4 +327,5 @@ if {$crossing > $crossing_skew} {
     }
 }
 
+global_connect
 save_stage 7_cts

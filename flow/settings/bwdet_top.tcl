@@ -192,6 +192,23 @@ set held_clock_sinks {
     instance u_qtr_mux.*
 }
 
+# Clock buffer of the divider's counter flops, and the strong cells that
+# replace the counter's flops and the inverters ahead of its drivers
+set divider_clock_buffer BUFx12_ASAP7_75t_L
+set divider_flops        u_clock_divider.count*
+set divider_drivers      {u_clock_divider.u_half_driver u_clock_divider.u_qtr_driver}
+set divider_cells {
+    DFF DFFHQNx3_ASAP7_75t_L
+    INV INVx4_ASAP7_75t_L
+    BUF BUFx4_ASAP7_75t_L
+}
+
+# Sinks in the edge strips that get a clock buffer of their own in the
+# strip when their leaf buffer stands farther away than the distance in um
+set strip_sinks           {u_west_stage* u_east_stage*}
+set strip_buffer_distance 20.0
+set strip_clock_buffer    BUFx8_ASAP7_75t_L
+
 # Input of the clock muxes that takes the divided clock
 set clock_mux_function_pin A1
 
