@@ -98,7 +98,7 @@ foreach line [split $annotation \n] {
     }
 }
 if {[llength $unread]} {
-    error "flat read: [llength $unread] loaded drivers have no parasitics, such as [lindex $unread 0]"
+    error "flat read: [llength $unread] loaded drivers have no parasitics, such as [join [lrange $unread 0 4] {, }]"
 }
 
 # ----------------------------------------------------------------------
