@@ -20,11 +20,13 @@ set_clock_uncertainty -setup 113 [get_clocks clk_qtr]
 set_clock_uncertainty -hold  8   [get_clocks {clk_root clk_half clk_qtr}]
 
 # The top brings the three clocks to the lane's pins within 30 ps of each
-# other, so every hold check between two of them carries those 30 ps too.
+# other, and flat timing placed those pins up to 30 ps from where the top
+# found them through this view. Every hold check between two of the radio
+# clocks therefore carries 60 ps on top of the 8 ps.
 foreach launch {clk_root clk_half clk_qtr} {
     foreach capture {clk_root clk_half clk_qtr} {
         if {$launch ne $capture} {
-            set_clock_uncertainty -hold 38 -from [get_clocks $launch] -to [get_clocks $capture]
+            set_clock_uncertainty -hold 68 -from [get_clocks $launch] -to [get_clocks $capture]
         }
     }
 }
@@ -84,8 +86,21 @@ set_output_delay {*}$half_outside -min 0            $half_outputs
 set root_outside [at_mean_arrival clk_root]
 set root_budget  [expr {round($top_share * 941)}]
 set root_inputs  [get_ports {scan_in[*]}]
-set root_outputs [get_ports {sram_* scan_out[*]}]
+set root_outputs [get_ports {sram_*}]
 set_input_delay  {*}$root_outside -max $root_budget $root_inputs
 set_input_delay  {*}$root_outside -min 0            $root_inputs
 set_output_delay {*}$root_outside -max $root_budget $root_outputs
 set_output_delay {*}$root_outside -min 0            $root_outputs
+
+# ----------------------------------------------------------------------
+# Scan outputs
+# ----------------------------------------------------------------------
+# Scan outputs are static in this mode. Each is timed on the clock of its
+# chain with the root share of the period, so that none is taken as a
+# crossing with the crossings' hold uncertainty.
+foreach {bits outside} [list {0 1 2 3} $half_outside {4} $qtr_outside {5} $root_outside] {
+    foreach bit $bits {
+        set_output_delay {*}$outside -max $root_budget [get_ports "scan_out\[$bit\]"]
+        set_output_delay {*}$outside -min 0            [get_ports "scan_out\[$bit\]"]
+    }
+}

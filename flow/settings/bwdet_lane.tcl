@@ -101,12 +101,13 @@ set clock_delay_limit 24
 # ----------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------
-# Hold is padded to 5 ps at FF. Most of the ends that this pads are scan
-# inputs, joined straight to the flop ahead, so the repair may add hold
-# buffers up to 40% of the cells. Its own limit of 20% stops it before
-# the port inputs that miss hold outright.
+# Hold is padded to 10 ps at FF, because the routed wires took up to 8 ps
+# of the placement estimate's hold. Most of the ends that this pads are
+# scan inputs, joined straight to the flop ahead, so the repair may add
+# hold buffers up to 40% of the cells. Its own limit of 20% stops it
+# before the port inputs that miss hold outright.
 set repair_corners      {SS FF}
-set hold_margin         5
+set hold_margin         10
 set hold_buffer_percent 40
 
 # ----------------------------------------------------------------------
