@@ -200,13 +200,15 @@ $(eval $(call layout_stage,$(TOP),7_cts,flow/clock_tree.tcl,flow/report.tcl buil
 $(eval $(call layout_stage,$(TOP),8_repair,flow/repair.tcl,flow/report.tcl build/$(TOP)/7_cts.odb $(TOP_SDC)))
 $(eval $(call layout_stage,$(TOP),8_shift,flow/shift_hold.tcl,flow/report.tcl build/$(TOP)/8_repair.odb $(TOP_SDC)))
 $(eval $(call layout_stage,$(TOP),9_groute,flow/global_route.tcl,flow/report.tcl build/$(TOP)/8_shift.odb $(TOP_SDC)))
-$(eval $(call layout_stage,$(TOP),10_route,flow/detail_route.tcl,build/$(TOP)/9_groute.odb $(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP),10_detail,flow/detail_route.tcl,build/$(TOP)/9_groute.odb $(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP),10_route,flow/eco_hold.tcl,flow/report.tcl build/$(TOP)/10_detail.odb $(TOP_SDC)))
 
-.PHONY: top-cts top-repair top-shift top-groute top-route
+.PHONY: top-cts top-repair top-shift top-groute top-detail top-route
 top-cts:    build/$(TOP)/7_cts.odb
 top-repair: build/$(TOP)/8_repair.odb
 top-shift:  build/$(TOP)/8_shift.odb
 top-groute: build/$(TOP)/9_groute.odb
+top-detail: build/$(TOP)/10_detail.odb
 top-route:  build/$(TOP)/10_route.odb
 
 # Timing of the routed top, functional at SS and FF and shift at FF

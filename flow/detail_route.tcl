@@ -34,4 +34,5 @@ detailed_route \
 set antennas [check_antennas -report_file $build_dir/reports/route_antenna.txt]
 puts "route: $antennas antenna violations"
 
-save_stage 10_route
+# A level with a hold ECO is finished by that stage
+save_stage [expr {[info exists eco_hold_mode] ? "10_detail" : "10_route"}]

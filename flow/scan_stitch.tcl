@@ -286,12 +286,37 @@ foreach iterm [enable_sinks $enable_net] {
 }
 puts "scan stitch: [llength $sinks] scan enable sinks"
 
+# Sinks in the edge strips lie beyond a lane, where no buffer can stand,
+# so the first level groups them apart from the rest and their buffers
+# stand in the strips.
+set parts [list $sinks]
+if {[info exists strip_sinks]} {
+    set parts {}
+    foreach pattern [concat $strip_sinks *] {
+        set part {}
+        set rest {}
+        foreach sink $sinks {
+            if {[string match $pattern [[[lindex $sink 2] getInst] getName]]} {
+                lappend part $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        if {[llength $part]} {
+            lappend parts $part
+        }
+        set sinks $rest
+    }
+}
+
 set level_index 0
 set buffers 0
-while {[llength $sinks] > 1} {
+while {[llength [join $parts]] > 1} {
     set next {}
     set group_index 0
-    foreach group [split_groups $sinks $scan_fanout] {
+    set groups [concat {*}[lmap part $parts { split_groups $part $scan_fanout }]]
+    set parts {}
+    foreach group $groups {
         set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
         set name scan_enable_buffer_${level_index}_$group_index
@@ -308,7 +333,7 @@ while {[llength $sinks] > 1} {
         incr group_index
         incr buffers
     }
-    set sinks $next
+    set parts [list $next]
     incr level_index
 }
 puts "scan stitch: scan enable tree of $buffers buffers in $level_index levels"

@@ -227,15 +227,22 @@ set lane_buffer_delay 30
 # ----------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------
+# Hold is padded to 15 ps, because sign-off's extraction at the fast
+# corner read up to 15 ps less hold than the flow's own.
 set repair_corners      {SS FF}
-set hold_margin         5
+set hold_margin         15
 set hold_buffer_percent 40
 
 # Shift paths are repaired with the shift constraints before routing,
 # with margin for the loss seen from placement to extracted routes, and
 # more on the root scan inputs, which lost up to 38 ps
-set shift_hold_margin     15
+set shift_hold_margin     25
 set scan_input_hold_margin 45
+
+# What hold the routes still miss in shift mode is repaired on the routed
+# database, on the extracted wires at FF
+set eco_hold_mode   shift
+set eco_hold_margin 10
 set scan_hclk_chain       54
 
 # ----------------------------------------------------------------------
