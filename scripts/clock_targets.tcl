@@ -55,6 +55,24 @@ if {[info exists held_clock_sinks]} {
 }
 puts $out [format "%-10s %7s %9s %9s %9s %9s %9s  %s" clock sinks min_ps max_ps skew_ps skew_max delay_max result]
 set latencies [register_latencies]
+
+# The master clock is also found at the registers of its generated clocks,
+# so each of those registers is counted under the generated clock alone.
+set generated_pins {}
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} {
+        set generated_pins [concat $generated_pins [dict keys [dict get $latencies [get_name $clock]]]]
+    }
+}
+foreach clock [all_clocks] {
+    if {[get_property $clock is_generated]} continue
+    set name [get_name $clock]
+    set pins [dict get $latencies $name]
+    foreach pin $generated_pins {
+        dict unset pins $pin
+    }
+    dict set latencies $name $pins
+}
 set sink_total 0
 dict for {clock pins} $latencies {
     set values {}
