@@ -340,9 +340,55 @@ Skew within a tree          14.2 ps          15.8 ps          100
 Crossing registers apart    17.8 ps          10.9 ps          30
 ==========================  ===============  ===============  =========
 
-The top is still timed with ideal clocks. Its trees start at the divider
-and must reach the lane pins and the crossing cluster within 30 ps of each
-other, with the SRAM clock pins about 70 ps ahead of the root leaves.
+Each hold check between two radio clocks in the lane carries 68 ps of
+uncertainty: 8 ps of the clocks' own, the 30 ps within which the top
+brings the three clocks to the lane's pins, and 30 ps by which flat timing
+of the top placed those pins away from where the top found them through
+the lane's timing view.
+
+The top's trees are built in the following order, each step by the tree
+stage's own script around the tree builder.
+
+1. The SRAM clock pins, the divider's counter flops and the clock muxes'
+   scan inputs are taken off ``clk_root``. The counter flops hang on one
+   BUFx12 at the port, out of the root skew group, because balancing
+   them with the root leaves would make every divided clock one root tree
+   late at the lanes. They and the inverters ahead of the divider's
+   drivers are made strong (DFFHQNx3, INVx4), since each picosecond there
+   comes off the root insertion delay.
+2. The builder makes the trees of ``clk_root``, ``clk_half``, ``clk_qtr``
+   and ``hclk``.
+3. Leaf nets that cross a lane to an edge strip get a BUFx8 in the strip
+   for their strip sinks (33 buffers), because no buffer can stand over a
+   lane.
+4. Each SRAM clock pin gets a BUFx4 on the root tree net whose driver is
+   about 70 ps plus the buffer's delay ahead of the mean root leaf.
+5. BUFx2 buffers at the sources of the earlier trees match the three
+   clocks' mean latencies at the crossing registers (11 on ``clk_root``).
+6. The muxes' scan inputs are tapped on root tree nets as late as the
+   divided clocks at the muxes, so that shift mode keeps the same
+   arrivals.
+7. Each lane's early clock pins get BUFx2 buffers until every pin is
+   within half a buffer of that lane's latest.
+
+The following table gives the routed top's trees (the run of the README's
+results table). Insertion delays are those of the kit's flops, each
+counted under its own clock.
+
+===============================  ============  ============  =========
+Quantity                         SS            FF            Target
+===============================  ============  ============  =========
+Mean root insertion delay        523.0 ps      299.2 ps      595
+Crossing registers apart         30.7 ps       16.4 ps       30
+Clocks apart at a lane's pins    22.7 ps       14.3 ps       30
+SRAM clock pins ahead (mean)     67.5 ps       39.3 ps       about 70
+===============================  ============  ============  =========
+
+Hold is repaired in function mode with a margin of 15 ps, and in shift
+mode by a stage of its own ahead of global routing with 25 ps (70 ps on
+the root scan inputs, which lost up to 38 ps from placement to the
+extracted routes). What shift mode still misses after detailed routing
+is repaired by an ECO on the routed database at FF.
 
 6 Scan
 ======
@@ -357,20 +403,25 @@ table gives the chains of both levels.
 =======  ======  ========================  ======
 Level    Chain   Clocks                    Flops
 =======  ======  ========================  ======
-Lane     0 to 3  clk_half                  1,950, 1,950, 1,950, 1,947
+Lane     0 to 3  clk_half                  1,950, 1,950, 1,950, 1,948
 Lane     4       clk_qtr                   329
 Lane     5       clk_root                  82
-Top      48-50   clk_root                  1,630 each
-Top      51      clk_root, clk_half        1,542 and 88
-Top      52      clk_qtr, clk_root         584 and 1,045
-Top      53      hclk                      245
+Top      48-51   clk_root                  1,870, 1,870, 1,870, 1,869
+Top      52      clk_half                  88
+Top      53      clk_qtr                   584
+Top      54      hclk                      245
 =======  ======  ========================  ======
 
-The top holds 7,477 flops on ``clk_root``, more than three chains of
-2,000 take, so chains 51 and 52 take the overflow. During shift all three
-radio clocks are ``clk_root``, so these chains need no lockup latch.
-Chains 0 to 47 run through the lanes. In both levels ``scan_en`` drives a
-buffer tree of 547 buffers in four levels, with at most 24 sinks a net.
+Every chain keeps to one clock tree, so no chain needs a lockup latch.
+Chains 0 to 47 run through the lanes. The divider's two counter flops are
+left out of scan, because they are clocked from the port ahead of the
+root tree, and a chain through them would put the root insertion delay
+(about 300 ps at FF) into the hold of the next scan input. In the scan
+configuration the divided clocks are replaced by ``clk_root``, so the
+counter drives no clock there. ``scan_en`` drives a buffer tree with at
+most 24 sinks a net (547 buffers in the lane, 579 in the top). In the top
+the first level groups the sinks in the edge strips apart from the rest,
+so that their buffers stand in the strips.
 
 7 Placed Timing
 ===============

@@ -54,6 +54,24 @@ The whole block therefore holds about 159,000 cells as synthesized, against
 the plan's 208,000. The sign-off limit on the top's synthesized cells is
 1.5 times its locked planned size of 32,000, which the 41,100 meet.
 
+The outline of each level is fixed at RTL freeze. The lane is sized at 58%
+starting utilization (cell area after the scan swap over the core, taps and
+fill left out), and the top at 1.6:1 and 52% (its own cells and the SRAMs
+over the core less the lane footprints). The Detector Physical
+Implementation, sections 2.1 and 3.1, derives both. The following table gives the outlines.
+
+===================  =========  ==========  ==========  ============
+Level                Width um   Height um   Area um2    Utilization
+===================  =========  ==========  ==========  ============
+``bwdet_lane``       122.364    53.460      6,541.6     58.0%
+``bwdet_top``        354.240    221.400     78,428.7    51.7%
+===================  =========  ==========  ==========  ============
+
+RTL freeze was declared at commit 9771739, after the divider strobe was
+registered and the top's scan ports were widened to seven own chains. A
+later RTL change needs a reason from a report, a review or a failing test,
+and is listed in the run records.
+
 The design inputs are the channelizer's format (Detector Interface, section
 1.2), legacy preambles of IEEE Std 802.11-2020 clause 17 with the legacy
 cyclic shifts of up to four transmit antennas (0, -50, -100 and -150 ns, and

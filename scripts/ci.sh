@@ -30,9 +30,9 @@ step() {
 # Reference model
 step model_tests          python3 -m pytest -q model
 
-# Function sign-off of both levels
-step signoff_lane_function signoff run signoff/bwdet_lane.toml --only lock,design,bench,mutants -j 6
-step signoff_top_function  signoff run signoff/bwdet_top.toml --only lock,design,bench,mutants -j 6
+# Function sign-off of both levels, with coverage
+step signoff_lane_function signoff run signoff/bwdet_lane.toml --only lock,design,bench,coverage,mutants -j 6
+step signoff_top_function  signoff run signoff/bwdet_top.toml --only lock,design,bench,coverage,mutants -j 6
 
 # Four-state start-up of the top
 step four_state_startup   make xcheck
@@ -44,6 +44,13 @@ step lane_floorplan_check make lane-floorplan-check
 step floorplan_check_bad  make floorplan-check-bad
 step signoff_lane_early   make lane-early
 step signoff_top_early    make top-early
+
+# Both levels to GDS, and the project's own checks on the routed results
+step lane_route           make lane-final lane-gds lane-final-views
+step top_route            make top-final top-gds
+step lane_own_checks      make lane-own-checks
+step top_own_checks       make top-own-checks
+step own_checks_bad       make own-checks-bad
 
 echo "${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
