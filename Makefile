@@ -292,7 +292,8 @@ top-early: build/$(TOP)/synth/$(TOP).v
 # Pictures
 # ----------------------------------------------------------------------
 .PHONY: pictures
-pictures: doc/images/$(LANE)_place.png doc/images/$(TOP)_place.png
+pictures: doc/images/$(LANE)_place.png doc/images/$(TOP)_place.png \
+          doc/images/$(LANE)_route.png doc/images/$(TOP)_route.png
 
 # $(call picture,LEVEL,EXTRA_ENVIRONMENT)
 define picture
@@ -308,6 +309,21 @@ endef
 
 $(eval $(call picture,$(LANE),))
 $(eval $(call picture,$(TOP),BLOCK_LEF=$(LANE_FINAL)/$(LANE).lef))
+
+# $(call routed_picture,LEVEL,EXTRA_ENVIRONMENT)
+define routed_picture
+build/$(1)/stamps/routed_picture.sum: build/$(1)/10_route.odb flow/pictures.tcl flow/settings/common.tcl FORCE
+	$$(stamp)
+
+doc/images/$(1)_route.png: build/$(1)/stamps/routed_picture.sum
+	@mkdir -p $$(@D)
+	LEVEL=$(1) DEF_FILE=build/$(1)/10_route.def IMAGE=$$@ ROUTED=1 $(2) \
+	    $$(VIEWER_RUN) flow/pictures.tcl 2>&1 | tee build/$(1)/logs/routed_picture.log > /dev/null
+	@test -s $$@
+endef
+
+$(eval $(call routed_picture,$(LANE),))
+$(eval $(call routed_picture,$(TOP),BLOCK_LEF=$(LANE_FINAL)/$(LANE).lef))
 
 # ----------------------------------------------------------------------
 # Continuous integration

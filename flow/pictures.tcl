@@ -19,14 +19,18 @@ if {$level eq "bwdet_top"} {
 }
 read_def $def_file
 
-# Cells and macros only, about 1,500 pixels wide
+# About 1,500 pixels wide. A placed level shows cells and macros only, a
+# routed one its signal wires too, without the supply grid.
 set die [[ord::get_db_block] getDieArea]
 set resolution [expr {[$die dx] / [[[ord::get_db] getTech] getDbUnitsPerMicron] / 1500.0}]
-save_image -resolution $resolution \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {Layers/M5 false} \
-    -display_option {Layers/M6 false} \
-    -display_option {Layers/M7 false} \
-    -display_option {Misc/Instances/names false} \
-    $image
+set options {
+    -display_option {Nets/Power false}
+    -display_option {Nets/Ground false}
+    -display_option {Misc/Instances/names false}
+}
+if {![info exists ::env(ROUTED)]} {
+    foreach layer {M5 M6 M7} {
+        lappend options -display_option [list Layers/$layer false]
+    }
+}
+save_image -resolution $resolution {*}$options $image
