@@ -117,9 +117,49 @@ level's own cells, from the placement log.
      - 0
      - 0
      - 65,979 with lanes and SRAMs
+   * - r3
+     - cf81b1a
+     - lane
+     - detailed route, sign-off's extraction
+     - +151.1 (clk_qtr)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 4,202
+   * - r3
+     - 7e6b7ba
+     - top
+     - detailed route and hold ECO, sign-off's extraction
+     - +15.9 (clk_root)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 8,287 own cells
+   * - s1
+     - cf81b1a
+     - lane
+     - whole sign-off, SIGNOFF PASS
+     - +151.1 (clk_qtr)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 4,202
+   * - s1
+     - e8f242e
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +15.9 (clk_root)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0
+     - 8,287 own cells
 
 Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
 ``r1_lane_route.rst``, ``t1_pair_engine_pipeline.rst``,
-``r2_top_route.rst``. The figures that
+``r2_top_route.rst``, ``r3_top_closure.rst``, ``s1_whole_signoff.rst``. The figures that
 the sign-off command compares with its own are in ``signoff.csv``, written
 by ``signoff run --record``.

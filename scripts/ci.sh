@@ -48,6 +48,7 @@ step signoff_top_early    make top-early
 # Both levels to GDS, and the project's own checks on the routed results
 step lane_route           make lane-final lane-gds lane-final-views
 step top_route            make top-final top-gds
+step top_floorplan_check  make top-floorplan-check
 step lane_own_checks      make lane-own-checks
 step top_own_checks       make top-own-checks
 step own_checks_bad       make own-checks-bad
