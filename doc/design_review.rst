@@ -110,8 +110,9 @@ testbench README.
      - serious
      - No clock change crosses a partition boundary; the budget is split 30,
        30 and 20 ps (specification 2.1).
-     - crossing report: lane 17.7 ps (run r1); top crossing cluster
-       73.0 ps at SS, over its 30 ps share, still open (run r2)
+     - flat crossing report over 16,624 register pairs: 46.2 ps at SS and
+       18.6 ps at FF against 80 ps; top crossing cluster 30.7 ps at SS,
+       0.7 ps over its 30 ps share, lane pins 22.7 ps (run r3)
    * - R12
      - Taking the divider's clock early put it 119 ps ahead of every root
        register.
@@ -119,15 +120,15 @@ testbench README.
      - The divider's flops are kept out of the root skew group; the design
        decodes no phase enable, because every crossing uses a toggle
        (specification 2.1).
-     - clock targets: divider flops at 31 ps outside the root group, root
-       skew 15.6 ps (run r2)
+     - clock targets: the divider's flops on a buffer of their own outside
+       the root group, root skew 21.8 ps at SS (run r3)
    * - R13
      - The SRAMs' 50 ps hold at FF failed on 512 write-data pins.
      - moderate
      - SRAM clock pins arrive about 70 ps ahead of the root leaves
        (specification 2.1).
-     - SRAM clock pins 45 to 65 ps ahead at SS, short of the planned 70 ps;
-       fast-corner hold at the SRAM pins met (run r2)
+     - SRAM clock pins 52.8 to 84.6 ps ahead at SS, 67.5 ps on average;
+       fast-corner hold at the SRAM pins met (runs r3, s1)
    * - S1
      - Pair offsets of -2 to +2 cannot link two subchannels whose peaks are 4
        samples apart under a 200 ns cyclic shift, so a 40 MHz PPDU was seen
