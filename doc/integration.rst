@@ -81,7 +81,7 @@ GDS                         ``bwdet_lane`` and ``bwdet_top``, with the lane
                             as an instance of its own GDS
 LEF                         abstract of the lane (for the top) and of the top
 Liberty                     the lane at the slow, typical and fast corners,
-                            each written in a session of its own
+                            each written in a tool run of its own
 Netlist                     final netlist of each level
 SPEF                        extracted parasitics of each level
 SDC                         ``constraints/bwdet_top.func.sdc`` and

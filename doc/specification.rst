@@ -27,8 +27,8 @@ The kit is ASAP7 and the RTL is SystemVerilog.
 
 The following table gives the sizes. The plan's estimates are corrected
 by the first synthesis of the full RTL (run p2 of the run records). The
-lane holds fewer gates than estimated, because its datapaths are shared by
-eight streams. The top holds about 2.6 times its estimate, because each of
+lane holds fewer gates than estimated, because each of its datapaths
+serves eight streams in turn. The top holds about 2.6 times its estimate, because each of
 the eight pair units needs seven 8 x 8 multipliers with their 24-bit
 accumulators and the search control, CFO accumulator, matcher and tracker
 hold about 3,000 registers. ``PAIR_UNITS`` stays at 8, the only value that
