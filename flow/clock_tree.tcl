@@ -213,6 +213,13 @@ set means [crossing_means [register_latencies] $pairs]
 set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
 puts "clock tree: matching to $latest"
 
+# A clock may be aimed later than the latest by the amount that the
+# routed trees were seen to shift from this estimate.
+set crossing_offsets [dict map {clock mean} $means { expr 0.0 }]
+if {[info exists crossing_route_shift]} {
+    set crossing_offsets [dict merge $crossing_offsets $crossing_route_shift]
+}
+
 set delay_buffers {}
 foreach clock [dict keys $means] {
     if {$clock eq $latest} continue
@@ -222,7 +229,7 @@ foreach clock [dict keys $means] {
     set count 0
     while 1 {
         set means [crossing_means [register_latencies] $pairs]
-        set gap [expr {[dict get $means $latest] - [dict get $means $clock]}]
+        set gap [expr {[dict get $means $latest] + [dict get $crossing_offsets $clock] - [dict get $means $clock]}]
         if {$gap < $step / 2 || $count >= $clock_delay_limit} break
         lappend delay_buffers [insert_buffer -net [get_nets [$net getName]] -buffer_cell $clock_delay_buffer \
                                    -location $location -buffer_name ${clock}_delay]

@@ -167,6 +167,11 @@ set clock_wire_layer  M5
 set clock_max_skew    40
 set clock_max_slew    50
 set crossing_skew     30
+
+# After routing, the divided clocks reached the crossing registers 16 ps
+# later than clk_root at SS, where the placement estimate had them equal,
+# so clk_root is aimed that much later.
+set crossing_route_shift {clk_root 16.0}
 set clock_delay_limit 24
 
 # hclk is asynchronous to the radio clocks, so its crossings are left
