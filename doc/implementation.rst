@@ -364,25 +364,29 @@ stage's own script around the tree builder.
 4. Each SRAM clock pin gets a BUFx4 on the root tree net whose driver is
    about 70 ps plus the buffer's delay ahead of the mean root leaf.
 5. BUFx2 buffers at the sources of the earlier trees match the three
-   clocks' mean latencies at the crossing registers (11 on ``clk_root``).
+   clocks' mean latencies at the crossing registers (8 on ``clk_root``,
+   2 on ``clk_half``).
 6. The muxes' scan inputs are tapped on root tree nets as late as the
    divided clocks at the muxes, so that shift mode keeps the same
    arrivals.
 7. Each lane's early clock pins get BUFx2 buffers until every pin is
    within half a buffer of that lane's latest.
 
-The following table gives the routed top's trees (the run of the README's
-results table). Insertion delays are those of the kit's flops, each
-counted under its own clock.
+The following table gives the routed top's trees at commit c3ef5a5 (run
+r3), by the flow's final reports.
 
 ===============================  ============  ============  =========
 Quantity                         SS            FF            Target
 ===============================  ============  ============  =========
-Mean root insertion delay        523.0 ps      299.2 ps      595
-Crossing registers apart         30.7 ps       16.4 ps       30
-Clocks apart at a lane's pins    22.7 ps       14.3 ps       30
-SRAM clock pins ahead (mean)     67.5 ps       39.3 ps       about 70
+Mean root insertion delay        540.7 ps      309.3 ps      595
+Crossing registers apart         15.2 ps       17.4 ps       30
+Clocks apart at a lane's pins    13.5 ps       12.1 ps       30
+SRAM clock pins ahead (mean)     66.1 ps       38.5 ps       about 70
 ===============================  ============  ============  =========
+
+Matching on the placement estimate left ``clk_root`` 16 ps ahead of the
+divided clocks at the crossing registers once routed, so the root tree is
+aimed that much later than the estimate's match.
 
 Hold is repaired in function mode with a margin of 15 ps, and in shift
 mode by a stage of its own ahead of global routing with 25 ps (70 ps on

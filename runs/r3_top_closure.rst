@@ -18,7 +18,8 @@ judged on the whole flow from synthesis to GDS (about four minutes for
 the top and one for the lane on 4 and 8 threads). The figures below are
 from the flow at commit 7e6b7ba and from ``signoff run --only`` on that
 build (all groups but drc, lvs, gatesim, mutants, coverage and power),
-except where a row names another commit.
+except for the last column of the first table, which is the layout of
+commit c3ef5a5.
 
 2 Cause and Fix
 ===============
@@ -66,35 +67,40 @@ scan outputs are timed on their own chains' clocks (commit cf81b1a).
 3 Results
 =========
 
+Matched on the placement estimate, ``clk_root`` reached the routed
+crossing registers 16 ps ahead of the divided clocks, so the cluster's
+pairs spread to 30.7 ps. The root tree is now aimed 16 ps later than the
+estimate's match (commit c3ef5a5).
+
 The following table compares r2 with r3. Slack is sign-off's, the other
 figures are the flow's and the project's own checks at SS unless marked.
 
-=====================================  ==============  ==============
-Quantity                               r2              r3
-=====================================  ==============  ==============
-Setup slack, function SS               -174.0 ps       +15.9 ps
-Hold slack, worst mode FF              -15.9 ps        +2.2 ps
-Clock slew at TT (limit 60 ps)         175.5 ps        32.1 ps
-Scan enable slew at SS (limit 320 ps)  322.6 ps        275.2 ps
-Crossing registers apart (target 30)   73.0 ps         30.7 ps
-Lane pins apart (target 30)            35.9 ps         22.7 ps
-SRAM clock pins ahead of root leaves   45 to 65 ps     52.8 to 84.6 ps
-Static drop on VDD (limit 2%)          2.04%           1.43%
-Chains mixing clocks                   2               0
-=====================================  ==============  ==============
+=====================================  ==============  ==============  ==============
+Quantity                               r2              r3, 7e6b7ba     r3, c3ef5a5
+=====================================  ==============  ==============  ==============
+Setup slack, function SS               -174.0 ps       +15.9 ps        +17.0 ps
+Hold slack, worst mode FF              -15.9 ps        +2.2 ps         +10.3 ps
+Clock slew at TT (limit 60 ps)         175.5 ps        32.1 ps         32.1 ps
+Worst pin slew at SS (limit 320 ps)    322.6 ps        275.2 ps        285.7 ps
+Crossing registers apart (target 30)   73.0 ps         30.7 ps         15.2 ps
+Lane pins apart (target 30)            35.9 ps         22.7 ps         13.5 ps
+SRAM clock pins ahead of root leaves   45 to 65 ps     52.8 to 84.6    51.4 to 83.8
+Static drop on VDD (limit 2%)          2.04%           1.43%           1.43%
+Chains mixing clocks                   2               0               0
+=====================================  ==============  ==============  ==============
 
 The own checks on the routed top give the following figures.
 
-=========================================  =================================
-Check                                      Result
-=========================================  =================================
-Crossing report, 16,624 pairs (80 ps)      worst 46.2 ps SS, 18.6 ps FF
-Flat timing, lanes read with -path         setup and hold pass in both modes
-Root insertion, skew (595, 100 ps)         509.0 to 530.8 ps, 21.8 ps SS
-Divided insertion, skew (714, 100 ps)      533.1 to 589.9 ps, 54.9 ps SS
-SLVT share (35%)                           11.2% of 59,619 cells
-Scan shift, 55 chains with the lanes'      all pass
-=========================================  =================================
+=========================================  ==============================  ==============================
+Check                                      7e6b7ba                         c3ef5a5
+=========================================  ==============================  ==============================
+Crossing report, 16,624 pairs (80 ps)      46.2 ps SS, 18.6 ps FF          45.3 ps SS, 18.2 ps FF
+Flat timing, lanes read with -path         pass, both modes                pass, both modes
+Root insertion, skew (595, 100 ps)         509.0 to 530.8, 21.8 ps SS      529.9 to 548.8, 18.9 ps SS
+Divided insertion, skew (714, 100 ps)      533.1 to 589.9, 54.9 ps SS      531.8 to 593.0, 61.0 ps SS
+SLVT share (35%)                           11.2% of 59,619 cells           10.9% of 59,347 cells
+Scan shift, 55 chains with the lanes'      all pass                        all pass
+=========================================  ==============================  ==============================
 
 A few lines of the sign-off report (``--only``, commit 7e6b7ba) follow.
 
@@ -109,9 +115,7 @@ A few lines of the sign-off report (``--only``, commit 7e6b7ba) follow.
 4 Open Points
 =============
 
-The crossing registers are 30.7 ps apart at SS, 0.7 ps over the top's
-30 ps share of the 80 ps budget; the flat crossing report over the same
-pairs stays at 46.2 ps against 80 ps. Hold at FF is met by 2.2 ps in
-sign-off's extraction, where the flow's own read 14.1 ps. The SRAM clock
-pins are ahead of the root leaves by 52.8 to 84.6 ps at SS, around the
-70 ps aim.
+Hold at FF is met by 10.3 ps in sign-off's extraction at commit c3ef5a5,
+where the flow's own read 17.8 ps, so the two extractions differ by a few
+picoseconds on the strip flops' scan paths. The SRAM clock pins are ahead
+of the root leaves by 51.4 to 83.8 ps at SS, around the 70 ps aim.
