@@ -995,14 +995,19 @@ CFO_NETWORKS = {((8, 9), (10, 11)): "cfo_tol", ((12,), (15,)): "cfo_tol_12_15",
 # Networks at a high SNR, where the input gain takes its upper bits
 CFO_SNR = {((4,), (6,)): 36}
 
+# Pairs swept in finer offset steps, which find a margin of a few hundredths
+# of a tolerance step
+CFO_FINE = {((8,), (13,)): ("cfo_tol_8_13_fine", range(22000, 24001, 250)),
+            ((12,), (15,)): ("cfo_tol_12_15_fine", range(21000, 23001, 250))}
+
 
 def network_label(group, offset_hz):
     width = 20 * len(group)
     where = f"{group[0]}-{group[-1]}" if len(group) > 1 else f"{group[0]}"
-    return f"{width} MHz on {where} at {offset_hz / 1e3:+.0f} kHz"
+    return f"{width} MHz on {where} at {offset_hz / 1e3:+g} kHz"
 
 
-def cfo_scene(networks, offset_hz, settings=None):
+def cfo_scene(networks, offset_hz, settings=None, name=None):
     first, second = networks
     extra = 0 if len(first) > 1 else 16 * first[0] + second[0]
     snr_db = CFO_SNR.get(networks, 20)
@@ -1010,7 +1015,7 @@ def cfo_scene(networks, offset_hz, settings=None):
                   seed=11211 + extra, label=network_label(first, offset_hz)),
              Ppdu(FIRST_START + 2, second, snr_db=snr_db, cfo_hz=-offset_hz,
                   seed=11212 + extra, label=network_label(second, -offset_hz))]
-    return top_scene(CFO_NETWORKS[networks], ppdus, "", settings,
+    return top_scene(name or CFO_NETWORKS[networks], ppdus, "", settings,
                      noise_seed=1122 + extra)
 
 
@@ -1035,9 +1040,9 @@ def cross_tolerance(snapshot, networks):
 
 
 @lru_cache
-def cfo_margin(networks=((8, 9), (10, 11))):
+def cfo_margin(networks=((8, 9), (10, 11)), offsets=range(12000, 40001, 2000)):
     best = None
-    for offset_hz in range(12000, 40001, 2000):
+    for offset_hz in offsets:
         snapshots = search_inputs(cfo_scene(networks, offset_hz))
         found = snapshots and cross_tolerance(snapshots[0], networks)
         if not found or not 1 <= found[0] <= 15:
@@ -1047,19 +1052,21 @@ def cfo_margin(networks=((8, 9), (10, 11))):
     return best[0], best[2]
 
 
-def case_cfo_tol(offset, networks=((8, 9), (10, 11))):
-    offset_hz, tolerance = cfo_margin(networks)
+def case_cfo_tol(offset, networks=((8, 9), (10, 11)), fine=False):
+    name, offsets = CFO_FINE[networks] if fine else (CFO_NETWORKS[networks], None)
+    offset_hz, tolerance = (cfo_margin(networks, offsets) if fine
+                            else cfo_margin(networks))
     settings = {"cfo_tol": tolerance - offset}
-    case = cfo_scene(networks, offset_hz, settings)
+    case = cfo_scene(networks, offset_hz, settings, name)
     widths = {20 * len(group) for group in networks}
     kind = "40 MHz networks" if widths == {40} else "20 MHz networks"
     if networks in CFO_SNR:
         kind += f" at {CFO_SNR[networks]} dB SNR"
     merged = 20 * channel_of(networks[0] + networks[1])[1]
     case = margin_pair(
-        CFO_NETWORKS[networks], "cfo", offset, case.ppdus, settings,
-        f"Two {kind} at +{offset_hz / 1e3:.0f} and "
-        f"-{offset_hz / 1e3:.0f} kHz with L-LTF ends two instants apart and "
+        name, "cfo", offset, case.ppdus, settings,
+        f"Two {kind} at +{offset_hz / 1e3:g} and "
+        f"-{offset_hz / 1e3:g} kHz with L-LTF ends two instants apart and "
         f"cfo_tol {tolerance - offset}, "
         + ("the smallest tolerance at which they merge into one "
            f"{merged} MHz tag." if offset == 0 else
@@ -1321,3 +1328,107 @@ def case_reset_early_wide():
                      "the 320 MHz PPDU that follows is tagged.",
                      stf_settings(stf_min_len=8), schedule=schedule,
                      noise_seed=1202)
+
+
+# A radio reset late in the L-STF of a 40 MHz PPDU on lane 3, in a scene
+# without noise. The PPDU is silent for 8 samples from the reset, and with
+# stf_energy_min 0 a silent sample passes the plateau test, so a run length
+# kept through the reset would count on. The first sample with energy after
+# a reset always fails the test, which hides a kept run length otherwise.
+@dataclass
+class GappedPpdu(Ppdu):
+    """PPDU that is silent for gap_length samples from gap_start."""
+    gap_start: int = 0
+    gap_length: int = 0
+
+    def waveforms(self):
+        waves = super().waveforms()
+        waves[:, :, self.gap_start:self.gap_start + self.gap_length] = 0
+        return waves
+
+
+def reset_plateau_lane3_scene(settings=None):
+    rng = np.random.default_rng(1221)
+    ppdu = GappedPpdu(FIRST_START, (6, 7), snr_db=100, cfo_hz=small_cfo(rng),
+                      seed=12211, gap_start=100, gap_length=8,
+                      label="40 MHz on 6-7, radio reset in its L-STF")
+    schedule = [ScheduleEntry(ppdu.start + 100, ACTION_RADIO_RESET, 3, 8)]
+    return top_scene("reset_plateau_3", [ppdu], "", settings,
+                     schedule=schedule, noise_seed=1222, noise_rms=0.001)
+
+
+@lru_cache
+def plateau_after_reset_lane3():
+    case = lane_copy(reset_plateau_lane3_scene(), 3, stf_min_len=255,
+                     stf_energy_min=0)
+    reset = case.schedule[0].instant
+    return max(max(step.runs) for instant, step in enumerate(lane_history(case))
+               if instant > reset)
+
+
+def case_reset_plateau_lane3(offset):
+    length = plateau_after_reset_lane3() + offset
+    settings = stf_settings(stf_min_len=length, stf_energy_min=0)
+    case = reset_plateau_lane3_scene(settings)
+    return margin_pair(
+        "reset_plateau_3", "plateau", offset, case.ppdus, settings,
+        f"40 MHz PPDU on lane 3 without noise, silent for 8 samples from a "
+        f"radio reset 100 instants into its L-STF, with stf_energy_min 0 and "
+        f"stf_min_len {length}, "
+        + ("equal to" if offset == 0 else "one above")
+        + " the longest plateau after the reset.",
+        schedule=[entry for entry in case.schedule
+                  if entry.action == ACTION_RADIO_RESET], noise_seed=1222,
+        noise_rms=0.001)
+
+
+# A weak PPDU on subchannel 4 straight after a strong one. The quantizer gain
+# of lane 2 decays through 32768 to 49151 at the start of the weak L-STF, so
+# its shift there sets how early the plateau clears stf_energy_min.
+def gain_decay_scene(settings=None):
+    rng = np.random.default_rng(1211)
+    strong = Ppdu(FIRST_START, (4,), snr_db=50, cfo_hz=small_cfo(rng),
+                  seed=12111, label="20 MHz on 4 at 50 dB SNR")
+    weak = Ppdu(strong.end, (4,), snr_db=20, cfo_hz=small_cfo(rng),
+                seed=12112, label="20 MHz on 4 straight after it")
+    return top_scene("gain_decay", [strong, weak], "", settings,
+                     noise_seed=1212)
+
+
+@lru_cache
+def plateau_after_strong():
+    case = lane_copy(gain_decay_scene(), 2, stf_min_len=255)
+    start = case.ppdus[1].start
+    return max(max(step.runs[:4]) for instant, step
+               in enumerate(lane_history(case)) if instant >= start)
+
+
+def case_gain_decay(offset):
+    length = plateau_after_strong() + offset
+    settings = stf_settings(stf_min_len=length)
+    strong, weak = gain_decay_scene(settings).ppdus
+    if offset:
+        weak = replace(weak, expect="none")
+    case = top_scene(
+        f"gain_decay_{'at' if offset == 0 else 'over'}", [strong, weak],
+        f"20 MHz PPDU on lane 2 at 20 dB SNR straight after one at 50 dB, "
+        f"with stf_min_len {length}, "
+        + ("equal to" if offset == 0 else "one above")
+        + " the longest plateau of the weak PPDU, so that "
+        + ("both are tagged." if offset == 0 else "only the strong one is tagged."),
+        settings, noise_seed=1212)
+    case.notes.append("plateau " + ", ".join(f"{key} {value}" for key, value
+                                             in sorted(settings.items())))
+    return case
+
+
+# A PPDU on subchannel 6 whose L-STF reaches chain 2 alone, so that only
+# stream 2 of lane 3 can arm the subchannel
+def case_stf_chain():
+    rng = np.random.default_rng(1231)
+    ppdu = TrimmedPpdu(FIRST_START, (6,), cfo_hz=small_cfo(rng), seed=12311,
+                       stf_chains=(2,), label="20 MHz on 6, L-STF on chain 2")
+    return top_scene("stf_chain_2", [ppdu],
+                     "20 MHz PPDU on lane 3 whose L-STF reaches only receive "
+                     "chain 2, which alone arms the subchannel.",
+                     noise_seed=1232)

@@ -84,6 +84,15 @@ def build_cases(reset_config):
         "reset_plateau_over":        lambda: scenes.case_reset_plateau(1),
         "reset_early_ltf":           scenes.case_reset_early_ltf,
         "reset_stale_sums":          scenes.case_reset_stale_sums,
+        "reset_plateau_3_at":        lambda: scenes.case_reset_plateau_lane3(0),
+        "reset_plateau_3_over":      lambda: scenes.case_reset_plateau_lane3(1),
+        "gain_decay_at":             lambda: scenes.case_gain_decay(0),
+        "gain_decay_over":           lambda: scenes.case_gain_decay(1),
+        "cfo_tol_8_13_fine_at":      lambda: scenes.case_cfo_tol(0, ((8,), (13,)), True),
+        "cfo_tol_8_13_fine_over":    lambda: scenes.case_cfo_tol(1, ((8,), (13,)), True),
+        "cfo_tol_12_15_fine_at":     lambda: scenes.case_cfo_tol(0, ((12,), (15,)), True),
+        "cfo_tol_12_15_fine_over":   lambda: scenes.case_cfo_tol(1, ((12,), (15,)), True),
+        "stf_chain_2":               scenes.case_stf_chain,
         "lane_basic":                scenes.case_lane_basic,
         "lane_burst":                scenes.case_lane_burst,
         "lane_dense":                scenes.case_lane_dense,
@@ -476,6 +485,14 @@ reset may count. ``reset_early_ltf`` and ``reset_stale_sums`` run the lane
 scenes of the same names on the top, and ``reset_early_320`` does the same
 for all lanes at once. ``lone_sweep`` sends a lone 20 MHz PPDU on every
 subchannel in turn.
+
+``reset_plateau_3`` resets the radio 100 instants into an L-STF on lane 3
+instead, in a scene without noise whose PPDU is silent for 8 samples from
+the reset, and with ``stf_energy_min`` at 0. ``gain_decay`` sends a 20 dB
+PPDU on lane 2 straight after a 50 dB one and takes the longest plateau of
+the weak PPDU. The ``cfo_tol`` cases that end in ``_fine_at`` and
+``_fine_over`` sweep the offset in 250 Hz steps over a narrower range.
+``stf_chain_2`` carries its L-STF on receive chain 2 alone.
 
 3 Lane Cases
 ============
