@@ -157,6 +157,16 @@ level's own cells, from the placement log.
      - 0
      - 0
      - 8,287 own cells
+   * - s1
+     - 1667986
+     - top
+     - whole sign-off, layout of c3ef5a5, SIGNOFF PASS
+     - +17.0 (clk_root)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 8,264 own cells
 
 Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
 ``r1_lane_route.rst``, ``t1_pair_engine_pipeline.rst``,

@@ -19,17 +19,17 @@ bwdet_lane,wire_length_um,80710.4
 bwdet_top,bench_passthrough_qtr_cycles,4
 bwdet_top,bench_search_cycles,2171
 bwdet_top,bench_tag_latency_ns,3248.3
-bwdet_top,cell_area_um2,8286.48
+bwdet_top,cell_area_um2,8264.13
 bwdet_top,core_area_um2,75960.6
 bwdet_top,die_area_um2,78428.7
 bwdet_top,excepted_endpoints,1038
 bwdet_top,exceptions,19
-bwdet_top,hold_slack_ns,0.002248
+bwdet_top,hold_slack_ns,0.010329
 bwdet_top,max_delays_ns,14.705
 bwdet_top,passthrough_latency_spread,0
 bwdet_top,period_ns,0.941
-bwdet_top,power_mw,136.102
-bwdet_top,setup_slack_ns,0.015855
+bwdet_top,power_mw,136.052
+bwdet_top,setup_slack_ns,0.017046
 bwdet_top,synth_cells,41455
 bwdet_top,timed_endpoints,45123
-bwdet_top,wire_length_um,666213
+bwdet_top,wire_length_um,662659
