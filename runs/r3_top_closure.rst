@@ -67,6 +67,14 @@ scan outputs are timed on their own chains' clocks (commit cf81b1a).
 3 Results
 =========
 
+The routed top at commit c3ef5a5 is shown below (signal wires, supply grid
+left out), and the routed lane in ``doc/images/bwdet_lane_route.png``.
+
+.. image:: ../doc/images/bwdet_top_route.png
+   :width: 480px
+   :alt: routed top, lanes in two columns, SRAM spine in the middle
+
+
 Matched on the placement estimate, ``clk_root`` reached the routed
 crossing registers 16 ps ahead of the divided clocks, so the cluster's
 pairs spread to 30.7 ps. The root tree is now aimed 16 ps later than the
