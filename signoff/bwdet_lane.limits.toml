@@ -6,8 +6,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Twice the planned 24,000 cells of one lane
-cells = 48000
+# Twice the 14,700 cells of one lane at its first full synthesis
+cells = 29400
 
 # The 3% static drop is shared as 1% lane and 2% top
 [limits]
@@ -53,3 +53,9 @@ name           = "clk_qtr"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.120]
+
+# Outline fixed at RTL freeze: 122.364 x 53.460 um at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 6541.0
+max    = 6542.0

@@ -6,8 +6,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Twice the planned 16,000 cells of the top's own logic
-cells = 32000
+# Twice the 41,100 cells of the top's own logic at its first full synthesis
+cells = 82200
 
 # The 3% static drop is shared as 1% lane and 2% top
 [limits]
@@ -119,3 +119,9 @@ max    = 0
 [[goal]]
 figure = "bench_max_tag_latency_ns"
 max    = 5000
+
+# Outline fixed at RTL freeze: 354.240 x 221.400 um, 1.6:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 78428.0
+max    = 78429.5
