@@ -162,11 +162,14 @@ lane-views: $(LANE_VIEWS)/$(LANE)_slow.lib
 TOP_LIST ?= rtl/top.f
 TOP_RTL  := $(TOP_LIST) $(shell cat $(TOP_LIST) 2>/dev/null)
 TOP_SDC  := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
-TOP_BLOCK_VIEWS := $(LANE_FINAL)/$(LANE)_slow.lib $(LANE_FINAL)/$(LANE)_fast.lib \
-                   $(LANE_FINAL)/$(LANE)_typical.lib $(LANE_FINAL)/$(LANE).lef
+# The top reads the routed lane's abstract and its timing view of each
+# corner. CI, which routes nothing, gives it the placed lane's views
+# (LANE_BLOCK_VIEWS=build/bwdet_lane/views) to reach the top's placement.
+LANE_BLOCK_VIEWS ?= $(LANE_FINAL)
+TOP_BLOCK_VIEWS := $(LANE_BLOCK_VIEWS)/$(LANE)_slow.lib $(LANE_BLOCK_VIEWS)/$(LANE)_fast.lib \
+                   $(LANE_BLOCK_VIEWS)/$(LANE)_typical.lib $(LANE_BLOCK_VIEWS)/$(LANE).lef
 
-# The top reads the routed lane's abstract and its timing view of each corner.
-LAYOUT_ENV_$(TOP) := BLOCK_LEF=$(LANE_FINAL)/$(LANE).lef BLOCK_VIEWS=$(LANE_FINAL)
+LAYOUT_ENV_$(TOP) := BLOCK_LEF=$(LANE_BLOCK_VIEWS)/$(LANE).lef BLOCK_VIEWS=$(LANE_BLOCK_VIEWS)
 
 build/$(TOP)/stamps/synth.sum: $(TOP_RTL) $(SYNTH_SCRIPT) flow/settings/common.tcl \
                                constraints/$(TOP).func.sdc $(TOP_BLOCK_VIEWS) FORCE
@@ -175,7 +178,7 @@ build/$(TOP)/stamps/synth.sum: $(TOP_RTL) $(SYNTH_SCRIPT) flow/settings/common.t
 build/$(TOP)/synth/$(TOP).v: build/$(TOP)/stamps/synth.sum
 	@mkdir -p $(@D) build/$(TOP)/logs
 	$(SYNTH_RUN) $(TOP) $(TOP_LIST) constraints/$(TOP).func.sdc $(@D) $(THREADS) \
-	    $(LANE_FINAL)/$(LANE)_slow.lib 2>&1 | tee build/$(TOP)/logs/synth.log > /dev/null
+	    $(LANE_BLOCK_VIEWS)/$(LANE)_slow.lib 2>&1 | tee build/$(TOP)/logs/synth.log > /dev/null
 
 $(eval $(call layout_stage,$(TOP),1_floorplan,flow/floorplan.tcl,build/$(TOP)/synth/$(TOP).v $(TOP_SDC) $(TOP_BLOCK_VIEWS)))
 $(eval $(call layout_stage,$(TOP),2_power,flow/power.tcl,build/$(TOP)/1_floorplan.odb))
@@ -262,7 +265,7 @@ lane-floorplan-check: build/$(LANE)/6_place.odb
 
 top-floorplan-check: build/$(TOP)/6_place.odb
 	python3 scripts/check_floorplan.py $(TOP) build/$(TOP)/6_place.def \
-	    --lane-lef $(LANE_FINAL)/$(LANE).lef
+	    --lane-lef $(LANE_BLOCK_VIEWS)/$(LANE).lef
 
 # The bad case must be caught as a miss of the pin sides (exit 1), not as
 # a check that could not run (exit 2).
@@ -324,6 +327,20 @@ endef
 
 $(eval $(call routed_picture,$(LANE),))
 $(eval $(call routed_picture,$(TOP),BLOCK_LEF=$(LANE_FINAL)/$(LANE).lef))
+
+# ----------------------------------------------------------------------
+# Whole sign-off
+# ----------------------------------------------------------------------
+# Rebuilds both levels to GDS, signs off the lane and then the top, and
+# runs the own scripts. RELEASE=1 applies the release bars, RECORD=1
+# writes the figures to runs/signoff.csv and KEEP_GOING=1 runs every step
+# after a failure.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+
+.PHONY: signoff
+signoff:
+	THREADS=$(THREADS) SIGNOFF_FLAGS="$(strip $(SIGNOFF_FLAGS))" KEEP_GOING=$(KEEP_GOING) \
+	    bash scripts/signoff_all.sh
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -472,9 +489,10 @@ flat-timing-bad:
 	    echo "bad case not caught (exit $$status)"; exit 1; \
 	fi
 
-clock-targets-bad:
+clock-targets-bad: build/$(LANE)/6_place.odb
 	@mkdir -p $(BAD_DIR) && rm -rf $(BAD_DIR)/clock_targets*
-	@status=0; LEVEL=$(LANE) BUILD_DIR=build/$(LANE) CORNER=SS EDIT=tests/cases/slvt_heavy/flavour_swap.tcl \
+	@status=0; LEVEL=$(LANE) BUILD_DIR=build/$(LANE) CORNER=SS STAGE=6_place \
+	    EDIT=tests/cases/slvt_heavy/flavour_swap.tcl \
 	    REPORT=$(BAD_DIR)/clock_targets.txt $(PNR_RUN) scripts/clock_targets.tcl \
 	    > $(BAD_DIR)/clock_targets.log 2>&1 || status=$$?; \
 	cat $(BAD_DIR)/clock_targets.txt; \

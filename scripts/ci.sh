@@ -3,58 +3,81 @@
 # ci.sh
 # Runs every CI step and counts the results
 # ----------------------------------------------------------------------
+# Three groups run side by side on 15 cores: the top's function sign-off
+# on 8, the lane's function sign-off and the short tests on 3, and the
+# flow through placement on 4. Routing and the own checks of routed
+# results belong to make signoff.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+results=build/ci/results
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+: > "$results"
+started=$SECONDS
 
 step() {
     local name=$1
     shift
     local log="build/ci/${name}.log"
     local start=$SECONDS
+    local line
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        printf 'PASS  %-28s %5d s\n' "$name" $((SECONDS - start))
+        line=$(printf 'PASS  %-24s %5d s' "$name" $((SECONDS - start)))
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        printf 'FAIL  %-28s %5d s  (last lines of %s below)\n' "$name" $((SECONDS - start)) "$log"
-        tail -n 25 "$log" | sed 's/^/      /'
+        line=$(printf 'FAIL  %-24s %5d s  (log %s)' "$name" $((SECONDS - start)) "$log")
     fi
+    echo "$line" | tee -a "$results"
 }
 
-# Reference model
-step model_tests          python3 -m pytest -q model
+# Top function sign-off, with coverage and mutants
+top_function() {
+    step signoff_top_function signoff run signoff/bwdet_top.toml \
+        --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff_top
+}
 
-# Function sign-off of both levels, with coverage
-step signoff_lane_function signoff run signoff/bwdet_lane.toml --only lock,design,bench,coverage,mutants -j 6
-step signoff_top_function  signoff run signoff/bwdet_top.toml --only lock,design,bench,coverage,mutants -j 6
+# Lane function sign-off and the short tests
+short_tests() {
+    step model_tests          python3 -m pytest -q model
+    step signoff_lane_function signoff run signoff/bwdet_lane.toml \
+        --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_lane
+    step four_state_startup   make xcheck
+    step crossings_bad        make THREADS=3 crossings-bad
+    step flat_timing_bad      make THREADS=3 flat-timing-bad
+    step scan_shift_bad       make THREADS=3 scan-shift-bad
+}
 
-# Four-state start-up of the top
-step four_state_startup   make xcheck
+# Flow through placement of the lane and the top, and its checks. The
+# top is synthesized against the placed lane's views.
+placement() {
+    local views=LANE_BLOCK_VIEWS=build/bwdet_lane/views
+    step lane_place           make THREADS=4 lane-place
+    step lane_equivalence     make THREADS=4 lane-equivalence
+    step lane_floorplan_check make THREADS=4 lane-floorplan-check
+    step floorplan_check_bad  make THREADS=4 floorplan-check-bad
+    step clock_targets_bad    make THREADS=4 clock-targets-bad
+    step signoff_lane_early   make THREADS=4 lane-early
+    step lane_views           make THREADS=4 lane-views
+    step top_place            make THREADS=4 "$views" top-place
+    step top_floorplan_check  make THREADS=4 "$views" top-floorplan-check
+    step signoff_top_early    make THREADS=4 "$views" top-early
+}
 
-# Lane flow through global placement, and its checks
-step lane_place           make lane-place
-step lane_equivalence     make lane-equivalence
-step lane_floorplan_check make lane-floorplan-check
-step floorplan_check_bad  make floorplan-check-bad
-step signoff_lane_early   make lane-early
-step signoff_top_early    make top-early
+top_function &
+short_tests &
+placement &
+wait
 
-# Both levels to GDS, and the project's own checks on the routed results
-step lane_route           make lane-final lane-gds lane-final-views
-step top_route            make top-final top-gds
-step top_floorplan_check  make top-floorplan-check
-step lane_own_checks      make lane-own-checks
-step top_own_checks       make top-own-checks
-step own_checks_bad       make own-checks-bad
-
-echo "${passed} passed, ${failed} failed"
-if [ "$failed" -ne 0 ]; then
-    echo "failed steps: ${failures[*]}"
+# A group that stops early leaves steps without a line, which fails too.
+expected=17
+passed=$(grep -c '^PASS' "$results")
+failed=$(grep -c '^FAIL' "$results")
+echo "${passed} passed, ${failed} failed of ${expected} in $((SECONDS - started)) s"
+if [ "$failed" -ne 0 ] || [ "$passed" -ne "$expected" ]; then
+    echo "failed steps:"
+    grep '^FAIL' "$results"
+    for log in $(grep '^FAIL' "$results" | sed 's/.*(log \(.*\))/\1/'); do
+        echo "--- last lines of $log"
+        tail -n 25 "$log" | sed 's/^/      /'
+    done
     exit 1
 fi

@@ -9,20 +9,28 @@ source flow/common.tcl
 source flow/report.tcl
 
 set report $::env(REPORT)
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "10_route"}]
 set spef_file $build_dir/$level.[string tolower $corner].spef
-if {![file readable $spef_file] || [file size $spef_file] == 0} {
+if {$stage eq "10_route" && (![file readable $spef_file] || [file size $spef_file] == 0)} {
     error "clock targets: $spef_file is missing or empty"
 }
 
-open_stage 10_route $corner
+open_stage $stage $corner
 
 # Test cases change the database in memory through EDIT
 if {[info exists ::env(EDIT)]} {
     source $::env(EDIT)
 }
 
+# A placed stage, read only by the failing case, has no tree and estimated
+# wires.
 set_wire_values
-read_spef $spef_file
+if {$stage eq "10_route"} {
+    read_spef $spef_file
+} else {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_constraints func 0
 
@@ -37,7 +45,7 @@ set slvt_limit 35.0
 
 set out [open $report w]
 set failures 0
-puts $out "Clock targets of $level at the $corner corner, extracted parasitics\n"
+puts $out "Clock targets of $level at the $corner corner, stage $stage\n"
 
 # ----------------------------------------------------------------------
 # Trees
