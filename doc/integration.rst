@@ -3,94 +3,414 @@
 .. Notes for the chip integrator
 .. ======================================================================
 
-=========================
+==========================
 Detector Integration Notes
-=========================
+==========================
 
 1 Block
 =======
 
-``bwdet_top`` is a hard macro of about 354 x 221 um in ASAP7 that contains
-eight copies of the hardened lane ``bwdet_lane`` and sixteen
-``fakeram7_256x32`` SRAMs. It routes signals on M1 to M7 and takes its
-supplies on M7 straps. The ports, resets, registers and the tag are
-specified in the Detector Interface, and the floorplan, grid and clocks as
-built in the Detector Physical Implementation. This note lists what the
-chip must provide and what it receives.
+``bwdet_top`` is a hard macro in ASAP7 that contains eight copies of the
+hardened lane ``bwdet_lane``, sixteen ``fakeram7_256x32`` SRAMs and its
+own logic. It is routed to GDS and signed off in function and shift mode
+at the slow, typical and fast corners. The ports, resets, registers and
+the tag are specified in the Detector Interface, and the floorplan, grid
+and clock trees in the Detector Physical Implementation. This note gives
+what the chip must provide and what it receives.
 
-2 Placement in the Chip
-=======================
+Every figure names the run that made it, as in the table of runs. Run s1
+is the whole sign-off of the lane at commit cf81b1a and of the top at
+commit 1667986, whose layout is that of commit c3ef5a5. Run r3 is the
+flow's own reports and checks of the same layout. Figures marked as
+estimates rest on the SRAM's typical-only timing view or on its black-box
+layout and power (section 8).
 
-The channelizer must sit to the west and the capture engine to the east,
-because the sample ports are spread along those edges at the heights of the
-lane rows. The PLL clock, ``hclk``, the resets, the divider strobe and the
-AHB-Lite port enter on the north edge, and the test ports on the south edge.
-The following table gives the budgets that the chip must meet at the ports,
-counted from the mean clock arrival at the block's port registers.
+The following table gives the corners of the kit at which the block is
+timed. Setup and hold are signed off at all three, and power, IR drop and
+clock slew at the typical corner (s1).
 
-==========================  ========  ==========  ==========================
-Ports                       Clock     Budget ps   Meaning
-==========================  ========  ==========  ==========================
-``west_l<k>_*``             clk_qtr   1,700       input delay, max
-``east_l<k>_*``, ``tag_*``  clk_qtr   1,500       output delay, max
-``ahb_*``, ``hresetn``      hclk      1,800       input and output delay
-``div_sync``                clk_root  420         input delay
-``scan_*``                  clk_root  4,000       shift mode at 100 MHz
-==========================  ========  ==========  ==========================
+=========  ========  ===========
+Corner     Supply    Temperature
+=========  ========  ===========
+Slow (SS)  0.63 V    100 C
+Typical    0.70 V    25 C
+Fast (FF)  0.77 V    0 C
+=========  ========  ===========
 
-Every port is driven and loaded as by a ``BUFx4_ASAP7_75t_L`` and 5 fF.
-The west ports are sampled on ``clk_qtr``, which the block divides from
-``clk_root`` in phase with the channelizer's and the capture engine's
-divided clocks. The chip must therefore pulse ``div_sync`` from the same
-divider phase while ``rst_n`` is low, in the start-up order of the
-Detector Interface, section 2.3. The block registers the strobe before its
-divider, so the pulse is sampled one ``clk_root`` cycle ahead of the
-``clk_qtr`` rising edge that it marks (Detector Interface, section 3).
+2 Outline and Pins
+==================
 
-3 Clocks and Resets
+2.1 Top
+-------
+
+The top is 354.240 x 221.400 um (78,428.7 um2), with its origin at the
+lower left corner. The channelizer must sit to the west and the capture
+engine to the east, because the sample ports are spread along those
+edges at the heights of the lane rows. The samples of lanes r and r + 4
+enter and leave at the height of lane row r. The following table gives
+the 716 signal pins by edge, in order from north to south on the west and
+east edges and from west to east on the north and south edges. The ports
+of one lane follow in name order, the bits of a bus ascend in the same
+direction, and the span is that of the pin centres.
+
+======  =====  =================  ====  =======================================
+Edge    Layer  Span um            Pins  Ports in order
+======  =====  =================  ====  =======================================
+West    M6     y 218.8 to 168.7   56    ``west_l0_*``, ``west_l4_*``
+West    M6     y 163.4 to 113.5   56    ``west_l1_*``, ``west_l5_*``
+West    M6     y 108.0 to 58.0    56    ``west_l2_*``, ``west_l6_*``
+West    M6     y 52.7 to 2.7      56    ``west_l3_*``, ``west_l7_*``
+East    M6     y 218.8 to 173.1   56    ``east_l0_*``, ``east_l4_*``
+East    M6     y 170.1 to 124.4   56    ``east_l1_*``, ``east_l5_*``
+East    M6     y 121.6 to 99.8    65    ``tag_valid``, ``tag_data``
+East    M6     y 97.0 to 51.3     56    ``east_l2_*``, ``east_l6_*``
+East    M6     y 48.7 to 2.6      56    ``east_l3_*``, ``east_l7_*``
+North   M5     x 135.1 to 219.2   91    ``ahb_hsel``, ``ahb_htrans``,
+                                        ``ahb_hwrite``, ``ahb_hsize``,
+                                        ``ahb_haddr``, ``ahb_hready``,
+                                        ``hresetn``, ``hclk``, ``clk_root``,
+                                        ``div_sync``, ``rst_n``,
+                                        ``ahb_hwdata``, ``ahb_hrdata``,
+                                        ``ahb_hreadyout``, ``ahb_hresp``
+South   M5     x 138.5 to 215.7   112   ``test_mode``, ``scan_en``,
+                                        ``scan_in``, ``scan_out``
+======  =====  =================  ====  =======================================
+
+2.2 Lane
+--------
+
+The lane is 122.364 x 53.460 um (6,541.6 um2). Its 204 signal pins lie on
+its east edge on M4, in the order of the Detector Physical Implementation,
+section 2.2. The lanes stand in two columns of four inside the top, the
+west column in R0 and the east column in MY, so that every lane faces
+the spine with its pins. The chip never connects to a lane directly, and
+the lane's views are handed off only because the top's GDS and netlist
+contain it.
+
+3 Power and Routing
 ===================
 
-``clk_root`` must be the PLL output at 1062.5 MHz, and ``hclk`` a separate
-clock at up to 250 MHz with no phase relation. The block builds its own
-clock trees from these two ports. ``rst_n`` may be asynchronous and must
-stay low for at least 8 ``clk_qtr`` cycles with ``clk_root`` running.
-``hresetn`` must be synchronous to ``hclk`` and stay low for at least 8
-``hclk`` cycles. Either reset may come alone.
+3.1 Supply pins
+---------------
 
-4 Test
+The block has one supply, ``VDD``, and its ground ``VSS``, with no power
+domain or switch. The following table gives the supply pins. The straps
+of one net run in pairs with those of the other, ``VSS`` first. The first
+M7 pair starts at x = 4.588 um (``VSS``) and 5.388 um (``VDD``), and the
+first M6 pair at y = 4.716 um and 5.100 um. Three short M6 pieces of each
+net near the north edge are pins too.
+
+=====  ==========  =====  ==============  ========  ========  ===============
+Level  Nets        Layer  Straps per net  Width um  Pitch um  Direction
+=====  ==========  =====  ==============  ========  ========  ===============
+Top    VDD, VSS    M7     33              0.544     10.8      vertical, full
+                                                              height
+Top    VDD, VSS    M6     20              0.288     10.8      horizontal,
+                                                              full width
+Lane   VDD, VSS    M5     23              0.120     5.4       vertical, full
+                                                              height
+=====  ==========  =====  ==============  ========  ========  ===============
+
+Below its pins the top has M5 straps (0.120 um at 5.4 um pitch) and the
+M1 and M2 rails of its rows. Its M6 straps join the lanes' M5 pins, and
+M5 straps at 2.16 um pitch over each SRAM take the SRAM's M4 supply pins.
+The Detector Physical Implementation, section 4, gives the whole grid.
+
+3.2 Routing layers
+------------------
+
+The following table gives the layers that each level routes on.
+
+=====  ==========  ==========  ====================================
+Level  Signals     Clocks      Highest layer with wire (s1)
+=====  ==========  ==========  ====================================
+Top    M2 to M7    M4 to M7    M7 (60.8 mm of the 662.7 mm total)
+Lane   M2 to M5    M4 to M5    M5
+=====  ==========  ==========  ====================================
+
+The lane's abstract blocks M1 to M5 over its whole area, so the top
+crosses the lanes on M6 and M7 alone. No wire of the block lies above M7
+(s1), which leaves M8 and M9 to the chip.
+
+3.3 Power and static IR drop
+----------------------------
+
+The following table gives the power at the typical corner on the
+workload test of the top's testbench (s1). The SRAMs are counted at
+about 6.0 mW each: 3.0 mW from their Liberty view on the workload and
+the sign-off configuration's 3 mW per SRAM on top of it. Their share and
+the total are estimates.
+
+=================  ==========  ======================================
+Part               Power mW    Note
+=================  ==========  ======================================
+Own cells          16.1        s1
+8 lanes            24.0        2.997 mW each, from the lane's own s1
+16 SRAMs           96.0        estimate
+Total              136.1       estimate
+=================  ==========  ======================================
+
+The activity comes from a simulation without cell delays, so glitch power
+is left out. The following table gives the static IR drop of each rail
+(s1).
+
+=====  ====  ================  =====  =================================
+Level  Net   Drop              Limit  Worst point
+=====  ====  ================  =====  =================================
+Top    VDD   1.43% (9.98 mV)   2%     SRAM of subchannel 5
+Top    VSS   1.43% (10.0 mV)   2%     SRAM of subchannel 12
+Lane   VDD   0.096% (0.67 mV)  1%     a ``clk_half`` leaf buffer
+Lane   VSS   0.089% (0.62 mV)  1%     a cell at the east edge
+=====  ====  ================  =====  =================================
+
+The drop is counted from the block's supply pins inward. Sign-off placed
+an ideal source of 0.70 V (0 V for ``VSS``) on every M7 pin shape of the
+top, which is each of the 33 straps along its whole length, and on the
+69 M5 pin shapes of the lane (its 23 straps). The currents are those of
+the power table above, with each lane instance drawing its 2.997 mW. The
+worst points of the top lie on the SRAMs, so the top's figures are
+estimates. The chip's own drop up to the M7 straps adds to them.
+
+4 Clocks and Resets
+===================
+
+4.1 Clock insertion delay
+-------------------------
+
+``clk_root`` must be the PLL output at 1062.5 MHz and ``hclk`` a separate
+clock at up to 250 MHz with no phase relation. The block builds its own
+trees from these two ports and makes ``clk_half`` and ``clk_qtr`` from
+``clk_root`` in its divider. The following table gives the mean clock
+arrival at the block's registers, counted from the clock port, as
+sign-off measured it in function mode (s1). The port budgets of section 5
+count from these arrivals, so the chip's registers that exchange data
+with the block should be clocked at the same times.
+
+========  =========  ========  ========  ========
+Clock     Port       SS ps     TT ps     FF ps
+========  =========  ========  ========  ========
+clk_root  clk_root   545.1     398.3     313.0
+clk_half  clk_root   535.9     389.4     306.1
+clk_qtr   clk_root   567.1     414.4     328.6
+hclk      hclk       105.2     77.5      62.0
+========  =========  ========  ========  ========
+
+In shift mode, where ``clk_root`` clocks every radio register, its mean
+arrival is 547.4, 400.1 and 314.6 ps at SS, TT and FF (s1). The
+specification's limits on insertion delay are 595 ps for ``clk_root`` and
+714 ps for the divided clocks. The following table gives the spread of
+the arrivals. A port register's offset is its distance from the mean of
+its clock, which sign-off limits to 5% of the period.
+
+===================================  =================  =================  ====
+Quantity                             SS                 FF                 Run
+===================================  =================  =================  ====
+clk_root registers                   529.9 to 548.8 ps  --                 r3
+clk_half and clk_qtr registers       531.8 to 593.0 ps  --                 r3
+hclk registers                       104.7 to 108.2 ps  60.8 to 64.3 ps    r3
+Port register offset, clk_root       4.8 ps             5.6 ps             s1
+Port register offset, clk_half       0.4 ps             0.3 ps             s1
+Port register offset, clk_qtr        33.1 ps            26.5 ps            s1
+Port register offset, hclk           1.8 ps             1.8 ps             s1
+Port register offset, shift          63.6 ps            46.9 ps            s1
+Crossing pairs, worst (limit 80 ps)  45.3 ps            18.2 ps            r3
+===================================  =================  =================  ====
+
+The skew within a domain is therefore 18.9 ps on ``clk_root`` and 61.0 ps
+on the divided clocks at SS (r3), against the specification's 100 ps.
+
+4.2 Divider strobe
+------------------
+
+The channelizer and the capture engine must run on divided clocks of the
+same phase as the block's, which the chip sets with ``div_sync``, a pulse
+of one ``clk_root`` cycle. A pulse that the block samples high on
+``clk_root`` edge N marks edge N + 1 as a rising edge of ``clk_qtr`` and
+``clk_half``. The chip must therefore drive ``div_sync`` so that it is
+sampled high at the ``clk_root`` edge just before a rising edge of its
+own ``clk_qtr``. The pulse must reach the port within 420 ps of the mean
+``clk_root`` arrival of edge N - 1 and must not change before the mean
+arrival of edge N (section 5).
+
+The divider has no reset, so the divided clocks run at an unknown phase
+from power-up until the first pulse. The block takes a pulse as a new
+phase only while its radio logic is in reset, as seen by a two-stage
+synchronizer of ``rst_n`` on ``clk_root``. Out of reset a pulse that
+agrees with the running phase has no effect, and one that disagrees is
+ignored and sets ``STATUS.sync_mismatch``, which only ``rst_n`` clears.
+The chip may therefore keep pulsing ``div_sync`` in phase.
+
+4.3 Start-up and resets
+-----------------------
+
+The block must be started in the following order (Detector Interface,
+section 2.3).
+
+1. ``clk_root`` and ``hclk`` run, with ``rst_n`` low.
+2. ``div_sync`` is pulsed at least once, at least 4 ``clk_root`` cycles
+   after ``rst_n`` falls and at least 4 ``clk_qtr`` cycles before
+   ``rst_n`` rises.
+3. ``rst_n`` and ``hresetn`` are released, in any order.
+
+The following table gives the resets. Either reset may come alone.
+
+=========  ======================================  ============================
+Reset      Timing                                  Minimum low time
+=========  ======================================  ============================
+rst_n      asynchronous, synchronized inside the   8 ``clk_qtr`` cycles
+           block, with no budget outside it        (30.1 ns), ``clk_root``
+                                                   running
+hresetn    synchronous to ``hclk``, timed as an    8 ``hclk`` cycles (32 ns)
+           AHB input (section 5)
+=========  ======================================  ============================
+
+The radio logic leaves reset four ``clk_qtr`` edges after the block
+first samples ``rst_n`` high. Inside the block ``rst_n`` is bounded by
+941 ps from the port to its two synchronizers, with no hold check.
+
+5 Port Budgets
+==============
+
+The chip must meet the budgets in the following table in function mode.
+Each is the delay outside the block, counted from the mean arrival of
+the named clock at the block's registers (section 4.1), with a
+``BUFx4_ASAP7_75t_L`` driving every input and 5 fF on every output. The
+minimum is 0 ps on every port, so an input must not change before the
+mean arrival of its capturing edge, and an output changes no earlier than
+the mean arrival of its launching edge. The figures are those of the
+block's SDC, and sign-off checks that no budget of the SDC is smaller
+than the figure of its own configuration.
+
+========  ====  ======  ===================================================
+Clock     Dir   Max ps  Ports
+========  ====  ======  ===================================================
+clk_qtr   in    1,700   ``west_l<k>_valid``, ``west_l<k>_stream``,
+                        ``west_l<k>_iq``
+clk_qtr   out   1,500   ``east_l<k>_valid``, ``east_l<k>_stream``,
+                        ``east_l<k>_iq``, ``tag_valid``, ``tag_data``
+hclk      in    1,800   ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,
+                        ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``,
+                        ``ahb_hready``, ``hresetn``
+hclk      out   1,800   ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``
+clk_root  in    420     ``div_sync``
+clk_root  in    94      ``scan_in[53:0]``, static in this mode
+clk_root  out   376     ``scan_out[53:0]``, static in this mode
+hclk      both  1,600   ``scan_in[54]``, ``scan_out[54]``, static in this
+                        mode
+--        in    --      ``test_mode`` and ``scan_en``, held at 0
+--        in    --      ``rst_n``, asynchronous (section 4.3)
+========  ====  ======  ===================================================
+
+In shift mode (``test_mode`` = 1, ``clk_root`` and ``hclk`` at 100 MHz)
+every port takes 4,000 ps, with a minimum of 0 ps. The AHB ports,
+``hresetn``, ``scan_in[54]`` and ``scan_out[54]`` count on ``hclk`` and
+all others, ``scan_en`` included, on ``clk_root``. In s1 the worst output
+path had +140.9 ps of setup at SS and the worst output hold was +48.1 ps
+at FF, and the block's worst paths overall had +17.0 ps of setup and
++10.3 ps of hold.
+
+6 Test
 ======
 
-In shift mode ``test_mode`` is 1, ``clk_half`` and ``clk_qtr`` are replaced
-by ``clk_root``, and every clock gate is opened by ``scan_en``. The block
-has one scan input and one scan output per chain. Chains 0 to 47 run
-through the lanes (six per lane, lane ``k`` on chains ``6k`` to ``6k + 5``)
-and the rest are the top's own, each on one clock. No chain is longer than
-2,000 flops. Every chain inverts at every flop, because the kit's scan flop
-has only an inverted output, so the pattern generator must be given the
-chains' polarity.
+In the scan configuration ``test_mode`` is 1, the clock muxes replace
+``clk_half`` and ``clk_qtr`` by ``clk_root``, and ``scan_en`` opens every
+clock gate. ``scan_en`` is 1 to shift and 0 to capture, and both are
+timed at 100 MHz. In function mode ``test_mode`` and ``scan_en`` must be
+held at 0. The block has 55 chains with 74,068 scan flops, each chain
+from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 47 run through the
+lanes, lane k on chains 6k to 6k + 5, and 48 to 54 are the top's own. The
+following table gives the chains (r3).
 
-5 Hand-off Views
+============  ========  ========  ==========================  ========
+Chains        Function  Shift     Flops                       Scan-out
+              clock     clock                                 data
+============  ========  ========  ==========================  ========
+6k to 6k + 3  clk_half  clk_root  1,950, 1,950, 1,950, 1,948  direct
+6k + 4        clk_qtr   clk_root  329                         inverted
+6k + 5        clk_root  clk_root  82                          direct
+48 to 50      clk_root  clk_root  1,870 each                  direct
+51            clk_root  clk_root  1,869                       inverted
+52            clk_half  clk_root  88                          direct
+53            clk_qtr   clk_root  584                         direct
+54            hclk      hclk      245                         inverted
+============  ========  ========  ==========================  ========
+
+The kit's scan flop has only an inverted output, so the data inverts at
+every flop, and a chain with an odd number of flops returns it inverted.
+The pattern generator must be given these inversions. Every chain keeps
+to one clock tree and needs no lockup latch. Paths between ``hclk`` and
+``clk_root`` have no hold check in shift mode either, so captures across
+them must be masked. The divider's two counter flops are left out of
+scan. A shift through every chain at 100 MHz passed in simulation of the
+routed netlist (r3).
+
+7 Hand-off Views
 ================
 
-The following table lists the views that the make targets build.
+``make handoff`` builds the views in the following table from the routed
+databases of one build.
 
-==========================  ==================================================
-View                        Contents
-==========================  ==================================================
-GDS                         ``bwdet_lane`` and ``bwdet_top``, with the lane
-                            as an instance of its own GDS
-LEF                         abstract of the lane (for the top) and of the top
-Liberty                     the lane at the slow, typical and fast corners,
-                            each written in a tool run of its own
-Netlist                     final netlist of each level
-SPEF                        extracted parasitics of each level
-SDC                         ``constraints/bwdet_top.func.sdc`` and
-                            ``constraints/bwdet_top.shift.sdc``
-Lane pin order              section 2.2 of the implementation document
-Crossing report             clock-arrival difference of every register pair
-                            that crosses among the radio clocks
-==========================  ==================================================
+=======================================  ====================================
+File                                     Purpose
+=======================================  ====================================
+``bwdet_top.gds``                        layout of the top, with the lane as
+                                         an instance of its own cell and the
+                                         SRAMs as empty ``fakeram7_256x32``
+                                         cells
+``bwdet_lane.gds``                       layout of the lane
+``bwdet_top.lef``                        abstract of the top for chip
+                                         floorplan and routing, with signal
+                                         and supply pins and blockages
+``bwdet_lane.lef``                       abstract of the lane, for reading
+                                         the top's netlist by level
+``bwdet_top_{slow,typical,fast}.lib``    timing model of the top at SS, TT
+                                         and FF, with its port arcs against
+                                         ``clk_root`` and ``hclk``
+``bwdet_lane_{slow,typical,fast}.lib``   timing views of the lane, for timing
+                                         the top's netlist by level
+``bwdet_top.v``, ``bwdet_lane.v``        final netlists
+``bwdet_top.pg.v``, ``bwdet_lane.pg.v``  final netlists with supply pins, for
+                                         chip LVS and power analysis
+``bwdet_{top,lane}.{ss,tt,ff}.spef``     extracted parasitics of each level
+                                         at each corner, for flat timing of
+                                         the block in the chip
+``bwdet_{top,lane}.{func,shift}.sdc``    standalone constraints of both
+                                         levels in both modes, with the port
+                                         delays of section 5 as numbers
+``sdc_check.txt``                        the timer's read of each standalone
+                                         SDC with the final netlist and
+                                         parasitics, with no object left
+                                         unmatched
+``bwdet_lane.pins.txt``                  lane pin order read from the routed
+                                         lane
+``bwdet_top_crossings.txt``              clock-arrival difference of every
+                                         register pair of the flat top that
+                                         crosses among the radio clocks, at
+                                         SS and FF
+``README.txt``                           what the timing models leave out
+``MANIFEST.txt``                         size, checksum and commit of every
+                                         file
+=======================================  ====================================
 
-The GDS, routed netlist, SPEF and crossing report come with routing, which
-the current release has not reached. The README states what is built and
-signed off.
+8 Estimates and Limits
+======================
+
+The following figures and checks are estimates or partial.
+
+- The SRAM has a typical-only timing view, which is derated by 0.90 and
+  1.10 at every corner. Every path into or out of an SRAM is therefore an
+  estimate. No port path passes through an SRAM.
+- The SRAMs' power, and with it the top's total power and IR drop, is an
+  estimate (section 3.3).
+- The SRAMs have no layout in the kit. The top's GDS holds them as empty
+  cells, which the chip must replace, and the design rule and layout
+  checks took them as their LEF pins.
+- The design rule check covered 166 of the top's 828 windows and 36 of
+  the lane's 78 (s1). The kit has no LVS deck, so the layout check traced
+  the metal to the cells' pins and extracted no device, and it traced the
+  lanes to their pins only.
+- One set of RC rules serves every corner, so the wire parasitics do not
+  change from SS to FF (s1).
+- The routed top was proved equal to its RTL except for 696 of 26,765
+  compare points in the pair units' multiplier products, which were
+  compared over 20,000 random cycles instead (s1).
