@@ -515,3 +515,8 @@ scan-shift-bad:
 	else \
 	    echo "bad case not caught (exit $$status)"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+include flow/handoff.mk

@@ -107,6 +107,48 @@ foreach row [lrange $sorted 0 [expr {$worst_listed - 1}]] {
                    [file dirname $start] [file dirname $end]]
 }
 
+# ----------------------------------------------------------------------
+# Worst pair by clock pair and by lane
+# ----------------------------------------------------------------------
+# A pair belongs to the lane instance that holds both its registers, to
+# the level's own logic, or to the boundary between the two.
+proc pair_group {start end} {
+    global top_module
+    set groups [lmap pin [list $start $end] {
+        expr {[regexp {^(u_lane\d+)/} $pin -> lane] ? $lane : $top_module}
+    }]
+    expr {[lindex $groups 0] eq [lindex $groups 1] ? [lindex $groups 0] : [join $groups " -> "]}
+}
+
+proc worst_table {title key_name rows key_of} {
+    global out limit
+    set by_key {}
+    foreach row $rows {
+        dict lappend by_key [{*}$key_of $row] $row
+    }
+    puts $out "\nworst pair by $title"
+    puts $out [format "%-24s %7s %7s %9s  %s" $key_name pairs over diff_ps "launch register -> capture register"]
+    foreach key [lsort -dictionary [dict keys $by_key]] {
+        set group [dict get $by_key $key]
+        set worst_row [lindex $group 0]
+        set over 0
+        foreach row $group {
+            if {abs([lindex $row 2]) > abs([lindex $worst_row 2])} {
+                set worst_row $row
+            }
+            if {abs([lindex $row 2]) > $limit} {
+                incr over
+            }
+        }
+        lassign $worst_row launch capture difference start end
+        puts $out [format "%-24s %7d %7d %9.1f  %s -> %s" $key [llength $group] $over $difference \
+                       [file dirname $start] [file dirname $end]]
+    }
+}
+
+worst_table "clock pair" "launch -> capture" $rows {apply {{row} { join [lrange $row 0 1] " -> " }}}
+worst_table lane lane $rows {apply {{row} { pair_group [lindex $row 3] [lindex $row 4] }}}
+
 set verdict [expr {$over_total ? "FAIL" : "PASS"}]
 puts $out [format "\n%s  %d pairs, worst %.1f ps, %d over %.0f ps" $verdict [llength $rows] $worst $over_total $limit]
 close $out

@@ -1,0 +1,255 @@
+# ======================================================================
+# handoff.mk
+# Hand-off views of the routed lane and top
+# ======================================================================
+
+ifndef HANDOFF_MK
+HANDOFF_MK := $(lastword $(MAKEFILE_LIST))
+
+HANDOFF      := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_STEP  = python3 scripts/handoff_steps.py run --times $(HANDOFF_WORK)/times.txt
+
+# The top's runs read the lane views that it was built with.
+HANDOFF_ENV_$(LANE) :=
+HANDOFF_ENV_$(TOP)  := BLOCK_LEF=$(LANE_FINAL)/$(LANE).lef BLOCK_VIEWS=$(LANE_FINAL)
+
+HANDOFF_MODES   := func shift
+HANDOFF_LIBS    := $(foreach level,$(LANE) $(TOP),$(foreach name,slow typical fast,$(HANDOFF)/$(level)_$(name).lib))
+HANDOFF_SDCS    := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
+HANDOFF_COPIES  := $(foreach level,$(LANE) $(TOP),$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).v \
+                       $(HANDOFF)/$(level).ss.spef $(HANDOFF)/$(level).ff.spef) $(HANDOFF)/$(LANE).tt.spef
+
+.PHONY: handoff handoff-views handoff-sdc-bad handoff-pins-bad
+
+# ----------------------------------------------------------------------
+# Target
+# ----------------------------------------------------------------------
+# Every view is written again from the routed databases in build/, which
+# must be those of one build: the input check fails on a product of
+# another route instead of making it again. The steps run side by side,
+# one thread each, up to THREADS at a time. A failed check leaves its
+# report in place and fails the target once every view is written.
+handoff:
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(HANDOFF_MK) -k -j$(THREADS) \
+	    THREADS=1 handoff-views || status=1; \
+	python3 scripts/handoff_steps.py manifest --handoff $(HANDOFF) || status=1; \
+	echo "handoff: wall time of each step"; sort -k1,1 -s $(HANDOFF_WORK)/times.txt | sed 's/^/    /'; \
+	grep -h '^PASS\|^FAIL' $(HANDOFF)/sdc_check.txt $(HANDOFF)/pin_order.txt 2>/dev/null | sed 's/^/    /'; \
+	grep -h '^crossings:' $(HANDOFF)/$(TOP)_crossings.txt 2>/dev/null | sed 's/^/    /'; \
+	if [ $$status -eq 0 ]; then echo "handoff: PASS, views in $(HANDOFF)"; \
+	else echo "handoff: FAIL, see above and $(HANDOFF_WORK)/logs"; fi; \
+	exit $$status
+
+# The flat top's crossings and SDC reads take longest, so they start first.
+handoff-views: $(HANDOFF_WORK)/crossings.ok $(HANDOFF_WORK)/sdc_check.ok $(HANDOFF_COPIES) $(HANDOFF_LIBS) \
+               $(HANDOFF_SDCS) $(HANDOFF)/$(TOP).tt.spef \
+               $(foreach level,$(LANE) $(TOP),$(HANDOFF)/$(level).lef $(HANDOFF)/$(level).pg.v) \
+               $(HANDOFF_WORK)/pin_order.ok $(HANDOFF)/README.txt
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+$(HANDOFF_WORK)/inputs.txt: FORCE
+	@mkdir -p $(@D)
+	python3 scripts/handoff_steps.py inputs --report $@
+
+# Layout, netlists and the SPEF of the final timing runs
+$(HANDOFF)/%.gds: $(HANDOFF_WORK)/inputs.txt
+	@mkdir -p $(@D)
+	cp build/$*/final/$*.gds $@
+
+$(HANDOFF)/%.v: $(HANDOFF_WORK)/inputs.txt
+	@mkdir -p $(@D)
+	cp build/$*/10_route.v $@
+
+$(HANDOFF)/%.spef: $(HANDOFF_WORK)/inputs.txt
+	@mkdir -p $(@D)
+	cp build/$(basename $*)/$*.spef $@
+
+# ----------------------------------------------------------------------
+# Standalone SDC
+# ----------------------------------------------------------------------
+# The clock arrivals that the port budgets count from are read with the
+# level's own constraints at SS and FF, and both constraints' port slack
+# is read for the comparison in sdc_check.txt.
+
+# $(call handoff_arrivals,LEVEL,MODE,CORNER)
+define handoff_arrivals
+$(HANDOFF_WORK)/arrivals/$(1).$(2).$(3).txt: $(HANDOFF_WORK)/inputs.txt
+	@mkdir -p $$(@D)
+	@$$(HANDOFF_STEP) --name "arrivals $(1) $(2) $(3)" --log $(HANDOFF_WORK)/logs/arrivals_$(1)_$(2)_$(3).log -- \
+	    env LEVEL=$(1) BUILD_DIR=build/$(1) MODE=$(2) CORNER=$(3) OUTPUT=$$@ $(HANDOFF_ENV_$(1)) \
+	    $$(PNR_RUN) flow/handoff_arrivals.tcl
+	@test -s $$@
+
+$(HANDOFF_WORK)/arrivals/$(1).$(2).$(3).standalone.txt: $(HANDOFF)/$(1).$(2).sdc
+	@$$(HANDOFF_STEP) --name "standalone slack $(1) $(2) $(3)" \
+	    --log $(HANDOFF_WORK)/logs/standalone_$(1)_$(2)_$(3).log -- \
+	    env LEVEL=$(1) BUILD_DIR=build/$(1) MODE=$(2) CORNER=$(3) SDC=$(HANDOFF)/$(1).$(2).sdc OUTPUT=$$@ \
+	    $(HANDOFF_ENV_$(1)) $$(PNR_RUN) flow/handoff_arrivals.tcl
+	@test -s $$@
+endef
+
+# $(call handoff_sdc,LEVEL,MODE)
+define handoff_sdc
+$(HANDOFF)/$(1).$(2).sdc: constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl \
+                          $(HANDOFF_WORK)/arrivals/$(1).$(2).SS.txt $(HANDOFF_WORK)/arrivals/$(1).$(2).FF.txt
+	@mkdir -p $$(@D)
+	tclsh scripts/handoff_sdc.tcl $$(filter-out scripts/%,$$^) $$@
+
+$(HANDOFF_WORK)/sdc/$(1).$(2).model.sdc: constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl \
+                                         $(HANDOFF_WORK)/arrivals/$(1).$(2).SS.txt $(HANDOFF_WORK)/arrivals/$(1).$(2).FF.txt
+	@mkdir -p $$(@D)
+	tclsh scripts/handoff_sdc.tcl $$(filter-out scripts/%,$$^) $$@ -no_driving_cell
+endef
+
+$(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call handoff_sdc,$(level),$(mode)))\
+    $(foreach corner,SS FF,$(eval $(call handoff_arrivals,$(level),$(mode),$(corner))))))
+
+# Each SDC is read once by the timer at SS with the final netlist and
+# SPEF, the top flat with its lanes. A step is done once its report is
+# written, pass or fail, and sdc_check.txt then gives the verdict.
+
+# $(call handoff_sdc_check,LEVEL,SHORT_NAME,MODE)
+define handoff_sdc_check
+$(HANDOFF_WORK)/sdc_check/$(1).$(3).done: $(HANDOFF)/$(1).$(3).sdc
+	@mkdir -p $$(@D)
+	@rm -f $(HANDOFF_WORK)/sdc_check/$(1).$(3).txt
+	@$$(HANDOFF_STEP) --name "sdc check $(1) $(3)" --log $(HANDOFF_WORK)/logs/sdc_check_$(1)_$(3).log -- \
+	    env LEVEL=$(1) BUILD_DIR=build/$(1) CORNER=SS MODE=$(3) NETLISTS="$$($(2)_NETLISTS)" \
+	    $$(call $(2)_SPEFS,ss) SDC=$(HANDOFF)/$(1).$(3).sdc REPORT=$(HANDOFF_WORK)/sdc_check/$(1).$(3).txt \
+	    $$(TIMER_RUN) scripts/handoff_sdc_check.tcl || true
+	@grep -q '^PASS\|^FAIL' $(HANDOFF_WORK)/sdc_check/$(1).$(3).txt
+	@touch $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call handoff_sdc_check,$(LANE),lane,$(mode)))\
+    $(eval $(call handoff_sdc_check,$(TOP),top,$(mode))))
+
+HANDOFF_SLACKS := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,\
+                      $(HANDOFF_WORK)/arrivals/$(level).$(mode).$(corner).standalone.txt)))
+
+$(HANDOFF_WORK)/sdc_check.ok: $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),\
+                                  $(HANDOFF_WORK)/sdc_check/$(level).$(mode).done)) $(HANDOFF_SLACKS)
+	python3 scripts/handoff_steps.py sdc --checks $(HANDOFF_WORK)/sdc_check --arrivals $(HANDOFF_WORK)/arrivals \
+	    --output $(HANDOFF)/sdc_check.txt
+	@touch $@
+
+# ----------------------------------------------------------------------
+# Timing models, abstracts and netlists with supplies
+# ----------------------------------------------------------------------
+# One corner a run, from the functional constraints without driving
+# cells. The SS run also writes the abstract, the netlist with supplies
+# and the lane's pin list. The top's TT corner has no SPEF of the final
+# timing, so its run extracts one.
+
+# $(call handoff_views,LEVEL,CORNER,NAME,SPEF,EXTRA_ENVIRONMENT)
+define handoff_views
+$(HANDOFF)/$(1)_$(3).lib: $(HANDOFF_WORK)/sdc/$(1).func.model.sdc $(HANDOFF_WORK)/inputs.txt
+	@mkdir -p $$(@D)
+	@$$(HANDOFF_STEP) --name "views $(1) $(2)" --log $(HANDOFF_WORK)/logs/views_$(1)_$(2).log -- \
+	    env LEVEL=$(1) BUILD_DIR=build/$(1) CORNER=$(2) VIEWS_DIR=$(HANDOFF) SPEF=$(4) \
+	    SDC=$(HANDOFF_WORK)/sdc/$(1).func.model.sdc $(HANDOFF_ENV_$(1)) $(5) $$(PNR_RUN) flow/handoff_views.tcl
+	@test -s $$@
+endef
+
+$(eval $(call handoff_views,$(LANE),SS,slow,build/$(LANE)/$(LANE).ss.spef))
+$(eval $(call handoff_views,$(LANE),TT,typical,build/$(LANE)/$(LANE).tt.spef))
+$(eval $(call handoff_views,$(LANE),FF,fast,build/$(LANE)/$(LANE).ff.spef))
+$(eval $(call handoff_views,$(TOP),SS,slow,build/$(TOP)/$(TOP).ss.spef))
+$(eval $(call handoff_views,$(TOP),TT,typical,$(HANDOFF)/$(TOP).tt.spef,EXTRACT=1))
+$(eval $(call handoff_views,$(TOP),FF,fast,build/$(TOP)/$(TOP).ff.spef))
+
+$(HANDOFF)/$(TOP).tt.spef: $(HANDOFF)/$(TOP)_typical.lib
+	@test -s $@
+
+$(foreach level,$(LANE) $(TOP),$(eval $(HANDOFF)/$(level).lef $(HANDOFF)/$(level).pg.v: $(HANDOFF)/$(level)_slow.lib ; @test -s $$@))
+
+$(HANDOFF)/$(LANE).pins.txt: $(HANDOFF)/$(LANE)_slow.lib
+	@test -s $@
+
+# The lane's pins against the table of the implementation document
+$(HANDOFF_WORK)/pin_order.ok: $(HANDOFF)/$(LANE).pins.txt scripts/handoff_pin_order.py doc/implementation.rst
+	python3 scripts/handoff_pin_order.py $< > $(HANDOFF)/pin_order.txt || { cat $(HANDOFF)/pin_order.txt; exit 1; }
+	@touch $@
+
+$(HANDOFF)/README.txt: $(HANDOFF_LIBS) $(HANDOFF_SDCS) scripts/handoff_steps.py
+	python3 scripts/handoff_steps.py readme --handoff $(HANDOFF) --arrivals $(HANDOFF_WORK)/arrivals --output $@
+
+# ----------------------------------------------------------------------
+# Crossings of the flat top
+# ----------------------------------------------------------------------
+# $(call handoff_crossings,CORNER,SPEF_CORNER)
+define handoff_crossings
+$(HANDOFF_WORK)/crossings/$(1).done: $(HANDOFF_WORK)/inputs.txt
+	@mkdir -p $$(@D)
+	@rm -f $(HANDOFF_WORK)/crossings/$(1).txt
+	@$$(HANDOFF_STEP) --name "crossings $(TOP) $(1)" --log $(HANDOFF_WORK)/logs/crossings_$(1).log -- \
+	    env LEVEL=$(TOP) BUILD_DIR=build/$(TOP) CORNER=$(1) NETLISTS="$$(top_NETLISTS)" \
+	    $$(call top_SPEFS,$(2)) REPORT=$(HANDOFF_WORK)/crossings/$(1).txt \
+	    $$(TIMER_RUN) scripts/crossing_report.tcl || true
+	@grep -q '^PASS  \|^FAIL  ' $(HANDOFF_WORK)/crossings/$(1).txt
+	@touch $$@
+endef
+
+$(eval $(call handoff_crossings,SS,ss))
+$(eval $(call handoff_crossings,FF,ff))
+
+$(HANDOFF_WORK)/crossings.ok: $(HANDOFF_WORK)/crossings/SS.done $(HANDOFF_WORK)/crossings/FF.done
+	@for corner in SS FF; do \
+	    grep -h '^crossings:' $(HANDOFF_WORK)/logs/crossings_$$corner.log; \
+	done > $(HANDOFF)/$(TOP)_crossings.txt
+	@for corner in SS FF; do \
+	    echo; cat $(HANDOFF_WORK)/crossings/$$corner.txt; \
+	done >> $(HANDOFF)/$(TOP)_crossings.txt
+	@grep '^crossings:' $(HANDOFF)/$(TOP)_crossings.txt
+	@! grep -q '^FAIL' $(HANDOFF_WORK)/crossings/SS.txt $(HANDOFF_WORK)/crossings/FF.txt
+	@touch $@
+
+# ----------------------------------------------------------------------
+# Bad cases
+# ----------------------------------------------------------------------
+# Each must fail as a miss, with the miss in its report. The SDC case
+# misspells the lane's configuration ports, the pin case swaps clk_qtr
+# and clk_root.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+handoff-sdc-bad: $(HANDOFF_WORK)/arrivals/$(LANE).func.SS.txt $(HANDOFF_WORK)/arrivals/$(LANE).func.FF.txt
+	@mkdir -p $(HANDOFF_BAD) && rm -f $(HANDOFF_BAD)/sdc*
+	@sed 's/west_\* cfg_\*/west_* config_*/' constraints/$(LANE).func.sdc > $(HANDOFF_BAD)/sdc_input.sdc
+	@grep -q 'config_\*' $(HANDOFF_BAD)/sdc_input.sdc
+	@tclsh scripts/handoff_sdc.tcl $(HANDOFF_BAD)/sdc_input.sdc $^ $(HANDOFF_BAD)/sdc_$(LANE).func.sdc
+	@status=0; LEVEL=$(LANE) BUILD_DIR=build/$(LANE) CORNER=SS MODE=func NETLISTS="$(lane_NETLISTS)" \
+	    $(call lane_SPEFS,ss) SDC=$(HANDOFF_BAD)/sdc_$(LANE).func.sdc REPORT=$(HANDOFF_BAD)/sdc_check.txt \
+	    $(TIMER_RUN) scripts/handoff_sdc_check.tcl > $(HANDOFF_BAD)/sdc_check.log 2>&1 || status=$$?; \
+	cat $(HANDOFF_BAD)/sdc_check.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL' $(HANDOFF_BAD)/sdc_check.txt \
+	    && grep -q "port 'config_\*' not found" $(HANDOFF_BAD)/sdc_check.txt; then \
+	    echo "bad case caught"; \
+	else \
+	    echo "bad case not caught (exit $$status)"; exit 1; \
+	fi
+
+handoff-pins-bad: $(HANDOFF)/$(LANE).pins.txt
+	@mkdir -p $(HANDOFF_BAD) && rm -f $(HANDOFF_BAD)/pins*
+	@awk '$$1 == "clk_qtr" {qtr = $$5} $$1 == "clk_root" {root = $$5} {line[NR] = $$0; name[NR] = $$1} \
+	    END {for (n = 1; n <= NR; n++) { \
+	        if (name[n] == "clk_qtr") sub(qtr, root, line[n]); \
+	        else if (name[n] == "clk_root") sub(root, qtr, line[n]); \
+	        print line[n] }}' $< > $(HANDOFF_BAD)/pins.txt
+	@status=0; python3 scripts/handoff_pin_order.py $(HANDOFF_BAD)/pins.txt > $(HANDOFF_BAD)/pins_check.txt \
+	    || status=$$?; \
+	cat $(HANDOFF_BAD)/pins_check.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  pin order' $(HANDOFF_BAD)/pins_check.txt; then \
+	    echo "bad case caught"; \
+	else \
+	    echo "bad case not caught (exit $$status)"; exit 1; \
+	fi
+
+endif
