@@ -411,6 +411,20 @@ The following figures and checks are estimates or partial.
   lanes to their pins only.
 - One set of RC rules serves every corner, so the wire parasitics do not
   change from SS to FF (s1).
+- The standalone SDC gives each port budget as a number against the
+  clock at the port, with the routed clock arrival added: the late
+  arrival at SS for maximum delays and the early arrival at FF for
+  minimum delays. Setup is exact at SS and hold at FF, and the files must
+  not be used for hold at SS or TT, nor for setup at FF or TT.
+- The top's timing models give the ports of the divided clocks (``west_*``,
+  ``east_*``, ``tag_*``) against ``clk_root`` with the divider's delay
+  counted in, but hold no divide ratio. Chip timing must give them a
+  multicycle of 4 from the phase that ``div_sync`` marks. The models are
+  written in function mode, so ``scan_en`` and ``test_mode`` have no arc.
+- The sign-off configuration budgets every ``scan_in`` and ``scan_out``
+  port on ``clk_root`` in function mode. Chain 54, whose flops run on
+  ``hclk``, is constrained on ``hclk`` in the SDC, which meets that budget
+  with room to spare.
 - The routed top was proved equal to its RTL except for 696 of 26,765
   compare points in the pair units' multiplier products, which were
   compared over 20,000 random cycles instead (s1).
