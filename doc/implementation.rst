@@ -1,6 +1,6 @@
 .. ======================================================================
 .. implementation.rst
-.. Floorplan, power grid, clocks and placement of both levels
+.. Floorplan, power grid, clocks, placement and routing of both levels
 .. ======================================================================
 
 ================================
@@ -15,28 +15,34 @@ The detector is built in two levels on the ASAP7 kit. The lane partition
 ``bwdet_top``, which also holds sixteen ``fakeram7_256x32`` SRAMs and its
 own logic. Both levels are synthesized from the RTL at the clocks of the
 Detector Specification, floorplanned, given their power grid, swapped to
-scan flops, placed, stitched into scan chains and timed at the slow corner.
-The tools that run each step are listed in ``tools/README.rst``.
+scan flops, placed and stitched into scan chains. Their clock trees are
+then built, timing is repaired at the slow and fast corners, and the
+levels are routed and written as GDS and views. The lane is finished
+first, and the top is synthesized and placed against the routed lane's
+abstract and timing views. The tools that run each step are listed in
+the Tools notes of the ``tools/`` folder.
 
 The following table gives the cell counts of the synthesized netlists. The
 first synthesis is that of the first complete RTL of each level, the
-current one that of the RTL as it stands for the placements below. The top
-counts include its 8 lane and 16 SRAM instances.
+second that of the clean rebuild at commit 6f60e56 (run s2), whose layout
+is that of commit c3ef5a5. The top counts include its 8 lane and 16 SRAM
+instances.
 
 =========  ===========  =========  ==========  ==========  =========  ==========
 Level      Synthesis    Cells      Registers   Area um2    Limit      Plan
 =========  ===========  =========  ==========  ==========  =========  ==========
 Lane       first        21,526     8,375       3,454       29,400     24,000
-Lane       current      14,693     8,208       3,085       29,400     24,000
+Lane       run s2       14,739     8,209       3,085       29,400     24,000
 Top        first        42,317     8,027       41,631      82,200     16,000
-Top        current      41,151     8,394       41,657      82,200     16,000
+Top        run s2       41,479     8,398       45,135      82,200     16,000
 =========  ===========  =========  ==========  ==========  =========  ==========
 
-Of the top's 41,657 um2, the lanes take 8 x 3,771 um2 and the SRAMs 16 x
-344 um2 by their Liberty areas, which leaves 5,982 um2 of own cells, 2.6
-times the planned 2,300 um2. The top's own 41,127 cells are within its limit
-of 82,200, twice the corrected size of 41,100 from the first full synthesis
-(the first limit, 32,000, followed the plan and was replaced).
+Of the top's 45,135 um2, the lanes take 8 x 4,202 um2 by the routed lane's
+timing view and the SRAMs 16 x 344 um2 by their Liberty areas, which
+leaves 6,013 um2 of own cells, 2.6 times the planned 2,300 um2. The top's
+own 41,455 cells are within its limit of 82,200, twice the corrected size
+of 41,100 from the first full synthesis (the first limit, 32,000, followed
+the plan and was replaced).
 
 2 Lane Floorplan
 ================
@@ -48,17 +54,19 @@ The lane is sized from its cell area once the flops carry their scan mux,
 at a starting utilization of 58% (cell area over core area, taps and fill
 left out). Its height of 194 rows is chosen at the top (section 3.1), so
 that four lanes with their channels and a spine wide enough for the top's
-logic fill the top at its aspect and utilization.
+logic fill the top at its aspect and utilization. The following table
+derives the outline, with the cell areas of run s2.
 
 =========================================  ===================
 Quantity                                   Value
 =========================================  ===================
-Cell area after the scan swap              3,684 um2
+Cell area after the scan swap              3,683 um2
 Core, 194 rows of 2,246 sites              121.284 x 52.380 um
 Starting utilization                       58.0%
 Margin from core to die                    0.54 um (two rows)
 Die, the size of the abstract              122.364 x 53.460 um
 Placed utilization                         59.4%
+Routed utilization                         66.1%
 =========================================  ===================
 
 The two rows of margin keep the outer rails clear of the die edge, where
@@ -71,7 +79,8 @@ All 204 signal pins lie on the east edge on M4, between 2% and 98% of the
 height, which gives 0.252 um (5.2 M4 tracks) a pin. A west lane stands R0
 and an east lane MY, so the pins face the spine in both columns and one
 abstract serves all eight. The pins follow each other from north to south
-in the order of the following table, bits ascending within each bus.
+in the order of the following table, bits ascending within each bus. The
+clock column gives the clock of each group.
 
 ====  ==========================================================  ======
 No.   Ports                                                       Clock
@@ -87,6 +96,10 @@ No.   Ports                                                       Clock
 7     ``sram_seq1``, ``sram_addr1``, ``sram_data1``                root
 8     ``scan_en``, ``scan_in``, ``scan_out``                       root
 ====  ==========================================================  ======
+
+In functional mode ``scan_en`` is held at 0, and each scan output is timed
+on the clock of its chain: ``scan_out[3:0]`` on ``clk_half``,
+``scan_out[4]`` on ``clk_qtr`` and ``scan_out[5]`` on ``clk_root``.
 
 2.3 Port budgets
 ----------------
@@ -126,39 +139,43 @@ carries 5 fF. In shift mode every port takes 40% of the 10 ns period.
 The top is 1.6 times as wide as it is high. Its utilization is the cell
 area of its own cells and the SRAMs over the core less the lane
 footprints, and the die is the smallest of that aspect that gives 52% at
-the start. The following table derives the main sizes.
+the start. The following table derives the main sizes, with the cell
+areas of run s2.
 
 ==============================================  ========================
 Quantity                                        Value
 ==============================================  ========================
-Own cells after the scan swap                   6,594 um2
+Own cells after the scan swap                   6,625 um2
 SRAMs, 16 x 8.36 x 42.00 um                     5,618 um2
-Free area needed at 52%                         23,484 um2
+Free area needed at 52%                         23,545 um2
 Lane footprints, 8 x 122.364 x 53.460 um        52,333 um2
 Die                                             354.240 x 221.400 um
 Core, 2.16 um inside the die                    349.920 x 217.080 um
-Starting utilization                            51.7%
-Placed utilization                              54.9%
+Starting utilization                            51.8%
+Placed utilization                              54.5%
+Routed utilization                              58.8%
 ==============================================  ========================
 
 The free area also counts the edge strips and the channels between lane
 rows, which take none of the spine's logic. The lane height therefore
 sets how much of it the spine gets: the die height is four lane heights
 and three channels, the width 1.6 times that, and the spine what the lanes
-leave of the width. With 194 lane rows the channels shrink to 1.08 um and
-the spine is 90 um wide, where the own cells fill 52% of the area beside
-the SRAMs and their keep-outs at the start and 58% once placed. The following table
-compares this with the first floorplan, whose lanes had 180 rows.
+leave of the width. With 194 lane rows the channels shrink to four rows
+(1.08 um, 1.068 um as built, section 3.2) and the spine is 90 um wide. Its
+rows beside the SRAMs and their keep-outs hold 12,049 um2, which the own
+cells placed in the spine fill to 56% after the first global placement and
+58% once placed (run s2). The following table compares this with the first
+floorplan, whose lanes had 180 rows. The 194-row column is run s2.
 
 ==================================  ===============  ===============
 Quantity                            180 lane rows    194 lane rows
 ==================================  ===============  ===============
 Lane die                            131.868 x 49.68  122.364 x 53.46
-Channel between lane rows           6.21 um          1.08 um
+Channel between lane rows           6.21 um          1.068 um
 Spine width                         71.5 um          90.1 um
-Starting utilization                51.5%            51.7%
-Placed utilization                  61.2%            54.9%
-Worst slack on clk_root, placed     -217.9 ps        +22.5 ps
+Starting utilization                51.5%            51.8%
+Placed utilization                  61.2%            54.5%
+Worst slack on clk_root, placed     -217.9 ps        +21.4 ps
 ==================================  ===============  ===============
 
 With 180 rows the spine could not hold the pair engine, and the placer
@@ -183,10 +200,13 @@ Lanes 4 to 7       222.156        122.364       MY
 East strip         345.600        6.480         --
 =================  =============  ============  ===========
 
-The lane rows start at y = 165.780, 111.240, 56.700 and 2.160 um, with
-channels of 1.08 um between them, within the limit of 12 um. The channels
-are kept free of cells, because only the spine and the strips carry
-repeaters for the lanes.
+The floorplan spaces the lane rows by channels of four rows (1.08 um),
+and each lane is then moved down to the M4 track pitch of 0.048 um, so
+that its pins lie on the top's tracks. The lane rows therefore start at
+y = 165.744, 111.216, 56.688 and 2.160 um, with channels of 1.068 um
+between them, within the limit of 12 um. The channels are kept free of
+cells, because only the spine and the strips carry repeaters for the
+lanes.
 
 Placement regions keep parts of the logic where the plan puts them. Each
 region takes its cells, and other cells may use its free room. The
@@ -279,6 +299,20 @@ The M4 straps of the lane sit between two rails, because a wider strap
 over a rail blocks the stacked vias from M2 to M5. The vias between M6
 and M7 are cut at a pitch of 0.34 by 0.08 um to keep the V6 spacing.
 
+The following table gives the worst static drop of the routed levels in
+the sign-off analysis (run s2), with the supplies ideal at the pins. The
+top's worst drop lies at SRAMs of the middle columns, whose power is an
+estimate.
+
+=======  ======  ===========  ==============  ===========================
+Level    Net     Drop mV      Drop of 0.7 V   Limit
+=======  ======  ===========  ==============  ===========================
+Lane     VDD     0.674        0.096%          1%
+Lane     VSS     0.620        0.089%          1%
+Top      VDD     9.98         1.43%           2%
+Top      VSS     10.00        1.43%           2%
+=======  ======  ===========  ==============  ===========================
+
 5 Clocks
 ========
 
@@ -325,21 +359,17 @@ it is held at 0.
 ---------------
 
 The lane's three trees are built from its clock pins with a skew bound of
-40 ps and clock wires on M5. ``clk_half`` clocks 7,798 registers and
-``clk_root`` and ``clk_qtr`` only 82 and 329, so the builder makes the
-half tree about 150 ps later than the others. The tree stage then puts
+40 ps, on the clock layers M4 and M5. ``clk_half`` clocks 7,798 registers
+and ``clk_root`` and ``clk_qtr`` only 82 and 329, so the builder makes the
+half tree 110 to 150 ps later than the others. The tree stage then puts
 BUFx2 buffers between the pin and the root of each smaller tree until its
 mean latency at the crossing registers is within half a buffer of the
 latest tree (8 buffers on ``clk_root``, 6 on ``clk_qtr``), and keeps them
-from repair. The following table gives the routed lane's trees (run r1).
-
-==========================  ===============  ===============  =========
-Quantity                    SS               FF               Target
-==========================  ===============  ===============  =========
-Insertion delay             191 to 211 ps    107 to 123 ps    595, 714
-Skew within a tree          14.2 ps          15.8 ps          100
-Crossing registers apart    17.8 ps          10.9 ps          30
-==========================  ===============  ===============  =========
+from repair. Once routed, the half tree reaches the crossing registers
+about 21 ps ahead of the other two at SS and 9 ps at FF, and the crossing
+registers lie at most 23.2 ps apart at SS and 12.0 ps at FF, against the
+target of 30 ps (run s2). The trees of both levels are given in the last
+table of this section.
 
 Each hold check between two radio clocks in the lane carries 68 ps of
 uncertainty: 8 ps of the clocks' own, the 30 ps within which the top
@@ -374,7 +404,8 @@ stage's own script around the tree builder.
    within half a buffer of that lane's latest.
 
 The following table gives the routed top's trees at commit c3ef5a5 (run
-r3), by the flow's final reports.
+r3), by the flow's final reports. Run s2 rebuilt the same layout and gave
+the same figures.
 
 ===============================  ============  ============  =========
 Quantity                         SS            FF            Target
@@ -389,11 +420,31 @@ Matching on the placement estimate left ``clk_root`` 16 ps ahead of the
 divided clocks at the crossing registers once routed, so the root tree is
 aimed that much later than the estimate's match.
 
-Hold is repaired in function mode with a margin of 15 ps, and in shift
-mode by a stage of its own ahead of global routing with 25 ps (70 ps on
-the root scan inputs, which lost up to 38 ps from placement to the
-extracted routes). What shift mode still misses after detailed routing
-is repaired by an ECO on the routed database at FF.
+The following table gives every tree of both routed levels by the clock
+target check of run s2. The limits are 100 ps of skew and an insertion
+delay of 595 ps for ``clk_root`` and ``hclk`` and 714 ps for the divided
+clocks.
+
+=====  ==========  ======  ==============  =======  ==============  =======
+Level  Clock       Sinks   SS ps           Skew SS  FF ps           Skew FF
+=====  ==========  ======  ==============  =======  ==============  =======
+Lane   clk_root    82      208.6 to 209.7  1.1      116.5 to 117.6  1.1
+Lane   clk_half    7,798   184.0 to 193.6  9.6      105.7 to 114.3  8.6
+Lane   clk_qtr     329     205.9 to 208.2  2.3      117.0 to 119.3  2.3
+Top    clk_root    7,479   529.9 to 548.8  18.9     298.7 to 317.1  18.5
+Top    clk_half    88      531.8 to 534.4  2.7      303.2 to 305.3  2.1
+Top    clk_qtr     584     532.0 to 593.0  61.0     298.8 to 342.6  43.8
+Top    hclk        245     104.7 to 108.2  3.5      60.8 to 64.3    3.5
+=====  ==========  ======  ==============  =======  ==============  =======
+
+Hold is repaired at SS and FF in function mode with a margin of 15 ps in
+the top and 10 ps in the lane. The top's shift mode is repaired by a stage
+of its own ahead of global routing with 25 ps (45 ps on the root scan
+inputs, which lost up to 38 ps from placement to the extracted routes),
+which inserted 5,663 hold buffers in run s2. What shift mode still misses
+after detailed routing is repaired by an ECO on the routed database at FF
+with a margin of 10 ps. In run s2 no end missed (worst +13.0 ps), and the
+ECO added 272 hold buffers for margin and routed 536 nets again.
 
 6 Scan
 ======
@@ -403,7 +454,7 @@ are stitched after the first global placement. A clock with several chains
 is cut into bands across the die's longer side, and each chain runs row by
 row within its band. No chain ends on the first stage of a synchronizer.
 Because SDFH has only QN, each chain inverts at every flop. The following
-table gives the chains of both levels.
+table gives the chains of both levels (run s2).
 
 =======  ======  ========================  ======
 Level    Chain   Clocks                    Flops
@@ -418,15 +469,19 @@ Top      54      hclk                      245
 =======  ======  ========================  ======
 
 Every chain keeps to one clock tree, so no chain needs a lockup latch.
-Chains 0 to 47 run through the lanes. The divider's two counter flops are
-left out of scan, because they are clocked from the port ahead of the
-root tree, and a chain through them would put the root insertion delay
-(about 300 ps at FF) into the hold of the next scan input. In the scan
+The top's ports ``scan_in[54:0]`` and ``scan_out[54:0]`` carry 55 chains.
+Chains 0 to 47 run through the lanes, six in each, and 48 to 54 are the
+top's own. The divider's two counter flops are left out of scan, because
+they are clocked from the port ahead of the root tree, and a chain through
+them would put the root insertion delay (about 300 ps at FF) into the hold
+of the next scan input. In the scan
 configuration the divided clocks are replaced by ``clk_root``, so the
 counter drives no clock there. ``scan_en`` drives a buffer tree with at
-most 24 sinks a net (547 buffers in the lane, 579 in the top). In the top
-the first level groups the sinks in the edge strips apart from the rest,
-so that their buffers stand in the strips.
+most 24 sinks a net (547 buffers for 8,217 sinks in the lane, 579 for
+8,405 in the top). In the top the first level groups the sinks in the edge
+strips apart from the rest, so that their buffers stand in the strips. A
+shift through the 6 lane chains and the 55 top chains passed in
+simulation of the routed netlists (run s2).
 
 7 Placed Timing
 ===============
@@ -434,19 +489,19 @@ so that their buffers stand in the strips.
 Timing is read after placement, repair and legalization with the slow
 libraries, the derates and uncertainties of section 5 and wires estimated
 from the placement. The following table gives the worst setup slack of
-each clock against the target of -5% of its period. Every clock of both
-levels meets it.
+each clock against the target of -5% of its period (run s2). Every clock
+of both levels meets it.
 
 =====  ==========  =========  ==========  ============  ========
 Level  Clock       Target ps  Worst ps    Failing ends  Ends
 =====  ==========  =========  ==========  ============  ========
-Lane   clk_root    -47        +347.5      0             252
-Lane   clk_half    -94        +382.8      0             15,620
-Lane   clk_qtr     -188       +385.2      0             686
-Top    clk_root    -47        +22.5       0             15,688
-Top    clk_half    -94        +216.2      0             208
-Top    clk_qtr     -188       +211.8      0             2,004
-Top    hclk        -200       +705.2      0             585
+Lane   clk_root    -47        +388.7      0             247
+Lane   clk_half    -94        +381.7      0             15,626
+Lane   clk_qtr     -188       +370.1      0             687
+Top    clk_root    -47        +21.4       0             15,695
+Top    clk_half    -94        +300.0      0             208
+Top    clk_qtr     -188       +282.4      0             2,004
+Top    hclk        -200       +741.9      0             585
 =====  ==========  =========  ==========  ============  ========
 
 The worst paths of the lane and of the top's divided clocks end at scan
@@ -457,42 +512,72 @@ the capturing register.
 =====  ========  ========  =====  ==========================================
 Level  Clock     Slack ps  Depth  From, to
 =====  ========  ========  =====  ==========================================
-Lane   clk_root  +373.8    2      ``sram_addr0`` register to its port
-Lane   clk_half  +506.0    23     combiner ``sum_sub`` to ``decide_ratio``
-Lane   clk_half  +527.9    27     STF ``delta_stream`` to ``correlation_i``
-Lane   clk_qtr   +1,668.8  37     pass-through ``west_stream_q`` to the
+Lane   clk_root  +393.2    2      ``sram_addr0`` register to its port
+Lane   clk_half  +640.2    21     combiner ``sum_sub`` to ``decide_ratio``
+Lane   clk_half  +640.9    27     STF ``delta_stream`` to ``energy``
+Lane   clk_qtr   +1,659.6  36     pass-through ``west_stream_q`` to the
                                   quantizer's ``gain``
-Top    clk_root  +22.5     28     pair unit ``score_sum`` to ``score_sum``
-Top    clk_root  +28.7     27     pair unit ``power_sum`` to ``power_sum``
-Top    clk_root  +32.1     21     search control ``config_round`` to
-                                  ``config_delay``
-Top    clk_root  +33.2     21     pair unit ``delay_by_tag`` to ``product``
-Top    clk_half  +752.2    21     ``radio_rst_n`` to the event capture
-Top    clk_qtr   +387.5    8      tag formatter ``tag_request`` to
+Top    clk_root  +21.4     23     pair unit ``y_tag`` to ``product``
+Top    clk_root  +26.4     24     pair unit ``delay_by_tag`` to ``product``
+Top    clk_root  +26.5     28     pair unit ``power_sum`` to ``power_sum``
+Top    clk_root  +27.7     24     pair unit ``score_sum`` to ``score_sum``
+Top    clk_half  +1,116.4  10     ``radio_rst_n`` to the event capture
+Top    clk_qtr   +350.3    9      tag formatter ``tag_request`` to
                                   ``tag_field``
-Top    hclk      +705.2    3      status snapshot to
+Top    hclk      +741.9    3      status snapshot to
                                   ``status_sync_mismatch``
 =====  ========  ========  =====  ==========================================
 
-The pair units hold the top's tightest paths, with 22 to 33 ps to spare
-before any clock tree. The synthesis reported them up to 182 ps short,
+The pair units hold the top's tightest paths, with 21 to 28 ps to spare
+before any clock tree. The synthesis reported them up to 153 ps short,
 with ideal clocks and wires by fan-out, and the placement repair
-recovered that with SLVT and larger cells. The configuration path from ``cfg_link_ratio`` into each
-pair unit's ``threshold`` was the worst path of the first floorplan. It is
+recovered that with SLVT and larger cells. The configuration path from
+``cfg_link_ratio`` into each pair unit's ``threshold`` was the worst path
+of the first floorplan and is the synthesis's worst in run s2. It is
 a product of the ratio and the power sums, formed in one root cycle from a
 register that fans out to all eight units, and a register stage or a local
 copy of the ratio in each unit would keep it clear of later wire growth.
 
-The following table gives the threshold flavours of the placed cells.
+The following table gives the threshold flavours of the placed and the
+routed cells (run s2), without taps, fill, decaps, lanes and SRAMs.
 
-=====  ========  ======  ======  ======
-Level  Cells     LVT     RVT     SLVT
-=====  ========  ======  ======  ======
-Lane   15,945    51.9%   48.1%   0.0%
-Top    47,147    38.4%   50.2%   11.3%
-=====  ========  ======  ======  ======
+=====  ======  ========  ======  ======  ======
+Level  Stage   Cells     LVT     RVT     SLVT
+=====  ======  ========  ======  ======  ======
+Lane   placed  15,998    51.8%   48.2%   0.0%
+Lane   routed  21,226    41.3%   58.7%   0.0%
+Top    placed  47,223    39.3%   48.9%   11.8%
+Top    routed  59,347    31.2%   57.9%   10.9%
+=====  ======  ========  ======  ======  ======
 
-8 Running the Flow
+8 Routed Timing
+===============
+
+The routed levels are timed in sign-off on their extracted parasitics at
+three corners in both modes, the top with the lanes' timing views. The
+following table gives the worst slack of each mode and corner (run s2).
+
+=====  ======  ==========  =========  ==========  =========
+Level  Corner  Setup ps    Hold ps    Setup ps    Hold ps
+               func        func       shift       shift
+=====  ======  ==========  =========  ==========  =========
+Lane   SS      +151.1      +23.8      +5,258.9    +23.8
+Lane   TT      +254.2      +12.6      +5,456.0    +12.6
+Lane   FF      +310.8      +6.0       +5,564.9    +6.0
+Top    SS      +17.0       +41.7      +4,949.7    +41.7
+Top    TT      +260.7      +20.5      +5,229.5    +20.5
+Top    FF      +307.1      +10.3      +5,391.4    +10.3
+=====  ======  ==========  =========  ==========  =========
+
+The top's worst setup path at SS runs in a pair unit from ``delay_by_tag``
+to ``product``, and its worst hold at FF is a scan input in an east
+strip. Flat timing of the top with the lanes' netlists and parasitics
+gives +11.6 ps of setup at SS on ``clk_root`` and +5.3 ps of hold at FF on
+``clk_half`` inside the lanes, and the lane alone +149.5 ps of setup at SS
+and +5.3 ps of hold at FF (run s2). Paths into and out of the SRAMs are
+estimates, because their timing view is typical only.
+
+9 Running the Flow
 ==================
 
 Each stage reads the saved database of the one before and writes its own
@@ -516,7 +601,7 @@ Target                       Result
 ``lane-place``               ``6_place``: repair, legalization, timing
 ``lane-views``               abstract, and slow, fast and typical timing views
 ``top-synth`` to             the same stages for the top, which reads the
-``top-place``                lane's views
+``top-place``                routed lane's views
 ``pictures``                 ``doc/images/bwdet_lane_place.png`` and
                              ``bwdet_top_place.png``
 ``lane-floorplan-check``     the floorplan and scan targets of the lane
@@ -530,6 +615,15 @@ Target                       Result
 ``lane-gds``                 ``build/bwdet_lane/final/bwdet_lane.gds``
 ``lane-final-views``         abstract and timing views of the routed lane
 ``lane-signoff``             the lane's whole sign-off
+``top-cts`` to               ``7_cts``, ``8_repair``, ``8_shift`` (shift-mode
+``top-route``                hold), ``9_groute``, ``10_detail`` and
+                             ``10_route`` (hold ECO) of the top
+``top-final``, ``top-gds``,  timing and trees, GDS and whole sign-off of the
+``top-signoff``              routed top
+``signoff``                  both levels rebuilt to GDS, the whole sign-off
+                             of the lane and then of the top, and the
+                             project's own checks
+``handoff``                  the hand-off views in ``build/handoff/``
 ===========================  =================================================
 
 ``THREADS`` sets the threads of every tool (8 by default). The timing
@@ -538,7 +632,17 @@ floorplan check (``scripts/check_floorplan.py``) holds the starting
 utilization to 1.5 points of its target and the placed one under 70%, and
 checks the pin sides, the keep-outs, the macro places and orientations,
 the regions, the chain lengths and ends, the scan enable tree and the
-routing layers against the settings in ``flow/settings/``.
+routing layers against the settings in ``flow/settings/``. Signals are
+routed on M2 to M5 in the lane and M2 to M7 in the top, and clocks on M4
+and above, down to M2 and M3 at the leaves.
+
+``make handoff`` writes the views of the routed levels from the databases
+of one build: GDS, abstracts with supply pins, Liberty at SS, TT and FF,
+netlists with and without supplies, the SPEF of each corner, standalone
+SDC of both modes, the lane's pin list and a crossing report of the flat
+top, with a manifest. It checks each SDC by a read of the timer with
+nothing left unmatched, and the lane's pins against the table of section
+2.2. The Detector Integration Notes, section 7, list the files.
 
 The placed levels look as follows.
 
