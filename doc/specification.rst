@@ -3,9 +3,9 @@
 .. Detector specification with clocking and floorplan
 .. ======================================================================
 
-=========================================================
+==========================================================
 Blind Bandwidth and Primary-Channel Detector Specification
-=========================================================
+==========================================================
 
 1 Design
 ========
@@ -53,7 +53,8 @@ Level                Instances  Estimate    Synthesis   Contents
 The whole block therefore holds about 159,000 cells as synthesized, against
 the plan's 208,000. The sign-off limit on each level's synthesized cells
 is twice its corrected size from the first full synthesis: 29,400 for the
-lane and 82,200 for the top's own logic, which the 14,700 and 41,100 meet.
+lane and 82,200 for the top's own logic. The clean rebuild at commit
+6f60e56 (run s2) synthesized 14,739 and 41,455 cells.
 The outline below is a sign-off goal on the die area of each level: 6,541
 to 6,542 um2 for the lane and 78,428 to 78,429.5 um2 for the top.
 
@@ -61,13 +62,14 @@ The outline of each level is fixed at RTL freeze. The lane is sized at 58%
 starting utilization (cell area after the scan swap over the core, taps and
 fill left out), and the top at 1.6:1 and 52% (its own cells and the SRAMs
 over the core less the lane footprints). The Detector Physical
-Implementation, sections 2.1 and 3.1, derives both. The following table gives the outlines.
+Implementation, sections 2.1 and 3.1, derives both. The following table gives the outlines,
+with the starting utilization of run s2.
 
 ===================  =========  ==========  ==========  ============
 Level                Width um   Height um   Area um2    Utilization
 ===================  =========  ==========  ==========  ============
 ``bwdet_lane``       122.364    53.460      6,541.6     58.0%
-``bwdet_top``        354.240    221.400     78,428.7    51.7%
+``bwdet_top``        354.240    221.400     78,428.7    51.8%
 ===================  =========  ==========  ==========  ============
 
 RTL freeze was declared at commit 9771739, after the divider strobe was
@@ -100,9 +102,10 @@ hclk        port, asynchronous         250 MHz     4000 ps  120 ps
 ==========  =========================  ==========  =======  ===========
 
 Hold uncertainty is 8 ps on every clock. The divider (wrapper
-``clock_divider``) sits at the centre of the die and is the root of every
-clock tree. The divider's phase is set by ``div_sync`` as the Detector
-Interface states in section 3.
+``clock_divider``) sits at the centre of the die and is the source of the
+``clk_half`` and ``clk_qtr`` trees. The ``clk_root`` and ``hclk`` trees
+start at their ports on the north edge. The divider's phase is set by
+``div_sync`` as the Detector Interface states in section 3.
 
 Every transfer between radio clocks is a single-cycle path of the faster
 clock, so no multicycle path is needed. The sending domain changes its data
@@ -122,7 +125,10 @@ cluster, 30 ps among the three trees inside a lane, and 20 ps at the leaves.
 The divider's flops are the sources of the divided clocks and are kept out of
 the ``clk_root`` skew group. The SRAM clock pins are placed about 70 ps ahead
 of the root leaves, which covers the SRAMs' 50 ps hold at FF and adds the same
-to the read path.
+to the read path. In the routed top they are 51 to 84 ps ahead of the mean
+root leaf at SS and 29 to 46 ps at FF, and every hold check is met (runs r3
+and s2). The arrival differences of the routed design are given in the
+Detector Physical Implementation, section 5.3.
 
 2.2 Resets
 ----------
@@ -493,6 +499,66 @@ The limit is 2,600 root cycles. It holds only with 8 pair units: with 7,
 ceil(120 / 7) = 18 rounds take 2,628 cycles before the drain, so the sizing
 parameter ``PAIR_UNITS`` is 8.
 
+The schedule of a search is fixed to the root cycle, so its count is exact.
+It is the value of LAST_SEARCH and depends on the write-slot count in the
+start cycle, on the window length and on the link graph. Cycle 0 is the
+root cycle in which the search starts, which is the cycle in which its
+trigger closes or, for a held trigger, the cycle in which the search before
+it ends. A search that ends in the cycle in which a trigger closes frees
+the hold slot in that cycle, so the held trigger starts and the closing one
+takes the hold slot instead of being dropped. The write-slot counter is 4
+in the root cycle that begins with ``clk_qtr`` edge E5 of a radio reset,
+the first edge of normal operation (Detector Interface, section 2.1), and
+counts every root cycle modulo 16, so every ``clk_qtr`` edge ends a cycle
+whose count is 3 mod 4. A trigger that closes on ``now`` does so in the
+last root cycle of the eighth ``clk_qtr`` cycle after the one in which the
+west ports present stream 7 of the instant with index ``t0 + 9``. Its count
+is therefore 3, 7, 11 or 15. A trigger closed by an event outside its range
+closes when that event is taken, whose cycle is not fixed here.
+
+From a start with write-slot count ``s``, the count follows from these
+steps.
+
+1. The pair offsets of round 0 are written in cycles 1 to 8, and the first
+   read is launched in cycle 10.
+2. The rounds launch 15 * (132 + tlast - t0) reads, then the flush runs to
+   its ninth step. One read or step is launched in every cycle whose
+   write-slot count, (s + cycle) mod 16, is not 14. F is the cycle of the
+   ninth flush step.
+3. The end of round 14 is signalled in cycle F + 7, and the channel matcher
+   seeds its first component in cycle F + 9.
+4. The matcher takes the connected components of the link graph in
+   ascending order of their lowest subchannel, up to the last one that
+   holds a subchannel of the trigger's mask. Each takes 2 + e cycles, where
+   ``e`` is the largest number of links from its lowest subchannel to any
+   member. A reported component then takes 2 more cycles and offers its
+   result until the primary tracker is idle.
+5. The tracker is busy for 3 cycles after it takes a result, and in the
+   third until the tag formatter has taken its previous entry. The
+   formatter takes an entry once the ``clk_qtr`` side has acknowledged the
+   one before, which it does on a ``clk_qtr`` edge that ends a cycle
+   without ``tag_valid``. With one or two results no result waits.
+
+The count is the cycle in which the last result is taken. The CFO tests of
+all pairs end about 1,050 cycles after the start and never delay the
+matcher. A new ``track_depth`` holds the tracker for one cycle and can
+lengthen a search that ends in that cycle. The following table gives
+examples over the four write-slot counts of a close, as the reference model
+computes them.
+
+======  ===========================================  ===========
+Span    Components taken by the matcher              Count
+======  ===========================================  ===========
+0       one, at subchannel 0                         2,143-2,144
+0       15 single subchannels, then one reported     2,173-2,174
+0       16 single subchannels, all reported          2,246-2,250
+4       one, at subchannel 0                         2,207-2,208
+4       16 single subchannels, all reported          2,310-2,314
+======  ===========================================  ===========
+
+The last row is the longest count that the matcher can reach, 11 cycles
+inside the budget of the first table.
+
 5.2 Tag latency
 ---------------
 
@@ -501,7 +567,9 @@ at the west port. The worst case is a trigger that waits behind a running
 search and then reports 16 components, with both searches at the 2,325-cycle
 budget. One sample instant is 53.1 root cycles at 20 Msps. The margin of 6
 cycles is small, so the search time is measured in every testbench run and
-its budget is held in the RTL, which reaches about 2,300 cycles.
+its budget is held in the RTL, which reaches about 2,300 cycles. In run s2
+the testbench's longest search took 2,220 cycles and its longest tag
+latency was 3,248 ns.
 
 =================================================  ======
 Item                                               Cycles

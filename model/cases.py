@@ -9,13 +9,13 @@ from functools import lru_cache
 import numpy as np
 
 from .lane import Lane, LaneConfig
-from .signals import STF_LENGTH, Ppdu, pack, render
+from .signals import CHAINS, STF_LENGTH, Ppdu, pack, render
 from .top import (ACTION_BUS_RESET, ACTION_RADIO_RESET, ACTION_READ,
                   ACTION_WRITE, CLOSE_DELAY, ID_VALUE, REG_CTRL, REG_DROPS,
                   REG_ID, REG_LINK_CFG, REG_LTF_CFG, REG_SEARCHES,
                   REG_STATUS, REG_STF_CFG, REG_TAGS, REG_TRACK_CFG,
-                  SEARCH_INSTANTS, Config, ScheduleEntry, Top, channel_of, pair_score,
-                  reduce_sum, word_fields)
+                  SEARCH_INSTANTS, Config, ScheduleEntry, Top, cfo_agrees, channel_of,
+                  pair_score, reduce_sum, word_fields)
 
 # ----------------------------------------------------------------------
 # Timing of a scene
@@ -345,7 +345,7 @@ def case_reset_bus(reset_config):
                       seed=8011, expect="none",
                       label="80 MHz on 0-3, ltf_thresh at 1023")
     bus_reset = suppressed.ltf_end + 30
-    after1 = Ppdu(bus_reset + 60 - 319, subs(8, 11),
+    after1 = Ppdu(bus_reset + 90 - 319, subs(8, 11),
                   antennas=4, cfo_hz=small_cfo(rng), seed=8013,
                   label="80 MHz on 8-11, four antennas, reset values")
     after2 = Ppdu(after1.start + 80, (4, 5), antennas=4,
@@ -476,6 +476,27 @@ class TrimmedPpdu(Ppdu):
             kept = self.stf_kept if chain in self.stf_chains else 0
             waves[:, chain, :STF_LENGTH - kept] = 0
         return waves
+
+
+@dataclass
+class FullRangeBurst(Ppdu):
+    """Uniform I and Q over the whole input range on every chain of its
+    subchannels. At 42 dB over the noise it drives every quantizer to its
+    largest shift, so the quantized samples cover all 64 values."""
+    burst_length: int = 128
+
+    @property
+    def length(self):
+        return self.burst_length
+
+    @property
+    def ltf_end(self):
+        return self.start + self.burst_length - 1
+
+    def waveforms(self):
+        rng = np.random.default_rng(self.seed)
+        shape = (len(self.occupied), CHAINS, self.length)
+        return rng.uniform(-1, 1, shape) + 1j * rng.uniform(-1, 1, shape)
 
 
 @dataclass
@@ -788,10 +809,11 @@ def case_lane_arm_timer():
 # Top cases at the margins of the decisions
 # ----------------------------------------------------------------------
 
-def top_scene(name, ppdus, description, settings=None, schedule=(), **options):
+def top_scene(name, ppdus, description, settings=None, schedule=(), tail=TAIL,
+              **options):
     """Top case that programs settings during the warm-up and reads the
     counters and STATUS at its end."""
-    end = max(ppdu.ltf_end for ppdu in ppdus) + TAIL
+    end = max(ppdu.ltf_end for ppdu in ppdus) + tail
     writes = []
     if settings:
         base = Config().registers()
@@ -830,10 +852,10 @@ def search_inputs(case):
     snapshots = []
     start = top._start
 
-    def recording(trigger, instant):
+    def recording(trigger, instant, *held_end):
         snapshots.append((trigger, [list(words) for words in top.words],
                           top.config))
-        start(trigger, instant)
+        start(trigger, instant, *held_end)
 
     top._start = recording
     writes = {}
@@ -1077,6 +1099,88 @@ def case_cfo_tol(offset, networks=((8, 9), (10, 11)), fine=False):
     return case
 
 
+# ----------------------------------------------------------------------
+# CFO chain
+# ----------------------------------------------------------------------
+# Two networks of eight lone 20 MHz PPDUs, 0-7 and 8-15, each in a trigger
+# of its own. Within a network the offset climbs from one subchannel to
+# the next by just less than the tolerance, so that each neighbour pair
+# passes the CFO test with the least slack that the offset grid finds and
+# every other pair fails. A change of any lag-64 sum then breaks a link.
+
+CHAIN_FIRST_HZ  = -84000
+CHAIN_START_HZ  = 18000
+CHAIN_SECOND    = 100
+CHAIN_COARSE_HZ = 1000
+CHAIN_FINE_HZ   = 25
+
+
+def chain_scene(offsets, settings=None):
+    end = FIRST_START + STF_LENGTH + 159
+    ppdus = [Ppdu(end + (CHAIN_SECOND if sub >= 8 else 0) - STF_LENGTH - 159,
+                  (sub,), snr_db=30, cfo_hz=offsets[sub], seed=11920 + sub,
+                  expect="merged",
+                  label=f"20 MHz on {sub} at {offsets[sub] / 1e3:+.3f} kHz")
+             for sub in sorted(offsets)]
+    return top_scene("cfo_chain", ppdus,
+                     "Two networks of eight lone 20 MHz PPDUs, 0-7 and 8-15, "
+                     "whose offsets climb by just less than the CFO tolerance "
+                     "from subchannel to subchannel.", settings, noise_seed=1193)
+
+
+def chain_sum(sub, offset_hz):
+    """Reduced lag-64 sum of a subchannel at its event, from its lane alone."""
+    scene = chain_scene({sub: offset_hz})
+    scene.instants = FIRST_START + STF_LENGTH + 159 + CHAIN_SECOND + TAIL
+    samples = top_stimulus(scene)[:, sub // 2, :]
+    lane = Lane(LaneConfig())
+    words = {}
+    for row in samples.tolist():
+        new_words, events = lane.instant(row)
+        for local, address, data in new_words:
+            if local == sub % 2:
+                words[address] = data
+        for local, index in events:
+            if local == sub % 2:
+                xi = xq = 0
+                for n in range(64):
+                    lag_i, lag_q, _ = word_fields(words[(index - n) & 0xFF])
+                    xi += lag_i
+                    xq += lag_q
+                return reduce_sum(xi, xq)
+    raise RuntimeError(f"no event on {sub} at {offset_hz} Hz")
+
+
+@lru_cache(maxsize=None)
+def chain_offsets(tolerance=Config().cfo_tol):
+    offsets = {}
+    for first in (0, 8):
+        offset = CHAIN_FIRST_HZ
+        offsets[first] = offset
+        previous = chain_sum(first, offset)
+        for sub in range(first + 1, first + 8):
+            low = offset + CHAIN_START_HZ
+            if not cfo_agrees(previous, chain_sum(sub, low), tolerance):
+                raise RuntimeError(f"CFO chain starts too far out at {sub}")
+            high = low + CHAIN_COARSE_HZ
+            while cfo_agrees(previous, chain_sum(sub, high), tolerance):
+                low, high = high, high + CHAIN_COARSE_HZ
+            while high - low > CHAIN_FINE_HZ:
+                middle = (low + high) // 2
+                if cfo_agrees(previous, chain_sum(sub, middle), tolerance):
+                    low = middle
+                else:
+                    high = middle
+            offset = low
+            offsets[sub] = offset
+            previous = chain_sum(sub, offset)
+    return offsets
+
+
+def case_cfo_chain():
+    return chain_scene(chain_offsets())
+
+
 # Lone 20 MHz PPDUs on every subchannel in turn, each found by a search
 # of its own
 def case_lone_sweep():
@@ -1088,6 +1192,105 @@ def case_lone_sweep():
     return top_scene("lone_sweep", ppdus,
                      "One lone 20 MHz PPDU on each subchannel, with L-LTF "
                      "ends 60 instants apart.", noise_seed=1172)
+
+
+FULL_RANGE_KEPT = 100
+FULL_RANGE_NOISE = 0.001
+# PPDU amplitude of about 16 LSB, which the quantizer takes without a shift
+FULL_RANGE_SNR = 81
+
+
+def full_range_scene(settings=None):
+    """Full-range samples through every stream, then for each chain a round
+    of sixteen lone 20 MHz PPDUs whose L-STF reaches that chain alone."""
+    burst = FullRangeBurst(FIRST_START, subs(0, 15), snr_db=123, seed=11910,
+                           expect="none", label="full-range samples on every stream")
+    ppdus = [burst]
+    round_start = burst.end + 60
+    for chain in range(CHAINS):
+        for group in range(2):
+            for sub in range(8 * group, 8 * group + 8):
+                ppdus.append(TrimmedPpdu(
+                    round_start + 44 * group, (sub,), gains=np.ones((1, 1, CHAINS)),
+                    snr_db=FULL_RANGE_SNR, data_symbols=0,
+                    seed=11911 + 16 * chain + sub, stf_kept=FULL_RANGE_KEPT,
+                    stf_chains=(chain,),
+                    label=f"20 MHz on {sub}, L-STF on chain {chain} only"))
+        last = ppdus[-1]
+        round_start = last.end - (STF_LENGTH - FULL_RANGE_KEPT) - 44 + PPDU_GAP
+    return top_scene("full_range", ppdus,
+                     "Full-range samples through all 64 streams, then a lone "
+                     "20 MHz PPDU for each subchannel and chain whose L-STF "
+                     "reaches that chain alone.",
+                     settings, noise_seed=1192, noise_rms=FULL_RANGE_NOISE)
+
+
+@lru_cache(maxsize=None)
+def full_range_peak():
+    scene = full_range_scene({"stf_ratio": 8})
+    return min(event[2] for lane in range(8)
+               for step in lane_history(lane_copy(scene, lane))
+               for event in step.events)
+
+
+def case_full_range():
+    return full_range_scene({"ltf_thresh": full_range_peak(), "track_depth": 1,
+                             "link_ratio": 31, "stf_ratio": 8})
+
+
+def case_full_range_lane(lane):
+    case = case_full_range()
+    share = replace(case, name=f"full_range_lane{lane}", kind="lane", lane=lane,
+                    schedule=[], lane_config=lane_settings(ltf_thresh=full_range_peak(),
+                                                           stf_ratio=8),
+                    description=f"Lane {lane} share of the full_range top case.")
+    share.ppdus = [ppdu for ppdu in case.ppdus
+                   if set(ppdu.occupied) & {2 * lane, 2 * lane + 1}]
+    return share
+
+
+def hold_edge_scene(first_end, gap):
+    """Two linked 20 MHz PPDUs on 8 and 9 one instant apart, a lone one on
+    4 that waits in the hold slot, and a lone one on 13 whose trigger
+    closes `gap` instants after the first."""
+    ltf = STF_LENGTH + 159
+    ppdus = [Ppdu(first_end - ltf, (8,), cfo_hz=10e3, seed=11810,
+                  expect="merged", label="20 MHz on 8, searched first"),
+             Ppdu(first_end + 1 - ltf, (9,), cfo_hz=10e3, seed=11811,
+                  expect="merged", label="20 MHz on 9, linked to 8"),
+             Ppdu(first_end + 16 - ltf, (4,), cfo_hz=-15e3, seed=11812,
+                  label="20 MHz on 4, held"),
+             Ppdu(first_end + gap - ltf, (13,), cfo_hz=20e3, seed=11813,
+                  label="20 MHz on 13, closes as the first search ends")]
+    return top_scene("hold_edge", ppdus,
+                     "A trigger that closes in the root cycle in which the "
+                     "running search ends with the hold slot full.",
+                     noise_seed=1182, tail=TAIL + 2 * SEARCH_INSTANTS)
+
+
+def edge_found(case):
+    """True when the third trigger closes in the end cycle of the first search."""
+    top = Top()
+    for instant, samples in enumerate(top_stimulus(case).tolist()):
+        top.step(instant, samples)
+    closes = [entry[4] for entry in top.log if entry[0] == "close"]
+    searches = top.search_log
+    return (len(closes) == 3 and len(searches) == 3 and searches[0].span == 1
+            and searches[1].held and searches[2].held
+            and closes[2] == searches[0].end and top.drops == 0)
+
+
+@lru_cache(maxsize=None)
+def hold_edge_timing():
+    for first_end in range(FIRST_START + 330, FIRST_START + 400):
+        for gap in (41, 42):
+            if edge_found(hold_edge_scene(first_end, gap)):
+                return first_end, gap
+    raise RuntimeError("no hold-slot edge found")
+
+
+def case_hold_edge():
+    return hold_edge_scene(*hold_edge_timing())
 
 
 def lane_copy(case, lane, **changes):

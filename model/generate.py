@@ -67,6 +67,10 @@ def build_cases(reset_config):
            (lambda offset=offset, sub=sub: scenes.case_stf_edge(offset, sub))
            for sub in (0, 6) for offset in (0, 1)},
         "lone_sweep":                scenes.case_lone_sweep,
+        "hold_edge":                 scenes.case_hold_edge,
+        "full_range":                scenes.case_full_range,
+        "cfo_chain":                 scenes.case_cfo_chain,
+        "full_range_lane3":          lambda: scenes.case_full_range_lane(3),
         "reset_plateau_320_at":      lambda: scenes.case_reset_plateau_wide(0),
         "reset_plateau_320_over":    lambda: scenes.case_reset_plateau_wide(1),
         "reset_early_320":           scenes.case_reset_early_wide,
@@ -158,7 +162,8 @@ def run_top_case(case, reset_config, program):
     samples = stimulus(case)
     schedule = sorted(program_writes(reset_config, program) + case.schedule,
                       key=lambda entry: entry.instant)
-    result, _ = run_top(samples.tolist(), schedule, reset_config)
+    result, top = run_top(samples.tolist(), schedule, reset_config,
+                          burst=bool(case.pattern & 1))
     reads = {(instant, address): value
              for instant, address, _, value in result.reads}
     for entry in schedule:
@@ -169,7 +174,7 @@ def run_top_case(case, reset_config, program):
             elif entry.arg2 != value:
                 raise RuntimeError(f"{case.name}: read of {entry.arg1:#x} "
                                    f"gives {value:#x}, not {entry.arg2:#x}")
-    return samples, schedule, result
+    return samples, schedule, result, top.search_log
 
 
 def lane_config(case, reset_config, program):
@@ -311,7 +316,15 @@ def schedule_record(entry):
             "arg1": entry.arg1, "arg2": entry.arg2}
 
 
-def write_top(case, folder, samples, schedule, result):
+def search_line(record):
+    cycles = 0
+    for phase, count in enumerate(record.cycles):
+        cycles |= count << (12 * phase)
+    flags = int(record.held) | int(record.by_event) << 1
+    return f"{record.close_instant:08x}{flags:02x}{record.epoch:02x}{cycles:048x}"
+
+
+def write_top(case, folder, samples, schedule, result, searches):
     folder.mkdir(parents=True, exist_ok=True)
     shifts = [24 * (8 * lane + stream) for lane in range(8) for stream in range(8)]
     lines = []
@@ -325,13 +338,20 @@ def write_top(case, folder, samples, schedule, result):
                  f"{0 if tag.overload else 1:02x}" for tag in result.tags]
     write_lines(folder / "tags.hex", tag_lines)
     write_lines(folder / "schedule.hex", [schedule_line(entry) for entry in schedule])
+    write_lines(folder / "searches.hex", [search_line(record) for record in searches])
     write_lines(folder / "meta.hex", [f"{value:08x}" for value in (
-        len(samples), len(result.tags), len(schedule), case.pattern)])
+        len(samples), len(result.tags), len(schedule), case.pattern,
+        len(searches))])
     record = {
         "case": case.name, "kind": "top", "description": case.description,
         "instants": len(samples), "pattern": case.pattern,
         "ppdus": [ppdu_record(ppdu) for ppdu in case.ppdus],
         "schedule": [schedule_record(entry) for entry in schedule],
+        "searches": [{"close_instant": record.close_instant,
+                      "epoch": record.epoch, "held": record.held,
+                      "span": record.span,
+                      "seeds": [list(seed) for seed in record.seeds],
+                      "cycles": record.cycles} for record in searches],
         "tags": [{"tag": f"{tag.value:016x}", "time": tag.time,
                   "occupied": f"{tag.occupied:04x}",
                   "punctured": f"{tag.punctured:04x}", "position": tag.position,
@@ -458,6 +478,13 @@ the number of expected tags.
 
 {rst_table(("Case", "Instants", "Tags", "Contents"), top_rows)}
 
+Every top case has a ``searches.hex`` with one line for each search in the
+order of their starts: the instant of the close, a flags byte (bit 0 held,
+bit 1 closed by an event), the radio reset count before it, and the cycle
+count of the search for each of the 16 write-slot counts at its start, 12
+bits each with count 0 lowest. ``meta.hex`` gives the number of searches
+in its fifth line.
+
 Every top case ends with read checks of DROPS, TAGS and SEARCHES, and all
 but ``basic`` also of STATUS. ``basic`` leaves STATUS out because one test
 that runs it sets ``sync_mismatch``. In ``tags.hex`` the flags bit 0 is 0 only for the tags of the
@@ -493,6 +520,33 @@ PPDU on lane 2 straight after a 50 dB one and takes the longest plateau of
 the weak PPDU. The ``cfo_tol`` cases that end in ``_fine_at`` and
 ``_fine_over`` sweep the offset in 250 Hz steps over a narrower range.
 ``stf_chain_2`` carries its L-STF on receive chain 2 alone.
+
+``hold_edge`` places its third trigger so that it closes in the root cycle
+in which the first search ends while the second trigger waits in the hold
+slot. The generator moves the scene until the model's cycle count of the
+first search and the close time of the third trigger agree to the cycle
+(Detector Specification, section 5.1). The held trigger then starts and the
+closing one takes the hold slot, so all three are tagged and DROPS stays 0.
+
+``full_range`` drives uniform samples over the whole input range through
+all 64 streams for 128 instants, which takes every quantized value through
+every stage of every history. Then each subchannel receives four lone 20 MHz
+PPDUs, one for each chain, whose L-STF reaches that chain alone. The noise
+is 1 LSB and the PPDUs have no offset and unit chain gains, so every L-LTF
+peak is 256 and ``ltf_thresh`` is set to the lowest of them. ``link_ratio``
+31 lies above any score that a pair can reach, so the four PPDUs of one
+trigger are tagged apart, and ``track_depth`` 1 makes every tag move the
+primary. A stream whose history or running sums go wrong loses its event
+and its tag. ``full_range_lane3`` is the lane 3 share of the same scene.
+
+``cfo_chain`` holds two networks of eight lone 20 MHz PPDUs, 0-7 and 8-15,
+each in a trigger of its own. The generator raises the offset from one
+subchannel to the next in 25 Hz steps to the last value at which the pair
+still passes the CFO test, with the lane model alone. Every neighbour pair
+therefore links with ``cfo_tol * PI - 4 * |PQ|`` between 0.3% and 4.7% of
+``PI``, every other pair fails, and each network is one 160 MHz tag. A change of any
+lag-64 sum, and so of any stage of the history that reaches ``tap(64)``,
+breaks a link and splits a tag.
 
 3 Lane Cases
 ============
@@ -573,11 +627,12 @@ def main(argv=None):
         case = all_cases[name]
         folder = OUTPUT / case.kind / name
         if case.kind == "top":
-            samples, schedule, result = run_top_case(case, reset_config, program)
+            samples, schedule, result, searches = run_top_case(case, reset_config,
+                                                               program)
             rows += check_top(case, result.tags)
             counts[name] = len(result.tags)
             if not args.check:
-                write_top(case, folder, samples, schedule, result)
+                write_top(case, folder, samples, schedule, result, searches)
         else:
             samples, words, events, config = run_lane_case(case, reset_config, program)
             rows += check_lane(case, events)

@@ -196,13 +196,13 @@ def test_check_reports_mismatch(channel, verdict):
 
 def test_basic_case_is_reproduced(tmp_path):
     case = generate.build_cases(generate.RESET_CONFIG)["basic"]()
-    samples, schedule, result = generate.run_top_case(
+    samples, schedule, result, searches = generate.run_top_case(
         case, generate.RESET_CONFIG, generate.PROGRAM)
-    generate.write_top(case, tmp_path, samples, schedule, result)
+    generate.write_top(case, tmp_path, samples, schedule, result, searches)
     stored = generate.OUTPUT / "top" / "basic"
     if not stored.exists():
         pytest.fail("tests/cases/top/basic is missing; run the generator")
-    for name in ("meta.hex", "tags.hex", "schedule.hex", "west.hex"):
+    for name in ("meta.hex", "tags.hex", "schedule.hex", "west.hex", "searches.hex"):
         assert (tmp_path / name).read_text() == (stored / name).read_text()
     lines = (tmp_path / "tags.hex").read_text().split()
     assert all(len(line) == 26 for line in lines)

@@ -173,6 +173,7 @@ class Trigger:
     close_instant: int = 0
     held: bool = False
     overload: bool = False
+    by_event: bool = False
 
 
 def word_fields(word):
@@ -242,21 +243,123 @@ def search(trigger, words, config):
                 links[a].add(b)
                 links[b].add(a)
 
-    seen, components = set(), []
+    seen, components, seeds = set(), [], []
     for sub in range(SUBCHANNELS):
         if sub in seen:
             continue
-        group, stack = set(), [sub]
-        while stack:
-            node = stack.pop()
-            if node in group:
-                continue
-            group.add(node)
-            stack.extend(links[node] - group)
+        group, frontier, grow = {sub}, {sub}, 1
+        while frontier:
+            frontier = set().union(*(links[node] for node in frontier)) - group
+            group |= frontier
+            grow += bool(frontier)
         seen |= group
-        if any(mask >> member & 1 for member in group):
+        reported = any(mask >> member & 1 for member in group)
+        seeds.append((grow, reported))
+        if reported:
             components.append(sorted(group))
-    return components
+    while not seeds[-1][1]:
+        seeds.pop()
+    return components, seeds
+
+
+# ----------------------------------------------------------------------
+# Search cycle count
+# ----------------------------------------------------------------------
+
+SLOT_PERIOD   = 16
+SLOT_SKIP     = 14
+READ_FIRST    = 10
+FLUSH_STEPS   = 10
+ROUND_END_LAG = 7
+TRACKER_STEPS = 3
+
+
+def search_cycles(phase, span, seeds):
+    """Root cycles from the start of a search to its last result.
+
+    phase is the write-slot count (0 to 15) in the cycle of the start, span
+    is tlast - t0 and seeds lists (grow cycles, reported) for every
+    component that the matcher seeds, in its order. The count is the value
+    of LAST_SEARCH. It follows the search control, matcher, tracker and tag
+    handover of the RTL cycle by cycle.
+    """
+    def slot(cycle):
+        return (phase + cycle) % SLOT_PERIOD
+
+    # Reads of 15 rounds and the flush, one step per cycle off the slots
+    cycle, steps = READ_FIRST, ROUNDS * (132 + span) + 8
+    while True:
+        if slot(cycle) != SLOT_SKIP:
+            if steps == 0:
+                break
+            steps -= 1
+        cycle += 1
+    cycle += ROUND_END_LAG + 1
+
+    # Matcher, tracker and the clk_qtr tag handover, whose edges close the
+    # root cycles with a write-slot count of 3 mod 4. The divided clock
+    # rises after the root edge in simulation, so the formatter takes a
+    # request made in the cycle that its edge ends.
+    tracker, entry_valid, request, ack, tag_valid = 0, False, 0, 0, False
+    for number, (grow, reported) in enumerate(seeds):
+        last = number == len(seeds) - 1
+        plan = 1 + grow + (2 if reported else 0)
+        offer = False
+        while True:
+            cycle += 1
+            if plan:
+                plan -= 1
+                if plan == 0 and reported:
+                    offer = True
+                ready = False
+            else:
+                ready = offer and tracker == 0
+            entry_ready = request == ack
+            output_free = not entry_valid or entry_ready
+            decide = tracker == TRACKER_STEPS and output_free
+            take = entry_valid and entry_ready
+            if take:
+                request ^= 1
+            if slot(cycle) % 4 == 3:
+                if not tag_valid and request != ack:
+                    ack, tag_valid = request, True
+                else:
+                    tag_valid = False
+            entry_valid = decide or (entry_valid and not entry_ready)
+            if tracker == 0:
+                tracker = 1 if ready else 0
+            elif tracker < TRACKER_STEPS or decide:
+                tracker = (tracker + 1) % (TRACKER_STEPS + 1)
+            if ready:
+                if last:
+                    return cycle
+                break
+            if plan == 0 and not reported:
+                break
+
+
+# ----------------------------------------------------------------------
+# Root-cycle time of a trigger close
+# ----------------------------------------------------------------------
+
+CLOSE_LATENCY = 8
+RELEASE_CYCLES = 35
+
+
+def qtr_cycle(instant, stream, burst):
+    """clk_qtr cycle of a sample, counted from the testbench's pass start."""
+    start = (instant * 425) >> 5
+    if burst:
+        return start + stream
+    length = (((instant + 1) * 425) >> 5) - start
+    return start + (stream * length) // 8
+
+
+def close_time(instant, release, burst):
+    """Root cycle of a close at now = t0 + 9, counted so that its value mod 16
+    is the write-slot count. release is (instant, stream) of the first
+    sample after the radio reset."""
+    return 4 * (qtr_cycle(instant, 7, burst) - qtr_cycle(*release, burst)) + RELEASE_CYCLES
 
 
 # ----------------------------------------------------------------------
@@ -332,6 +435,19 @@ def make_tag(sequence, time, group, primary):
 # ----------------------------------------------------------------------
 
 @dataclass
+class SearchRecord:
+    close_instant: int
+    epoch: int
+    by_event: bool
+    held: bool
+    span: int
+    seeds: list
+    cycles: list
+    start: int = 0
+    end: int = 0
+
+
+@dataclass
 class ScheduleEntry:
     instant: int
     action: int
@@ -340,18 +456,23 @@ class ScheduleEntry:
 
 
 class Top:
-    def __init__(self, reset_config=RESET_CONFIG):
+    def __init__(self, reset_config=RESET_CONFIG, burst=False):
         self.reset_config = reset_config
+        self.burst = burst
+        self.release = (0, 0)
         self.config = reset_config
         self.lanes = [Lane(reset_config.lane()) for _ in range(LANES)]
         self.words = [[None] * 256 for _ in range(SUBCHANNELS)]
         self.tags = []
         self.events = []
         self.log = []
+        self.search_log = []
+        self.epoch = -1
         self.radio_reset()
 
     # Resets and configuration
     def radio_reset(self):
+        self.epoch += 1
         for lane in self.lanes:
             lane.reset()
         self.frame_start = None
@@ -378,11 +499,13 @@ class Top:
                 | ((primary or 0) << 4) | (primary is not None) << 8)
 
     # Trigger handling
-    def _close(self, instant):
+    def _close(self, instant, by_event=False):
         trigger = self.trigger
+        trigger.by_event = by_event
         self.trigger = None
         trigger.close_instant = instant
-        self.log.append(("close", instant, trigger.t0, trigger.mask))
+        self.log.append(("close", instant, trigger.t0, trigger.mask,
+                         close_time(instant, self.release, self.burst)))
         if self.running is None:
             self._start(trigger, instant)
         elif self.held is None:
@@ -395,10 +518,19 @@ class Top:
             self.held.overload = True
             self.log.append(("drop", instant, trigger.t0, trigger.mask))
 
-    def _start(self, trigger, instant):
-        components = search(trigger, self.words, self.config)
+    def _start(self, trigger, instant, start=None):
+        components, seeds = search(trigger, self.words, self.config)
+        span = (trigger.tlast - trigger.t0) & 0xFF
+        cycles = [search_cycles(phase, span, seeds) for phase in range(SLOT_PERIOD)]
+        self.search_log.append(SearchRecord(
+            trigger.close_instant, self.epoch, trigger.by_event,
+            trigger.held, span, seeds, cycles))
+        if start is None:
+            start = close_time(instant, self.release, self.burst)
+        self.search_log[-1].start = start
+        self.search_log[-1].end = start + cycles[start % SLOT_PERIOD]
         window = self._window(trigger)
-        self.running = (trigger, instant + SEARCH_INSTANTS, components, window)
+        self.running = (trigger, start + cycles[start % SLOT_PERIOD], components, window)
         self.log.append(("start", instant, trigger.t0, trigger.mask))
 
     def _window(self, trigger):
@@ -408,7 +540,7 @@ class Top:
                 for sub in range(SUBCHANNELS)]
 
     def _finish(self, instant):
-        trigger, _, components, window = self.running
+        trigger, end, components, window = self.running
         if self._window(trigger) != window:
             raise RuntimeError("search window overwritten before the search ended")
         self.running = None
@@ -428,7 +560,7 @@ class Top:
         self.log.append(("finish", instant, trigger.t0, len(components)))
         if self.held is not None:
             held, self.held = self.held, None
-            self._start(held, instant)
+            self._start(held, instant, end)
         elif self.running is None:
             self.overload = False
 
@@ -441,7 +573,7 @@ class Top:
         self.events.append((instant, sub, time))
         trigger = self.trigger
         if trigger is not None and ((time - trigger.t0) & 0xFF) > MERGE_SPAN:
-            self._close(instant)
+            self._close(instant, by_event=True)
             trigger = None
         if trigger is None:
             self.trigger = Trigger(time, time, 1 << sub, {sub: time})
@@ -467,7 +599,9 @@ class Top:
             for sub, address, data in words:
                 self.words[2 * lane_index + sub][address] = data
 
-        if self.running is not None and self.running[1] == instant:
+        # A search that ends in the cycle of a close frees the hold slot first
+        if (self.running is not None
+                and self.running[1] <= close_time(instant, self.release, self.burst)):
             self._finish(instant)
 
         # Events in arrival order: every lane's first subchannel, then second
@@ -498,13 +632,13 @@ class RunResult:
     reads: list = field(default_factory=list)
 
 
-def run_top(stimulus, schedule=(), reset_config=RESET_CONFIG, guard=3):
+def run_top(stimulus, schedule=(), reset_config=RESET_CONFIG, guard=3, burst=False):
     """Run the top over instants of samples[lane][stream].
 
     Before a radio reset nothing may be pending within guard instants,
     because the reset's assertion time is known only to an instant or two.
     """
-    top = Top(reset_config)
+    top = Top(reset_config, burst)
     actions = {}
     for entry in schedule:
         actions.setdefault(entry.instant, []).append(entry)
@@ -518,6 +652,9 @@ def run_top(stimulus, schedule=(), reset_config=RESET_CONFIG, guard=3):
                 if top.busy() or late:
                     raise RuntimeError(f"radio reset at {instant} while busy")
                 top.radio_reset()
+                if instant == 0:
+                    top.epoch = 0
+                top.release = (instant, entry.arg1)
                 first_stream = entry.arg1
             elif entry.action == ACTION_WRITE:
                 top.set_config(top.config.write(entry.arg1, entry.arg2))

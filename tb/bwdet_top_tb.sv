@@ -21,6 +21,7 @@ module bwdet_top_tb;
   localparam int  MAX_INSTANTS   = 8192;
   localparam int  MAX_TAGS       = 2048;
   localparam int  MAX_ACTIONS    = 512;
+  localparam int  MAX_SEARCHES   = 512;
   localparam int  PASS_DELAY     = 4;
   localparam real TAG_LIMIT_NS   = 5000.0;
   localparam int  SEARCH_MIN     = 1980;
@@ -144,7 +145,9 @@ module bwdet_top_tb;
   logic [31:0]   meta_mem   [8];
   logic [103:0]  action_mem [MAX_ACTIONS];
   logic [103:0]  tag_mem    [MAX_TAGS];
+  logic [239:0]  search_mem [MAX_SEARCHES];
   int            instant_count = 0;
+  int            search_total = 0;
   int            tag_total = 0;
   int            action_count = 0;
 
@@ -219,6 +222,11 @@ module bwdet_top_tb;
   bit           track_cleared = 0;
   bit           track_unknown = 0;
   int           search_cycles_max = 0;
+  int           case_epoch = 0;
+  int           normal_cycle = 0;
+  int           search_first = 0;
+  int           search_phase [MAX_SEARCHES];
+  int           last_search_checks = 0;
   int           status_checks = 0;
 
   int           errors = 0;
@@ -332,17 +340,20 @@ module bwdet_top_tb;
     foreach (meta_mem[i])
       meta_mem[i] = '0;
     if (!file_exists({case_dir, "/meta.hex"}) || !file_exists({case_dir, "/west.hex"})
-        || !file_exists({case_dir, "/tags.hex"}) || !file_exists({case_dir, "/schedule.hex"})) begin
+        || !file_exists({case_dir, "/tags.hex"}) || !file_exists({case_dir, "/schedule.hex"})
+        || !file_exists({case_dir, "/searches.hex"})) begin
       $display("ERROR: case %s is incomplete or missing", case_dir);
       $display("BENCH FAIL");
       $finish;
     end
-    $readmemh({case_dir, "/meta.hex"}, meta_mem, 0, 3);
+    $readmemh({case_dir, "/meta.hex"}, meta_mem, 0, 4);
     instant_count = int'(meta_mem[0]);
     tag_total     = int'(meta_mem[1]);
     action_count  = int'(meta_mem[2]);
+    search_total  = int'(meta_mem[4]);
     if (instant_count < 1 || instant_count > MAX_INSTANTS - 1 || tag_total > MAX_TAGS
-        || action_count > MAX_ACTIONS) begin
+        || action_count > MAX_ACTIONS || search_total > MAX_SEARCHES
+        || (tag_total > 0 && search_total == 0)) begin
       $display("ERROR: case %s is larger than the bench takes", case_dir);
       $display("BENCH FAIL");
       $finish;
@@ -352,6 +363,8 @@ module bwdet_top_tb;
       $readmemh({case_dir, "/tags.hex"}, tag_mem, 0, tag_total - 1);
     if (action_count > 0)
       $readmemh({case_dir, "/schedule.hex"}, action_mem, 0, action_count - 1);
+    if (search_total > 0)
+      $readmemh({case_dir, "/searches.hex"}, search_mem, 0, search_total - 1);
 
     burst = meta_mem[3][0];
     if ($value$plusargs("pattern=%s", pattern_name)) begin
@@ -508,6 +521,10 @@ module bwdet_top_tb;
     rst_samples = {rst_samples[14:0], rst_at_edge};
     if (radio_normal != rst_samples[4])
       radio_change_ns = $realtime;
+    if (!radio_normal && rst_samples[4]) begin
+      normal_cycle = cycle;
+      plan_searches();
+    end
     radio_normal = rst_samples[4];
     normal_run   = radio_normal ? (normal_run < 1000 ? normal_run + 1 : normal_run) : 0;
     if (!radio_normal) begin
@@ -751,6 +768,7 @@ module bwdet_top_tb;
       presented[i] = 1'b0;
     pass_base     = base_cycle;
     pass_last     = last;
+    case_epoch    = 0;
     pass_instant  = 0;
     tag_index     = 0;
     tags_expected = expected_tags;
@@ -958,6 +976,69 @@ module bwdet_top_tb;
     return addr < 12'h040 ? addr | 12'h040 : addr;
   endfunction
 
+  // Write-slot count in the start cycle of every search of the epoch that
+  // a radio reset has just begun. The slot counter starts with the radio
+  // logic, a close falls 8 clk_qtr cycles after the cycle that presents
+  // stream 7 of its instant, and a held search starts in the last cycle of
+  // the one before it. The phase of a close by an event is not fixed.
+  function automatic void plan_searches();
+    logic [31:0]  close;
+    logic [7:0]   flags;
+    logic [7:0]   epoch;
+    logic [191:0] cycles;
+    int           phase;
+    int           previous;
+    int           offset;
+    search_first = search_total;
+    phase        = -1;
+    previous     = -1;
+    for (int j = 0; j < search_total; j++) begin
+      {close, flags, epoch, cycles} = search_mem[j];
+      if (int'(epoch) != case_epoch)
+        continue;
+      if (search_first == search_total)
+        search_first = j;
+      if (flags[0]) begin
+        phase = (phase < 0 || previous < 0) ? -1 : (phase + previous) % 16;
+      end else if (flags[1]) begin
+        phase = -1;
+      end else begin
+        offset = cycle_of(int'(close), 7) + 8 - normal_cycle;
+        phase  = (4 * (((offset % 4) + 4) % 4) + 7) % 16;
+      end
+      search_phase[j] = phase;
+      previous        = phase < 0 ? -1 : int'(cycles[12*phase +: 12]);
+    end
+  endfunction
+
+  // LAST_SEARCH after the search that gave the last tag group
+  function automatic void check_last_search(logic [31:0] value, int index);
+    logic [191:0] cycles;
+    int           expected;
+    bit           found;
+    last_search_checks++;
+    if (index >= search_total) begin
+      fail($sformatf("LAST_SEARCH reads %0d after search %0d, the case has %0d", value, index,
+                     search_total));
+      return;
+    end
+    cycles = search_mem[index][191:0];
+    if (search_phase[index] < 0) begin
+      found = 1'b0;
+      for (int phase = 0; phase < 16; phase++)
+        if (value == 32'(cycles[12*phase +: 12]))
+          found = 1'b1;
+      if (!found)
+        fail($sformatf("LAST_SEARCH reads %0d, no write-slot phase of search %0d gives it", value,
+                       index));
+      return;
+    end
+    expected = int'(cycles[12*search_phase[index] +: 12]) ^ (inject == 26 ? 1 : 0);
+    if (value != 32'(expected))
+      fail($sformatf("LAST_SEARCH reads %0d root cycles, search %0d from write-slot phase %0d takes %0d",
+                     value, index, search_phase[index], expected));
+  endfunction
+
   // Reads every status register in back-to-back cycles and checks them
   // against the bench's state where that state has been stable for longer
   // than the snapshot can lag
@@ -1011,6 +1092,9 @@ module bwdet_top_tb;
 
     if (start_ns - radio_change_ns < 1000.0 || start_ns - last_tag_ns < quiet_ns)
       return;
+
+    if (groups_before > 0)
+      check_last_search(value[4], search_first + groups_before - 1);
 
     if (status[0] !== (inject == 16 ? 1'b0 : 1'b1))
       fail($sformatf("STATUS %08h: cfg_loaded is not set 1 us after the radio reset", status));
@@ -1104,6 +1188,7 @@ module bwdet_top_tb;
     reset_window_first.push_back(release_cycle - length - 20);
     reset_window_last.push_back(release_cycle + 20);
     radio_reset(release_cycle - length, release_cycle, mid_offset(), shift);
+    case_epoch++;
   endtask
 
   // Register port actions, divider strobes and read checks in file order
@@ -1313,7 +1398,8 @@ module bwdet_top_tb;
                      delay_samples, candidates));
     else if (measured != (inject == 10 ? PASS_DELAY + 1 : PASS_DELAY))
       fail($sformatf("pass-through delay is %0d clk_qtr cycles", measured));
-    $display("Checked %0d clk_qtr cycles, %0d status snapshots", checked_cycles, status_checks);
+    $display("Checked %0d clk_qtr cycles, %0d status snapshots, %0d exact LAST_SEARCH reads",
+             checked_cycles, status_checks, last_search_checks);
     $display("FIGURE passthrough_qtr_cycles %0d", measured);
     $display("FIGURE search_cycles %0d", search_cycles_max);
     $display("FIGURE tag_latency_ns %0.1f", latency_max);
@@ -1793,6 +1879,42 @@ module bwdet_top_tb;
                rand_range(0, 12));
     ahb_write(ADDR_CTRL, 32'h0000_0000);
     combo_pass("enabled by hresetn", 0, 1'b1, 1'b0, 1'b1);
+    combo_bus_held();
+  endtask
+
+  // A short hresetn and one write of enable 0 in the warm-up, then hresetn
+  // held low from long before the first L-LTF until the replay's tags are
+  // out. The write leaves the transfer toggle at its reset value, so only
+  // the bus-reset level can give the radio side the reset values back.
+  task automatic combo_bus_held();
+    real offset_ns;
+    int  fall;
+    repeat (rand_range(8, 60))
+      @(qtr_tick);
+    $display("Pass with enable written 0, then a long hresetn: detection expected");
+    offset_ns = random_offset();
+    fall      = cycle + 1;
+    start_pass(fall + 8 + PASS_DELAY, combo_last, combo_tags);
+    fork
+      begin
+        wait_cycle(pass_base + instant_start(20));
+        bus_reset(8);
+        repeat (40)
+          @(posedge hclk);
+        ahb_write(ADDR_CTRL, 32'h0000_0000);
+        wait_cycle(pass_base + instant_start(120));
+        bus_acquire();
+        bus_reset_hold(8);
+      end
+    join_none
+    radio_reset(fall, fall + 8, offset_ns, 0);
+    finish_pass();
+    bus_idle();
+    bus_release();
+    repeat (60)
+      @(posedge hclk);
+    status_check();
+    config_readback();
   endtask
 
   // ====================================================================
