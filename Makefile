@@ -335,7 +335,11 @@ $(eval $(call routed_picture,$(TOP),BLOCK_LEF=$(LANE_FINAL)/$(LANE).lef))
 # runs the own scripts. RELEASE=1 applies the release bars, RECORD=1
 # writes the figures to runs/signoff.csv and KEEP_GOING=1 runs every step
 # after a failure.
+# The sign-off command refuses to record in a release run.
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+ifeq ($(RELEASE)$(RECORD),11)
+$(error RELEASE=1 and RECORD=1 cannot be combined: record in a run of its own)
+endif
 
 .PHONY: signoff
 signoff:
