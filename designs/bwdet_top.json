@@ -81,7 +81,7 @@
       "+test=tracker +cases=tracker,stf_ratio_at,stf_ratio_over,link_ratio_2_9_at,link_ratio_2_9_over,link_ratio_3_8_at,link_ratio_3_8_over,link_ratio_10_11_at,link_ratio_10_11_over,link_ratio_6_7_at,link_ratio_6_7_over +hclk_phase_ns=3.1",
       "+test=workload",
       "+test=reset_radio +cases=reset_radio,reset_plateau_at,reset_plateau_over,reset_early_ltf,reset_stale_sums,reset_plateau_320_at,reset_plateau_320_over,reset_early_320,reset_plateau_3_at,reset_plateau_3_over +seed=2",
-      "+test=reset_bus +hclk_ns=3.997 +hclk_phase_ns=2.9",
+      "+test=reset_bus +cases=reset_bus,hold_edge,full_range,cfo_chain +hclk_ns=3.997 +hclk_phase_ns=2.9",
       "+test=div_sync +seed=3",
       "+test=ahb +seed=4 +hclk_ns=4.003",
       "+test=reset_combo +seed=5",
