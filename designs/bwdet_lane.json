@@ -38,7 +38,8 @@
       "+cases=lane_ltf_only,lane_arm_timer,lane_stale_sums,lane_early_ltf,lane_stf_energy_at,lane_stf_energy_over +pattern=dense",
       "+cases=lane_ltf_only,lane_stale_sums,lane_arm_timer,lane_early_ltf,lane_one_chain +pattern=random +midreset=1 +seed=5",
       "+cases=lane_cfo,lane_ltf_only,lane_stale_sums +pattern=random +midreset=1 +unarmed=1 +seed=6",
-      "+cases=lane_ltf_thresh_weak_at,lane_ltf_thresh_weak_over,lane_one_chain +pattern=dense"
+      "+cases=lane_ltf_thresh_weak_at,lane_ltf_thresh_weak_over,lane_one_chain +pattern=dense",
+      "+cases=full_range_lane3 +pattern=random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",
