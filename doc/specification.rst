@@ -536,8 +536,9 @@ steps.
 5. The tracker is busy for 3 cycles after it takes a result, and in the
    third until the tag formatter has taken its previous entry. The
    formatter takes an entry once the ``clk_qtr`` side has acknowledged the
-   one before, which it does on a ``clk_qtr`` edge that ends a cycle
-   without ``tag_valid``. With one or two results no result waits.
+   one before. The ``clk_qtr`` side does so on the edge that ends the cycle
+   of the request, or a later one, when no tag was sent in the cycle
+   before. With one or two results no result waits.
 
 The count is the cycle in which the last result is taken. The CFO tests of
 all pairs end about 1,050 cycles after the start and never delay the
@@ -551,12 +552,12 @@ Span    Components taken by the matcher              Count
 ======  ===========================================  ===========
 0       one, at subchannel 0                         2,143-2,144
 0       15 single subchannels, then one reported     2,173-2,174
-0       16 single subchannels, all reported          2,246-2,250
+0       16 single subchannels, all reported          2,246
 4       one, at subchannel 0                         2,207-2,208
-4       16 single subchannels, all reported          2,310-2,314
+4       16 single subchannels, all reported          2,310
 ======  ===========================================  ===========
 
-The last row is the longest count that the matcher can reach, 11 cycles
+The last row is the longest count that the matcher can reach, 15 cycles
 inside the budget of the first table.
 
 5.2 Tag latency
