@@ -1635,3 +1635,252 @@ def case_stf_chain():
                      "20 MHz PPDU on lane 3 whose L-STF reaches only receive "
                      "chain 2, which alone arms the subchannel.",
                      noise_seed=1232)
+
+
+# L-STF plateau test with its quadrature half at the margin. The older
+# stf_ratio pair has a small offset, so |CQ| stays small there. Here every
+# lane takes a lone 20 MHz PPDU with a large offset, which turns the lag-16
+# correlation by 35 to 80 degrees, and whose L-STF reaches one chain alone,
+# so that one stream decides. Each PPDU has the lowest SNR, on a 0.25 dB
+# grid, at which its lane still detects it at STF_CFO_RATIO.
+STF_CFO_RATIO = 8
+STF_CFO_OFFSETS = (276e3, -240e3, 200e3, -160e3, 120e3, -260e3, 240e3, -200e3)
+
+
+def stf_cfo_ppdu(lane, snr_db):
+    sub, chain = 2 * lane + lane % 2, lane % CHAINS
+    return TrimmedPpdu(FIRST_START + 60 * lane, (sub,), gains=np.ones((1, 1, CHAINS)),
+                       snr_db=snr_db, cfo_hz=STF_CFO_OFFSETS[lane],
+                       seed=12410 + lane, stf_chains=(chain,),
+                       label=f"20 MHz on {sub} at {snr_db:.2f} dB SNR, "
+                             f"{STF_CFO_OFFSETS[lane] / 1e3:+.0f} kHz, L-STF on chain {chain}")
+
+
+def stf_cfo_scene(snrs, settings=None):
+    ppdus = [stf_cfo_ppdu(lane, snr) for lane, snr in enumerate(snrs)]
+    return top_scene("stf_cfo", ppdus, "", settings, noise_seed=1242)
+
+
+def stf_cfo_detects(lane, snr_db, ratio):
+    snrs = [30.0] * 8
+    snrs[lane] = snr_db
+    return detects(lane_copy(stf_cfo_scene(snrs), lane,
+                             **stf_settings(stf_ratio=ratio)))
+
+
+@lru_cache
+def stf_cfo_snrs():
+    """Per lane, the lowest SNR in quarter decibels that still detects."""
+    snrs = []
+    for lane in range(8):
+        low, high = 0, 160                    # quarter decibels
+        if not stf_cfo_detects(lane, high / 4, STF_CFO_RATIO):
+            raise RuntimeError(f"stf_cfo: lane {lane} not detected at {high / 4} dB")
+        while high - low > 1:
+            middle = (low + high) // 2
+            if stf_cfo_detects(lane, middle / 4, STF_CFO_RATIO):
+                high = middle
+            else:
+                low = middle
+        snrs.append(high / 4)
+    return tuple(snrs)
+
+
+def case_stf_cfo(offset):
+    ratio = STF_CFO_RATIO + offset
+    settings = stf_settings(stf_ratio=ratio)
+    case = stf_cfo_scene(stf_cfo_snrs(), settings)
+    return margin_pair(
+        "stf_cfo", "ratio", offset, case.ppdus, settings,
+        f"One lone 20 MHz PPDU a lane with an offset of 120 to 276 kHz and its "
+        f"L-STF on one chain, each at the lowest SNR at which it is detected "
+        f"with stf_ratio {STF_CFO_RATIO}, programmed "
+        + ("at that ratio." if offset == 0 else "one above it."),
+        noise_seed=1242)
+
+
+# L-LTF sign window at the threshold on every stream. full_range meets the
+# matched filter with a perfect match, where a sign taken from the wrong
+# place only moves one term between the real and imaginary sums and leaves
+# the peak unchanged. Here every PPDU is noise-free and equal on its four
+# chains, and an offset turns its long symbols, so that both sums are in
+# play. The sign of a quantized sample is that of the input, so each
+# offset gives one sign pattern, whatever the quantizer gain. The offsets
+# are those whose lower long-symbol peak is the most common value, and each
+# subchannel takes four of them in four rounds, chosen so that together
+# they change that peak for the most single-sign faults.
+LTF_WINDOW_SNR = 110
+LTF_WINDOW_NOISE = 0.001
+LTF_WINDOW_OFFSETS = tuple(float(hz) for hz in range(-300000, 300001, 5000))
+LTF_WINDOW_ROUNDS = 4
+
+
+def ltf_window_ppdu(start, sub, cfo_hz, label=""):
+    # The gain takes out the offset's phase at the start, so the sign
+    # pattern depends on the offset alone
+    phase = np.exp(-2j * np.pi * cfo_hz * start / 20e6)
+    return Ppdu(start, (sub,), gains=np.full((1, 1, CHAINS), phase), snr_db=LTF_WINDOW_SNR,
+                cfo_hz=cfo_hz, data_symbols=0, seed=12510 + sub,
+                label=label or f"20 MHz on {sub}, {cfo_hz / 1e3:+.0f} kHz")
+
+
+def sign_words(signs, end):
+    """Sign words of the 64 samples that end at `end`, bit j for sample end-63+j."""
+    word = 0
+    for j in range(64):
+        word |= int(signs[end - 63 + j]) << j
+    return word
+
+
+@lru_cache(maxsize=None)
+def ltf_window_pattern(cfo_hz):
+    """Long-symbol peaks and the single-sign faults that change the lower one."""
+    from .lane import matched_filter
+    start = 16
+    ppdu = ltf_window_ppdu(start, 0, cfo_hz)
+    samples = render([ppdu], start + 400, noise_rms=LTF_WINDOW_NOISE, seed=1252)[:, 0, 0, :]
+    sign_i = samples[:, 0] < 0
+    sign_q = samples[:, 1] < 0
+    peaks = []
+    for end in (start + STF_LENGTH + 95, start + STF_LENGTH + 159):
+        peaks.append((matched_filter(sign_words(sign_i, end), sign_words(sign_q, end)),
+                      sign_words(sign_i, end), sign_words(sign_q, end)))
+    lower = min(value for value, _, _ in peaks)
+    faults = set()
+    for value, word_i, word_q in peaks:
+        if value != lower:
+            continue
+        for bit in range(64):
+            # a flipped sign, and a sign taken from 8, 16 or 32 places away
+            for kind, moved_i, moved_q in (
+                    ("flip", word_i ^ (1 << bit), word_q),
+                    ("flip_q", word_i, word_q ^ (1 << bit)),
+                    *((f"move{d}", (word_i & ~(1 << bit)) | (word_i >> (bit ^ d) & 1) << bit, word_q)
+                      for d in (8, 16, 32)),
+                    *((f"move{d}_q", word_i, (word_q & ~(1 << bit)) | (word_q >> (bit ^ d) & 1) << bit)
+                      for d in (8, 16, 32))):
+                if matched_filter(moved_i, moved_q) != value:
+                    faults.add((kind, bit))
+    return lower, frozenset(faults)
+
+
+@lru_cache(maxsize=None)
+def ltf_window_offsets():
+    """The lower peak shared by most offsets, and four offsets for it."""
+    patterns = {hz: ltf_window_pattern(hz) for hz in LTF_WINDOW_OFFSETS}
+    values = [lower for lower, _ in patterns.values()]
+    peak = max(set(values), key=lambda value: (values.count(value), value))
+    chosen, covered = [], set()
+    for _ in range(LTF_WINDOW_ROUNDS):
+        best = max((hz for hz in LTF_WINDOW_OFFSETS
+                    if patterns[hz][0] == peak and hz not in chosen),
+                   key=lambda hz: (len(patterns[hz][1] - covered), -abs(hz)))
+        chosen.append(best)
+        covered |= patterns[best][1]
+    return peak, tuple(chosen), len(covered)
+
+
+def ltf_window_scene(settings=None):
+    _, offsets, _ = ltf_window_offsets()
+    ppdus = []
+    round_start = FIRST_START
+    for round_index in range(LTF_WINDOW_ROUNDS):
+        for group in range(2):
+            for sub in range(8 * group, 8 * group + 8):
+                # neighbours take different offsets, so no two of them merge
+                cfo_hz = offsets[(round_index + sub) % LTF_WINDOW_ROUNDS]
+                ppdus.append(ltf_window_ppdu(round_start + 44 * group, sub, cfo_hz))
+        round_start = ppdus[-1].end - 44 + PPDU_GAP
+    return top_scene("ltf_window", ppdus,
+                     "Noise-free L-LTFs, equal on all four chains, with four "
+                     "offsets a subchannel whose lower long-symbol peak is the "
+                     "same.", settings, noise_seed=1252, noise_rms=LTF_WINDOW_NOISE)
+
+
+@lru_cache(maxsize=None)
+def ltf_window_peak():
+    scene = ltf_window_scene()
+    return min(event[2] for lane in range(8)
+               for step in lane_history(lane_copy(scene, lane))
+               for event in step.events)
+
+
+def case_ltf_window():
+    # The lower peaks are perfect matches, so no fault can raise them and
+    # the case has no _over partner
+    threshold = ltf_window_peak()
+    # track_depth 27 inserts at 37, a complemented place of the history
+    # in the middle of the register, and the 64 tags slide its window 36
+    # times. Before, only track_depth 1 slid the window at an odd place.
+    settings = {"ltf_thresh": threshold, "link_ratio": 31, "track_depth": 27}
+    case = ltf_window_scene(settings)
+    peak, offsets, _ = ltf_window_offsets()
+    case.description = (
+        f"Noise-free 20 MHz L-LTFs on every subchannel in four rounds, equal on "
+        f"all chains, with offsets of {', '.join(f'{hz / 1e3:+.0f}' for hz in offsets)} "
+        f"kHz whose lower long-symbol peak is {peak} a chain, and ltf_thresh "
+        f"{threshold}, the lowest event value; track_depth 27, which the 64 tags "
+        f"fill and slide.")
+    case.notes.append(f"threshold ltf_thresh {threshold}, link_ratio 31, track_depth 27")
+    return case
+
+
+# L-STF energy floor on every lane. The lane cases meet stf_energy_min on
+# lane 7 alone. Here every lane takes a lone 20 MHz PPDU in a 1 LSB scene,
+# equal on its chains, at the lowest SNR on a 0.01 dB grid at which the
+# lane model detects it with stf_energy_min STF_ENERGY_FLOOR. 100 and 101
+# set bits 0, 2, 5 and 6 between them, so a stuck bit of the register
+# either raises the floor over the _at case or lowers it under the _over
+# case.
+STF_ENERGY_FLOOR = 100
+
+
+def stf_energy_ppdu(lane, snr_db):
+    sub = 2 * lane + (lane + 1) % 2
+    rng = np.random.default_rng(1261 + lane)
+    return Ppdu(FIRST_START + 60 * lane, (sub,), gains=np.ones((1, 1, CHAINS)),
+                snr_db=snr_db, cfo_hz=small_cfo(rng), seed=12610 + lane,
+                label=f"20 MHz on {sub} at {snr_db:.2f} dB SNR")
+
+
+def stf_energy_top_scene(snrs, settings=None):
+    ppdus = [stf_energy_ppdu(lane, snr) for lane, snr in enumerate(snrs)]
+    return top_scene("stf_energy", ppdus, "", settings, noise_seed=1262,
+                     noise_rms=1.0)
+
+
+def stf_energy_detects(lane, snr_db, floor):
+    snrs = [30.0] * 8
+    snrs[lane] = snr_db
+    return detects(lane_copy(stf_energy_top_scene(snrs), lane,
+                             **stf_settings(stf_energy_min=floor)))
+
+
+@lru_cache
+def stf_energy_snrs():
+    """Per lane, the lowest SNR in hundredths of a decibel that still detects."""
+    snrs = []
+    for lane in range(8):
+        low, high = 1000, 2000                # hundredths of a decibel
+        if not stf_energy_detects(lane, high / 100, STF_ENERGY_FLOOR):
+            raise RuntimeError(f"stf_energy: lane {lane} not detected at {high / 100} dB")
+        while high - low > 1:
+            middle = (low + high) // 2
+            if stf_energy_detects(lane, middle / 100, STF_ENERGY_FLOOR):
+                high = middle
+            else:
+                low = middle
+        snrs.append(high / 100)
+    return tuple(snrs)
+
+
+def case_top_stf_energy(offset):
+    floor = STF_ENERGY_FLOOR + offset
+    settings = stf_settings(stf_energy_min=floor)
+    case = stf_energy_top_scene(stf_energy_snrs(), settings)
+    return margin_pair(
+        "stf_energy", "floor", offset, case.ppdus, settings,
+        f"One lone 20 MHz PPDU a lane in a 1 LSB scene, each at the lowest SNR "
+        f"at which it is detected with stf_energy_min {STF_ENERGY_FLOOR}, "
+        f"programmed " + ("at that floor." if offset == 0 else "one above it."),
+        noise_seed=1262, noise_rms=1.0)

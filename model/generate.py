@@ -97,6 +97,11 @@ def build_cases(reset_config):
         "cfo_tol_12_15_fine_at":     lambda: scenes.case_cfo_tol(0, ((12,), (15,)), True),
         "cfo_tol_12_15_fine_over":   lambda: scenes.case_cfo_tol(1, ((12,), (15,)), True),
         "stf_chain_2":               scenes.case_stf_chain,
+        "stf_cfo_at":                lambda: scenes.case_stf_cfo(0),
+        "stf_cfo_over":              lambda: scenes.case_stf_cfo(1),
+        "ltf_window":                scenes.case_ltf_window,
+        "stf_energy_at":             lambda: scenes.case_top_stf_energy(0),
+        "stf_energy_over":           lambda: scenes.case_top_stf_energy(1),
         "lane_basic":                scenes.case_lane_basic,
         "lane_burst":                scenes.case_lane_burst,
         "lane_dense":                scenes.case_lane_dense,
@@ -547,6 +552,38 @@ therefore links with ``cfo_tol * PI - 4 * |PQ|`` between 0.3% and 4.7% of
 ``PI``, every other pair fails, and each network is one 160 MHz tag. A change of any
 lag-64 sum, and so of any stage of the history that reaches ``tap(64)``,
 breaks a link and splits a tag.
+
+``stf_cfo`` puts the quadrature half of the L-STF plateau test at its
+margin on every lane. The ``stf_ratio`` pair has a small offset, so
+``|CQ|`` stays small there. Here each lane takes one lone 20 MHz PPDU with
+an offset of 120 to 276 kHz, which turns the lag-16 correlation by 35 to 80
+degrees, and whose L-STF reaches one chain alone, so that one stream
+decides. Each PPDU has the lowest SNR, on a 0.25 dB grid, at which the lane
+model still detects it with ``stf_ratio`` 8. The ``_at`` case programs 8
+and tags all eight PPDUs; the ``_over`` case programs 9 and tags none.
+
+``ltf_window`` puts the L-LTF sign window of every stream at the
+threshold. In ``full_range`` the matched filter meets a perfect match in
+each 16-sample section, where a sign taken from the wrong place moves one
+term between the real and the imaginary sum and leaves the peak unchanged.
+Here the PPDUs are noise-free and equal on their four chains, and an offset
+turns each long symbol, so that both sums of a section are in play. The
+sign of a quantized sample is that of the input sample, so an offset gives
+one sign pattern whatever the quantizer gain. Over offsets of -300 to +300
+kHz in 5 kHz steps the generator takes those whose lower long-symbol peak is
+the most common value (64 a chain), and picks four of them so that together
+they change that peak for the most single-sign faults: a flipped sign, or
+one taken from 8, 16 or 32 places away, 460 of 512. Each subchannel takes
+the four offsets in four rounds, neighbours in a different order, every
+event value is 256 and ``ltf_thresh`` is 256. No fault can raise a perfect
+peak, so the case has no ``_over`` partner. The case also programs
+``track_depth`` 27, whose window of 28 tags it fills and slides.
+
+``stf_energy`` puts the L-STF energy floor of every lane at its margin.
+Each lane takes one lone 20 MHz PPDU, equal on its chains, in a scene with
+1 LSB of noise, at the lowest SNR on a 0.01 dB grid at which the lane model
+still detects it with ``stf_energy_min`` 100. The ``_at`` case programs
+100 and tags all eight; the ``_over`` case programs 101 and tags none.
 
 3 Lane Cases
 ============

@@ -7,6 +7,7 @@ import itertools
 
 import pytest
 
+from . import cases as scenes
 from . import generate
 from .cases import Case, queue_decisions
 from .lane import (LTF_SIGN_I, LTF_SIGN_Q, Lane, LaneConfig, matched_filter,
@@ -212,3 +213,24 @@ def test_basic_case_is_reproduced(tmp_path):
 def test_overload_drops_the_third_trigger():
     assert queue_decisions([529, 544, 559])[0] == ["start", "held", "drop"]
     assert queue_decisions([529, 601])[0] == ["start", "start"]
+
+
+# ----------------------------------------------------------------------
+# Margin scenes
+# ----------------------------------------------------------------------
+
+def test_perfect_ltf_match_hides_single_sign_faults():
+    # Without an offset the long symbol meets the reference exactly, and no
+    # flipped or moved sign changes the peak
+    lower, faults = scenes.ltf_window_pattern(0.0)
+    assert lower == 64
+    assert not faults
+
+
+def test_ltf_window_offsets_share_one_peak():
+    peak, offsets, covered = scenes.ltf_window_offsets()
+    assert len(set(offsets)) == scenes.LTF_WINDOW_ROUNDS
+    assert all(scenes.ltf_window_pattern(hz)[0] == peak for hz in offsets)
+    assert covered == len(frozenset().union(*(scenes.ltf_window_pattern(hz)[1]
+                                              for hz in offsets)))
+    assert covered > 400
