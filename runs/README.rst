@@ -207,10 +207,30 @@ level's own cells, from the placement log.
      - 0
      - 0
      - 8,264 own cells
+   * - s4
+     - 7d10de8
+     - lane
+     - release 1.1, make signoff --release, SIGNOFF PASS
+     - +151.1 (clk_qtr)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 4,202
+   * - s4
+     - 7d10de8
+     - top
+     - release 1.1, make signoff --release, SIGNOFF PASS
+     - +17.0 (clk_root)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 8,264 own cells
 
 Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
 ``r1_lane_route.rst``, ``t1_pair_engine_pipeline.rst``,
 ``r2_top_route.rst``, ``r3_top_closure.rst``, ``s1_whole_signoff.rst``,
-``s2_clean_rebuild.rst``, ``s3_release.rst``. The figures that
+``s2_clean_rebuild.rst``, ``s3_release.rst``, ``s4_release.rst``. The figures that
 the sign-off command compares with its own are in ``signoff.csv``, written
 by ``signoff run --record``.
