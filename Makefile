@@ -13,6 +13,17 @@ SHELL := /bin/bash
 LANE := bwdet_lane
 TOP  := bwdet_top
 
+# Folders of the routed levels whose timing, views, GDS and own checks
+# are made. ECO=1 selects the functional ECO of release 1.2 on top of the
+# release 1.1 databases, which stay in build/LEVEL.
+ifeq ($(ECO),1)
+LANE_DIR := build/eco/$(LANE)
+TOP_DIR  := build/eco/$(TOP)
+else
+LANE_DIR := build/$(LANE)
+TOP_DIR  := build/$(TOP)
+endif
+
 SETTINGS := flow/common.tcl flow/settings/common.tcl
 
 # ----------------------------------------------------------------------
@@ -85,47 +96,47 @@ lane-groute: build/$(LANE)/9_groute.odb
 lane-route:  build/$(LANE)/10_route.odb
 
 # Timing of the routed lane, functional at SS and FF and shift at FF
-LANE_FINAL := build/$(LANE)/final
+LANE_FINAL := $(LANE_DIR)/final
 
-build/$(LANE)/stamps/final_report.sum: flow/final_report.tcl flow/report.tcl $(SETTINGS) \
-                                       flow/settings/$(LANE).tcl build/$(LANE)/10_route.odb $(LANE_SDC) FORCE
+$(LANE_DIR)/stamps/final_report.sum: flow/final_report.tcl flow/report.tcl $(SETTINGS) \
+                                       flow/settings/$(LANE).tcl $(LANE_DIR)/10_route.odb $(LANE_SDC) FORCE
 	$(stamp)
 
-build/$(LANE)/reports/final_func_ss_setup.txt: build/$(LANE)/stamps/final_report.sum
-	LEVEL=$(LANE) BUILD_DIR=build/$(LANE) CORNER=SS $(PNR_RUN) flow/final_report.tcl \
-	    2>&1 | tee build/$(LANE)/logs/final_func_slow.log > /dev/null
-	LEVEL=$(LANE) BUILD_DIR=build/$(LANE) CORNER=FF $(PNR_RUN) flow/final_report.tcl \
-	    2>&1 | tee build/$(LANE)/logs/final_func_fast.log > /dev/null
-	LEVEL=$(LANE) BUILD_DIR=build/$(LANE) CORNER=FF MODE=shift $(PNR_RUN) flow/final_report.tcl \
-	    2>&1 | tee build/$(LANE)/logs/final_shift_fast.log > /dev/null
-	@test -s $@ && test -s build/$(LANE)/reports/final_shift_ff_hold.txt
+$(LANE_DIR)/reports/final_func_ss_setup.txt: $(LANE_DIR)/stamps/final_report.sum
+	LEVEL=$(LANE) BUILD_DIR=$(LANE_DIR) CORNER=SS $(PNR_RUN) flow/final_report.tcl \
+	    2>&1 | tee $(LANE_DIR)/logs/final_func_slow.log > /dev/null
+	LEVEL=$(LANE) BUILD_DIR=$(LANE_DIR) CORNER=FF $(PNR_RUN) flow/final_report.tcl \
+	    2>&1 | tee $(LANE_DIR)/logs/final_func_fast.log > /dev/null
+	LEVEL=$(LANE) BUILD_DIR=$(LANE_DIR) CORNER=FF MODE=shift $(PNR_RUN) flow/final_report.tcl \
+	    2>&1 | tee $(LANE_DIR)/logs/final_shift_fast.log > /dev/null
+	@test -s $@ && test -s $(LANE_DIR)/reports/final_shift_ff_hold.txt
 
 # GDS from the routed DEF, with the kit's cells as instances
-build/$(LANE)/stamps/gds.sum: flow/stream.py build/$(LANE)/10_route.odb FORCE
+$(LANE_DIR)/stamps/gds.sum: flow/stream.py $(LANE_DIR)/10_route.odb FORCE
 	$(stamp)
 
-$(LANE_FINAL)/$(LANE).gds: build/$(LANE)/stamps/gds.sum
+$(LANE_FINAL)/$(LANE).gds: $(LANE_DIR)/stamps/gds.sum
 	@mkdir -p $(@D)
-	$(STREAM_RUN) flow/stream.py -rd def_file=build/$(LANE)/10_route.def -rd gds_file=$@ \
-	    2>&1 | tee build/$(LANE)/logs/gds.log > /dev/null
+	$(STREAM_RUN) flow/stream.py -rd def_file=$(LANE_DIR)/10_route.def -rd gds_file=$@ \
+	    2>&1 | tee $(LANE_DIR)/logs/gds.log > /dev/null
 	@test -s $@
 
 # Abstract and timing views of the routed lane, a corner a run
-build/$(LANE)/stamps/final_views.sum: flow/views.tcl $(SETTINGS) flow/settings/$(LANE).tcl \
-                                      build/$(LANE)/10_route.odb constraints/$(LANE).func.sdc FORCE
+$(LANE_DIR)/stamps/final_views.sum: flow/views.tcl $(SETTINGS) flow/settings/$(LANE).tcl \
+                                      $(LANE_DIR)/10_route.odb constraints/$(LANE).func.sdc FORCE
 	$(stamp)
 
-$(LANE_FINAL)/$(LANE)_slow.lib: build/$(LANE)/stamps/final_views.sum
+$(LANE_FINAL)/$(LANE)_slow.lib: $(LANE_DIR)/stamps/final_views.sum
 	@mkdir -p $(@D)
 	for corner in SS FF TT; do \
-	    LEVEL=$(LANE) BUILD_DIR=build/$(LANE) STAGE=10_route VIEWS_DIR=$(LANE_FINAL) CORNER=$$corner \
-	        $(PNR_RUN) flow/views.tcl 2>&1 | tee build/$(LANE)/logs/final_views_$$corner.log > /dev/null; \
+	    LEVEL=$(LANE) BUILD_DIR=$(LANE_DIR) STAGE=10_route VIEWS_DIR=$(LANE_FINAL) CORNER=$$corner \
+	        $(PNR_RUN) flow/views.tcl 2>&1 | tee $(LANE_DIR)/logs/final_views_$$corner.log > /dev/null; \
 	done
 	@test -s $(LANE_FINAL)/$(LANE).lef && test -s $(LANE_FINAL)/$(LANE)_fast.lib \
 	    && test -s $(LANE_FINAL)/$(LANE)_typical.lib
 
 .PHONY: lane-final lane-gds lane-final-views lane-signoff
-lane-final:       build/$(LANE)/reports/final_func_ss_setup.txt
+lane-final:       $(LANE_DIR)/reports/final_func_ss_setup.txt
 lane-gds:         $(LANE_FINAL)/$(LANE).gds
 lane-final-views: $(LANE_FINAL)/$(LANE)_slow.lib
 
@@ -165,11 +176,16 @@ TOP_SDC  := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
 # The top reads the routed lane's abstract and its timing view of each
 # corner. CI, which routes nothing, gives it the placed lane's views
 # (LANE_BLOCK_VIEWS=build/bwdet_lane/views) to reach the top's placement.
-LANE_BLOCK_VIEWS ?= $(LANE_FINAL)
+LANE_BLOCK_VIEWS ?= build/$(LANE)/final
 TOP_BLOCK_VIEWS := $(LANE_BLOCK_VIEWS)/$(LANE)_slow.lib $(LANE_BLOCK_VIEWS)/$(LANE)_fast.lib \
                    $(LANE_BLOCK_VIEWS)/$(LANE)_typical.lib $(LANE_BLOCK_VIEWS)/$(LANE).lef
 
 LAYOUT_ENV_$(TOP) := BLOCK_LEF=$(LANE_BLOCK_VIEWS)/$(LANE).lef BLOCK_VIEWS=$(LANE_BLOCK_VIEWS)
+
+# Timing, views and checks of the routed top read the views of the lane
+# that is handed off with it
+FINAL_ENV_$(LANE) :=
+FINAL_ENV_$(TOP)  := BLOCK_LEF=$(LANE_FINAL)/$(LANE).lef BLOCK_VIEWS=$(LANE_FINAL)
 
 build/$(TOP)/stamps/synth.sum: $(TOP_RTL) $(SYNTH_SCRIPT) flow/settings/common.tcl \
                                constraints/$(TOP).func.sdc $(TOP_BLOCK_VIEWS) FORCE
@@ -215,38 +231,38 @@ top-detail: build/$(TOP)/10_detail.odb
 top-route:  build/$(TOP)/10_route.odb
 
 # Timing of the routed top, functional at SS and FF and shift at FF
-TOP_FINAL := build/$(TOP)/final
+TOP_FINAL := $(TOP_DIR)/final
 
-build/$(TOP)/stamps/final_report.sum: flow/final_report.tcl flow/report.tcl $(SETTINGS) \
-                                      flow/settings/$(TOP).tcl build/$(TOP)/10_route.odb $(TOP_SDC) FORCE
+$(TOP_DIR)/stamps/final_report.sum: flow/final_report.tcl flow/report.tcl $(SETTINGS) \
+                                      flow/settings/$(TOP).tcl $(TOP_DIR)/10_route.odb $(TOP_SDC) FORCE
 	$(stamp)
 
-build/$(TOP)/reports/final_func_ss_setup.txt: build/$(TOP)/stamps/final_report.sum
-	LEVEL=$(TOP) BUILD_DIR=build/$(TOP) CORNER=SS $(LAYOUT_ENV_$(TOP)) $(PNR_RUN) flow/final_report.tcl \
-	    2>&1 | tee build/$(TOP)/logs/final_func_slow.log > /dev/null
-	LEVEL=$(TOP) BUILD_DIR=build/$(TOP) CORNER=FF $(LAYOUT_ENV_$(TOP)) $(PNR_RUN) flow/final_report.tcl \
-	    2>&1 | tee build/$(TOP)/logs/final_func_fast.log > /dev/null
-	LEVEL=$(TOP) BUILD_DIR=build/$(TOP) CORNER=FF MODE=shift $(LAYOUT_ENV_$(TOP)) $(PNR_RUN) flow/final_report.tcl \
-	    2>&1 | tee build/$(TOP)/logs/final_shift_fast.log > /dev/null
-	@test -s $@ && test -s build/$(TOP)/reports/final_shift_ff_hold.txt
+$(TOP_DIR)/reports/final_func_ss_setup.txt: $(TOP_DIR)/stamps/final_report.sum
+	LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) CORNER=SS $(FINAL_ENV_$(TOP)) $(PNR_RUN) flow/final_report.tcl \
+	    2>&1 | tee $(TOP_DIR)/logs/final_func_slow.log > /dev/null
+	LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) CORNER=FF $(FINAL_ENV_$(TOP)) $(PNR_RUN) flow/final_report.tcl \
+	    2>&1 | tee $(TOP_DIR)/logs/final_func_fast.log > /dev/null
+	LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) CORNER=FF MODE=shift $(FINAL_ENV_$(TOP)) $(PNR_RUN) flow/final_report.tcl \
+	    2>&1 | tee $(TOP_DIR)/logs/final_shift_fast.log > /dev/null
+	@test -s $@ && test -s $(TOP_DIR)/reports/final_shift_ff_hold.txt
 
 # GDS of the routed top, with the lane as an instance of its own GDS. The
 # kit ships the SRAM as an abstract only, so it stays an empty cell.
 TOP_MACRO_LEFS := $(LANE_FINAL)/$(LANE).lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
 TOP_MACRO_GDS  := $(LANE_FINAL)/$(LANE).gds
 
-build/$(TOP)/stamps/gds.sum: flow/stream.py build/$(TOP)/10_route.odb $(TOP_MACRO_LEFS) $(TOP_MACRO_GDS) FORCE
+$(TOP_DIR)/stamps/gds.sum: flow/stream.py $(TOP_DIR)/10_route.odb $(TOP_MACRO_LEFS) $(TOP_MACRO_GDS) FORCE
 	$(stamp)
 
-$(TOP_FINAL)/$(TOP).gds: build/$(TOP)/stamps/gds.sum
+$(TOP_FINAL)/$(TOP).gds: $(TOP_DIR)/stamps/gds.sum
 	@mkdir -p $(@D)
-	$(STREAM_RUN) flow/stream.py -rd def_file=build/$(TOP)/10_route.def -rd gds_file=$@ \
+	$(STREAM_RUN) flow/stream.py -rd def_file=$(TOP_DIR)/10_route.def -rd gds_file=$@ \
 	    -rd macro_lefs="$(TOP_MACRO_LEFS)" -rd macro_gds="$(TOP_MACRO_GDS)" \
-	    2>&1 | tee build/$(TOP)/logs/gds.log > /dev/null
+	    2>&1 | tee $(TOP_DIR)/logs/gds.log > /dev/null
 	@test -s $@
 
 .PHONY: top-final top-gds top-signoff
-top-final: build/$(TOP)/reports/final_func_ss_setup.txt
+top-final: $(TOP_DIR)/reports/final_func_ss_setup.txt
 top-gds:   $(TOP_FINAL)/$(TOP).gds
 
 # The whole sign-off of the routed top takes over two hours on 4 threads,
@@ -255,17 +271,33 @@ top-signoff: top-final top-gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP)
 
 # ----------------------------------------------------------------------
+# Functional ECO
+# ----------------------------------------------------------------------
+include flow/eco.mk
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 .PHONY: lane-floorplan-check top-floorplan-check floorplan-check-bad lane-equivalence
 .PHONY: lane-early top-early
 
+# The release's placement, or with ECO=1 the patched routed database
+ifeq ($(ECO),1)
+lane-floorplan-check: $(LANE_DIR)/10_route.odb
+	python3 scripts/check_floorplan.py $(LANE) $(LANE_DIR)/10_route.def \
+	    --start-def build/$(LANE)/3_scan.def
+
+top-floorplan-check: $(TOP_DIR)/10_route.odb
+	python3 scripts/check_floorplan.py $(TOP) $(TOP_DIR)/10_route.def \
+	    --start-def build/$(TOP)/3_scan.def --lane-lef $(LANE_FINAL)/$(LANE).lef
+else
 lane-floorplan-check: build/$(LANE)/6_place.odb
 	python3 scripts/check_floorplan.py $(LANE) build/$(LANE)/6_place.def
 
 top-floorplan-check: build/$(TOP)/6_place.odb
 	python3 scripts/check_floorplan.py $(TOP) build/$(TOP)/6_place.def \
 	    --lane-lef $(LANE_BLOCK_VIEWS)/$(LANE).lef
+endif
 
 # The bad case must be caught as a miss of the pin sides (exit 1), not as
 # a check that could not run (exit 2).
@@ -341,10 +373,15 @@ ifeq ($(RELEASE)$(RECORD),11)
 $(error RELEASE=1 and RECORD=1 cannot be combined: record in a run of its own)
 endif
 
-.PHONY: signoff
+.PHONY: signoff signoff-eco
 signoff:
-	THREADS=$(THREADS) SIGNOFF_FLAGS="$(strip $(SIGNOFF_FLAGS))" KEEP_GOING=$(KEEP_GOING) \
+	THREADS=$(THREADS) SIGNOFF_FLAGS="$(strip $(SIGNOFF_FLAGS))" KEEP_GOING=$(KEEP_GOING) ECO=$(ECO) \
 	    bash scripts/signoff_all.sh
+
+# Release 1.2: release 1.1 rebuilt, the ECO applied, and both levels signed
+# off on the ECO's configurations
+signoff-eco:
+	$(MAKE) --no-print-directory signoff ECO=1
 
 # ----------------------------------------------------------------------
 # Continuous integration
@@ -365,8 +402,14 @@ cases:
 
 XCHECK_MODELS := tb/models/fakeram7_256x32.sv tb/models/asap7_icg.sv tb/models/asap7_cells.sv
 
+# With ECO=1 the patched RTL
+ifeq ($(ECO),1)
+xcheck: $(ECO_SRC)/sources.sum
+	$(XCHECK_RUN) -f $(ECO_SRC)/top.f $(addprefix $(ECO_SRC)/,$(XCHECK_MODELS)) $(ECO_SRC)/tb/xcheck_tb.sv
+else
 xcheck:
 	$(XCHECK_RUN) -f rtl/top.f $(XCHECK_MODELS) tb/xcheck_tb.sv
+endif
 
 # ----------------------------------------------------------------------
 # Own checks of the routed levels
@@ -379,18 +422,20 @@ LANE_INSTANCES := $(foreach index,0 1 2 3 4 5 6 7,u_lane$(index))
 CELL_LIBERTY   := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm_*.lib*
 
 lane_LEVEL    := $(LANE)
-lane_NETLISTS := build/$(LANE)/10_route.v
-lane_SPEFS     = SPEF=build/$(LANE)/$(LANE).$(1).spef
-lane_SCAN     := --netlist build/$(LANE)/10_route.v --chains build/$(LANE)/reports/scan_chains.txt \
+lane_DIR      := $(LANE_DIR)
+lane_NETLISTS := $(LANE_DIR)/10_route.v
+lane_SPEFS     = SPEF=$(LANE_DIR)/$(LANE).$(1).spef
+lane_SCAN     := --netlist $(LANE_DIR)/10_route.v --chains $(LANE_DIR)/reports/scan_chains.txt \
                  --clock clk_root --clock clk_half --clock clk_qtr --hold scan_en=1
 
 top_LEVEL     := $(TOP)
-top_NETLISTS  := build/$(TOP)/10_route.v build/$(LANE)/10_route.v
-top_SPEFS      = SPEF=build/$(TOP)/$(TOP).$(1).spef \
-                 BLOCK_SPEFS="$(foreach instance,$(LANE_INSTANCES),$(instance) build/$(LANE)/$(LANE).$(1).spef)"
-top_SCAN      := --netlist build/$(TOP)/10_route.v --netlist build/$(LANE)/10_route.v \
+top_DIR       := $(TOP_DIR)
+top_NETLISTS  := $(TOP_DIR)/10_route.v $(LANE_DIR)/10_route.v
+top_SPEFS      = SPEF=$(TOP_DIR)/$(TOP).$(1).spef \
+                 BLOCK_SPEFS="$(foreach instance,$(LANE_INSTANCES),$(instance) $(LANE_DIR)/$(LANE).$(1).spef)"
+top_SCAN      := --netlist $(TOP_DIR)/10_route.v --netlist $(LANE_DIR)/10_route.v \
                  --model tb/models/fakeram7_256x32.sv \
-                 --chains build/$(TOP)/reports/scan_chains.txt --block-chains build/$(LANE)/reports/scan_chains.txt \
+                 --chains $(TOP_DIR)/reports/scan_chains.txt --block-chains $(LANE_DIR)/reports/scan_chains.txt \
                  --clock clk_root --clock hclk --hold test_mode=1 --hold scan_en=1
 
 .PHONY: lane-crossings lane-flat-timing lane-clock-targets lane-scan-shift lane-own-checks
@@ -398,58 +443,58 @@ top_SCAN      := --netlist build/$(TOP)/10_route.v --netlist build/$(LANE)/10_ro
 
 # Crossing report at SS and FF, handed off from final/
 lane-crossings top-crossings: %-crossings:
-	@mkdir -p build/$($*_LEVEL)/reports build/$($*_LEVEL)/logs build/$($*_LEVEL)/final
+	@mkdir -p $($*_DIR)/reports $($*_DIR)/logs $($*_DIR)/final
 	@status=0; \
 	for corner in ss ff; do \
-	    rm -f build/$($*_LEVEL)/reports/crossings_$$corner.txt; \
-	    LEVEL=$($*_LEVEL) BUILD_DIR=build/$($*_LEVEL) CORNER=$${corner^^} NETLISTS="$($*_NETLISTS)" \
-	        $(call $*_SPEFS,$$corner) REPORT=build/$($*_LEVEL)/reports/crossings_$$corner.txt \
-	        $(TIMER_RUN) scripts/crossing_report.tcl > build/$($*_LEVEL)/logs/crossings_$$corner.log 2>&1 \
+	    rm -f $($*_DIR)/reports/crossings_$$corner.txt; \
+	    LEVEL=$($*_LEVEL) BUILD_DIR=$($*_DIR) CORNER=$${corner^^} NETLISTS="$($*_NETLISTS)" \
+	        $(call $*_SPEFS,$$corner) REPORT=$($*_DIR)/reports/crossings_$$corner.txt \
+	        $(TIMER_RUN) scripts/crossing_report.tcl > $($*_DIR)/logs/crossings_$$corner.log 2>&1 \
 	        || status=1; \
-	    grep -h '^crossings:\|^Error' build/$($*_LEVEL)/logs/crossings_$$corner.log; \
-	    cat build/$($*_LEVEL)/reports/crossings_$$corner.txt 2>/dev/null; echo; \
-	done > build/$($*_LEVEL)/final/$($*_LEVEL)_crossings.txt; \
-	grep -h '^crossings:\|^Error' build/$($*_LEVEL)/logs/crossings_*.log; \
+	    grep -h '^crossings:\|^Error' $($*_DIR)/logs/crossings_$$corner.log; \
+	    cat $($*_DIR)/reports/crossings_$$corner.txt 2>/dev/null; echo; \
+	done > $($*_DIR)/final/$($*_LEVEL)_crossings.txt; \
+	grep -h '^crossings:\|^Error' $($*_DIR)/logs/crossings_*.log; \
 	exit $$status
 
 # Setup at SS and hold at FF, in both modes
 lane-flat-timing top-flat-timing: %-flat-timing:
-	@mkdir -p build/$($*_LEVEL)/reports build/$($*_LEVEL)/logs
+	@mkdir -p $($*_DIR)/reports $($*_DIR)/logs
 	@status=0; \
 	for mode in func shift; do \
 	    for corner in ss ff; do \
-	        rm -f build/$($*_LEVEL)/reports/flat_$${mode}_$$corner.txt; \
-	        LEVEL=$($*_LEVEL) BUILD_DIR=build/$($*_LEVEL) CORNER=$${corner^^} MODE=$$mode \
+	        rm -f $($*_DIR)/reports/flat_$${mode}_$$corner.txt; \
+	        LEVEL=$($*_LEVEL) BUILD_DIR=$($*_DIR) CORNER=$${corner^^} MODE=$$mode \
 	            NETLISTS="$($*_NETLISTS)" $(call $*_SPEFS,$$corner) \
-	            REPORT=build/$($*_LEVEL)/reports/flat_$${mode}_$$corner.txt \
-	            $(TIMER_RUN) scripts/flat_timing.tcl > build/$($*_LEVEL)/logs/flat_$${mode}_$$corner.log 2>&1 \
+	            REPORT=$($*_DIR)/reports/flat_$${mode}_$$corner.txt \
+	            $(TIMER_RUN) scripts/flat_timing.tcl > $($*_DIR)/logs/flat_$${mode}_$$corner.log 2>&1 \
 	            || status=1; \
-	        grep -h '^timing:\|^flat timing:\|^Error' build/$($*_LEVEL)/logs/flat_$${mode}_$$corner.log; \
+	        grep -h '^timing:\|^flat timing:\|^Error' $($*_DIR)/logs/flat_$${mode}_$$corner.log; \
 	    done; \
 	done; \
 	exit $$status
 
 # Skew, insertion delay and SLVT share from the routed database
 lane-clock-targets top-clock-targets: %-clock-targets:
-	@mkdir -p build/$($*_LEVEL)/reports build/$($*_LEVEL)/logs
+	@mkdir -p $($*_DIR)/reports $($*_DIR)/logs
 	@status=0; \
 	for corner in SS FF; do \
-	    rm -f build/$($*_LEVEL)/reports/clock_targets_$${corner,,}.txt; \
-	    LEVEL=$($*_LEVEL) BUILD_DIR=build/$($*_LEVEL) CORNER=$$corner $(LAYOUT_ENV_$($*_LEVEL)) \
-	        REPORT=build/$($*_LEVEL)/reports/clock_targets_$${corner,,}.txt \
-	        $(PNR_RUN) scripts/clock_targets.tcl > build/$($*_LEVEL)/logs/clock_targets_$${corner,,}.log 2>&1 \
+	    rm -f $($*_DIR)/reports/clock_targets_$${corner,,}.txt; \
+	    LEVEL=$($*_LEVEL) BUILD_DIR=$($*_DIR) CORNER=$$corner $(FINAL_ENV_$($*_LEVEL)) \
+	        REPORT=$($*_DIR)/reports/clock_targets_$${corner,,}.txt \
+	        $(PNR_RUN) scripts/clock_targets.tcl > $($*_DIR)/logs/clock_targets_$${corner,,}.log 2>&1 \
 	        || status=1; \
-	    grep -h '^clock targets:\|^Error' build/$($*_LEVEL)/logs/clock_targets_$${corner,,}.log; \
+	    grep -h '^clock targets:\|^Error' $($*_DIR)/logs/clock_targets_$${corner,,}.log; \
 	done; \
 	exit $$status
 
 # Shift through every chain of the final netlist
 lane-scan-shift top-scan-shift: %-scan-shift:
-	@mkdir -p build/$($*_LEVEL)/reports
-	@rm -f build/$($*_LEVEL)/reports/scan_shift.txt
+	@mkdir -p $($*_DIR)/reports
+	@rm -f $($*_DIR)/reports/scan_shift.txt
 	python3 scripts/scan_shift_sim.py $($*_LEVEL) $($*_SCAN) --libraries "$(CELL_LIBERTY)" \
-	    --simulator "$(SCAN_SIM_RUN)" --work build/$($*_LEVEL)/scan_shift \
-	    --report build/$($*_LEVEL)/reports/scan_shift.txt
+	    --simulator "$(SCAN_SIM_RUN)" --work $($*_DIR)/scan_shift \
+	    --report $($*_DIR)/reports/scan_shift.txt
 
 lane-own-checks top-own-checks: %-own-checks:
 	@status=0; \

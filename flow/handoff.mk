@@ -6,8 +6,12 @@
 ifndef HANDOFF_MK
 HANDOFF_MK := $(lastword $(MAKEFILE_LIST))
 
-HANDOFF      := build/handoff
-HANDOFF_WORK := build/handoff_work
+HANDOFF      := $(if $(filter 1,$(ECO)),build/eco/handoff,build/handoff)
+HANDOFF_WORK := $(HANDOFF)_work
+
+# Routed folder of each level
+DIR_$(LANE) := $(LANE_DIR)
+DIR_$(TOP)  := $(TOP_DIR)
 HANDOFF_STEP  = python3 scripts/handoff_steps.py run --times $(HANDOFF_WORK)/times.txt
 
 # The top's runs read the lane views that it was built with.
@@ -55,20 +59,21 @@ handoff-views: $(HANDOFF_WORK)/crossings.ok $(HANDOFF_WORK)/sdc_check.ok $(HANDO
 # ----------------------------------------------------------------------
 $(HANDOFF_WORK)/inputs.txt: FORCE
 	@mkdir -p $(@D)
-	python3 scripts/handoff_steps.py inputs --report $@
+	python3 scripts/handoff_steps.py inputs --report $@ --lane-dir $(LANE_DIR) --top-dir $(TOP_DIR) \
+	    $(if $(filter 1,$(ECO)),--eco)
 
 # Layout, netlists and the SPEF of the final timing runs
 $(HANDOFF)/%.gds: $(HANDOFF_WORK)/inputs.txt
 	@mkdir -p $(@D)
-	cp build/$*/final/$*.gds $@
+	cp $(DIR_$*)/final/$*.gds $@
 
 $(HANDOFF)/%.v: $(HANDOFF_WORK)/inputs.txt
 	@mkdir -p $(@D)
-	cp build/$*/10_route.v $@
+	cp $(DIR_$*)/10_route.v $@
 
 $(HANDOFF)/%.spef: $(HANDOFF_WORK)/inputs.txt
 	@mkdir -p $(@D)
-	cp build/$(basename $*)/$*.spef $@
+	cp $(DIR_$(basename $*))/$*.spef $@
 
 # ----------------------------------------------------------------------
 # Standalone SDC
@@ -82,14 +87,14 @@ define handoff_arrivals
 $(HANDOFF_WORK)/arrivals/$(1).$(2).$(3).txt: $(HANDOFF_WORK)/inputs.txt
 	@mkdir -p $$(@D)
 	@$$(HANDOFF_STEP) --name "arrivals $(1) $(2) $(3)" --log $(HANDOFF_WORK)/logs/arrivals_$(1)_$(2)_$(3).log -- \
-	    env LEVEL=$(1) BUILD_DIR=build/$(1) MODE=$(2) CORNER=$(3) OUTPUT=$$@ $(HANDOFF_ENV_$(1)) \
+	    env LEVEL=$(1) BUILD_DIR=$(DIR_$(1)) MODE=$(2) CORNER=$(3) OUTPUT=$$@ $(HANDOFF_ENV_$(1)) \
 	    $$(PNR_RUN) flow/handoff_arrivals.tcl
 	@test -s $$@
 
 $(HANDOFF_WORK)/arrivals/$(1).$(2).$(3).standalone.txt: $(HANDOFF)/$(1).$(2).sdc
 	@$$(HANDOFF_STEP) --name "standalone slack $(1) $(2) $(3)" \
 	    --log $(HANDOFF_WORK)/logs/standalone_$(1)_$(2)_$(3).log -- \
-	    env LEVEL=$(1) BUILD_DIR=build/$(1) MODE=$(2) CORNER=$(3) SDC=$(HANDOFF)/$(1).$(2).sdc OUTPUT=$$@ \
+	    env LEVEL=$(1) BUILD_DIR=$(DIR_$(1)) MODE=$(2) CORNER=$(3) SDC=$(HANDOFF)/$(1).$(2).sdc OUTPUT=$$@ \
 	    $(HANDOFF_ENV_$(1)) $$(PNR_RUN) flow/handoff_arrivals.tcl
 	@test -s $$@
 endef
@@ -121,7 +126,7 @@ $(HANDOFF_WORK)/sdc_check/$(1).$(3).done: $(HANDOFF)/$(1).$(3).sdc
 	@mkdir -p $$(@D)
 	@rm -f $(HANDOFF_WORK)/sdc_check/$(1).$(3).txt
 	@$$(HANDOFF_STEP) --name "sdc check $(1) $(3)" --log $(HANDOFF_WORK)/logs/sdc_check_$(1)_$(3).log -- \
-	    env LEVEL=$(1) BUILD_DIR=build/$(1) CORNER=SS MODE=$(3) NETLISTS="$$($(2)_NETLISTS)" \
+	    env LEVEL=$(1) BUILD_DIR=$(DIR_$(1)) CORNER=SS MODE=$(3) NETLISTS="$$($(2)_NETLISTS)" \
 	    $$(call $(2)_SPEFS,ss) SDC=$(HANDOFF)/$(1).$(3).sdc REPORT=$(HANDOFF_WORK)/sdc_check/$(1).$(3).txt \
 	    $$(TIMER_RUN) scripts/handoff_sdc_check.tcl || true
 	@grep -q '^PASS\|^FAIL' $(HANDOFF_WORK)/sdc_check/$(1).$(3).txt
@@ -154,17 +159,17 @@ define handoff_views
 $(HANDOFF)/$(1)_$(3).lib: $(HANDOFF_WORK)/sdc/$(1).func.model.sdc $(HANDOFF_WORK)/inputs.txt
 	@mkdir -p $$(@D)
 	@$$(HANDOFF_STEP) --name "views $(1) $(2)" --log $(HANDOFF_WORK)/logs/views_$(1)_$(2).log -- \
-	    env LEVEL=$(1) BUILD_DIR=build/$(1) CORNER=$(2) VIEWS_DIR=$(HANDOFF) SPEF=$(4) \
+	    env LEVEL=$(1) BUILD_DIR=$(DIR_$(1)) CORNER=$(2) VIEWS_DIR=$(HANDOFF) SPEF=$(4) \
 	    SDC=$(HANDOFF_WORK)/sdc/$(1).func.model.sdc $(HANDOFF_ENV_$(1)) $(5) $$(PNR_RUN) flow/handoff_views.tcl
 	@test -s $$@
 endef
 
-$(eval $(call handoff_views,$(LANE),SS,slow,build/$(LANE)/$(LANE).ss.spef))
-$(eval $(call handoff_views,$(LANE),TT,typical,build/$(LANE)/$(LANE).tt.spef))
-$(eval $(call handoff_views,$(LANE),FF,fast,build/$(LANE)/$(LANE).ff.spef))
-$(eval $(call handoff_views,$(TOP),SS,slow,build/$(TOP)/$(TOP).ss.spef))
+$(eval $(call handoff_views,$(LANE),SS,slow,$(LANE_DIR)/$(LANE).ss.spef))
+$(eval $(call handoff_views,$(LANE),TT,typical,$(LANE_DIR)/$(LANE).tt.spef))
+$(eval $(call handoff_views,$(LANE),FF,fast,$(LANE_DIR)/$(LANE).ff.spef))
+$(eval $(call handoff_views,$(TOP),SS,slow,$(TOP_DIR)/$(TOP).ss.spef))
 $(eval $(call handoff_views,$(TOP),TT,typical,$(HANDOFF)/$(TOP).tt.spef,EXTRACT=1))
-$(eval $(call handoff_views,$(TOP),FF,fast,build/$(TOP)/$(TOP).ff.spef))
+$(eval $(call handoff_views,$(TOP),FF,fast,$(TOP_DIR)/$(TOP).ff.spef))
 
 $(HANDOFF)/$(TOP).tt.spef: $(HANDOFF)/$(TOP)_typical.lib
 	@test -s $@
@@ -191,7 +196,7 @@ $(HANDOFF_WORK)/crossings/$(1).done: $(HANDOFF_WORK)/inputs.txt
 	@mkdir -p $$(@D)
 	@rm -f $(HANDOFF_WORK)/crossings/$(1).txt
 	@$$(HANDOFF_STEP) --name "crossings $(TOP) $(1)" --log $(HANDOFF_WORK)/logs/crossings_$(1).log -- \
-	    env LEVEL=$(TOP) BUILD_DIR=build/$(TOP) CORNER=$(1) NETLISTS="$$(top_NETLISTS)" \
+	    env LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) CORNER=$(1) NETLISTS="$$(top_NETLISTS)" \
 	    $$(call top_SPEFS,$(2)) REPORT=$(HANDOFF_WORK)/crossings/$(1).txt \
 	    $$(TIMER_RUN) scripts/crossing_report.tcl || true
 	@grep -q '^PASS  \|^FAIL  ' $(HANDOFF_WORK)/crossings/$(1).txt
@@ -225,7 +230,7 @@ handoff-sdc-bad: $(HANDOFF_WORK)/arrivals/$(LANE).func.SS.txt $(HANDOFF_WORK)/ar
 	@sed 's/west_\* cfg_\*/west_* config_*/' constraints/$(LANE).func.sdc > $(HANDOFF_BAD)/sdc_input.sdc
 	@grep -q 'config_\*' $(HANDOFF_BAD)/sdc_input.sdc
 	@tclsh scripts/handoff_sdc.tcl $(HANDOFF_BAD)/sdc_input.sdc $^ $(HANDOFF_BAD)/sdc_$(LANE).func.sdc
-	@status=0; LEVEL=$(LANE) BUILD_DIR=build/$(LANE) CORNER=SS MODE=func NETLISTS="$(lane_NETLISTS)" \
+	@status=0; LEVEL=$(LANE) BUILD_DIR=$(LANE_DIR) CORNER=SS MODE=func NETLISTS="$(lane_NETLISTS)" \
 	    $(call lane_SPEFS,ss) SDC=$(HANDOFF_BAD)/sdc_$(LANE).func.sdc REPORT=$(HANDOFF_BAD)/sdc_check.txt \
 	    $(TIMER_RUN) scripts/handoff_sdc_check.tcl > $(HANDOFF_BAD)/sdc_check.log 2>&1 || status=$$?; \
 	cat $(HANDOFF_BAD)/sdc_check.txt; \

@@ -87,8 +87,9 @@ def check_inputs(args):
                 return
         lines.append(f"ok    {', '.join(products)}")
 
+    folders = {LANE: args.lane_dir, TOP: args.top_dir}
     for level in LEVELS:
-        build = f"build/{level}"
+        build = folders[level]
         route = f"{build}/10_route.odb"
         made_from([f"{build}/10_route.def", f"{build}/10_route.v"], f"{build}/stamps/10_route.sum", [],
                   f"{'lane' if level == LANE else 'top'}-route")
@@ -97,22 +98,27 @@ def check_inputs(args):
                   f"{build}/stamps/final_report.sum", [route], final)
         gds_inputs = [route]
         if level == TOP:
-            gds_inputs += [f"build/{LANE}/final/{LANE}.lef", f"build/{LANE}/final/{LANE}.gds"]
+            gds_inputs += [f"{args.lane_dir}/final/{LANE}.lef", f"{args.lane_dir}/final/{LANE}.gds"]
         made_from([f"{build}/final/{level}.gds"], f"{build}/stamps/gds.sum", gds_inputs,
                   f"{'lane' if level == LANE else 'top'}-gds")
 
-    views = [f"build/{LANE}/final/{LANE}_{name}.lib" for name in CORNERS.values()]
-    views.append(f"build/{LANE}/final/{LANE}.lef")
-    made_from([f"build/{LANE}/{LANE}.tt.spef"] + views, f"build/{LANE}/stamps/final_views.sum",
-              [f"build/{LANE}/10_route.odb"], "lane-final-views")
+    lane, top = args.lane_dir, args.top_dir
+    views = [f"{lane}/final/{LANE}_{name}.lib" for name in CORNERS.values()]
+    views.append(f"{lane}/final/{LANE}.lef")
+    made_from([f"{lane}/{LANE}.tt.spef"] + views, f"{lane}/stamps/final_views.sum",
+              [f"{lane}/10_route.odb"], "lane-final-views")
 
-    # The top must have been built against the lane views that are there now.
-    made_from([f"build/{TOP}/1_floorplan.odb"], f"build/{TOP}/stamps/1_floorplan.sum", views, "top-route")
+    # The top must have been built against the lane views that are there
+    # now: from its floorplan on, or in an ECO from its patch on.
+    if args.eco:
+        made_from([f"{top}/11_patch.odb"], f"{top}/stamps/11_patch.sum", views, "top-route ECO=1")
+    else:
+        made_from([f"{top}/1_floorplan.odb"], f"{top}/stamps/1_floorplan.sum", views, "top-route")
 
     # The report names the routed databases by checksum and is rewritten
     # only when it changes, so that the views follow a new route and
     # nothing else.
-    text = [f"route {checksums.get(f'build/{level}/10_route.odb')}  build/{level}/10_route.odb"
+    text = [f"route {checksums.get(f'{folders[level]}/10_route.odb')}  {folders[level]}/10_route.odb"
             for level in LEVELS]
     text += lines + [f"STALE {line}" for line in problems]
     report = Path(args.report)
@@ -454,6 +460,10 @@ def main():
     steps = parser.add_subparsers(dest="step", required=True)
     step = steps.add_parser("inputs")
     step.add_argument("--report", required=True)
+    step.add_argument("--lane-dir", default=f"build/{LANE}")
+    step.add_argument("--top-dir", default=f"build/{TOP}")
+    step.add_argument("--eco", action="store_true",
+                      help="the levels are a functional ECO on routed databases")
     step = steps.add_parser("run")
     step.add_argument("--name", required=True)
     step.add_argument("--log", required=True)

@@ -5,13 +5,24 @@
 # ----------------------------------------------------------------------
 # Stops at the first failing step unless KEEP_GOING=1, and then fails at
 # the end. SIGNOFF_FLAGS passes --release or --record to both runs.
+# ECO=1 signs off release 1.2: the release 1.1 databases are rebuilt, the
+# functional ECO is applied to them, and the sign-off and own scripts run
+# on the ECO's configurations and layouts.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
 flags=${SIGNOFF_FLAGS:-}
 keep_going=${KEEP_GOING:-0}
+eco=${ECO:-0}
 logs=build/make_signoff
+eco_flag=()
+suffix=""
+if [ "$eco" = 1 ]; then
+    logs=build/make_signoff_eco
+    eco_flag=(ECO=1)
+    suffix=_eco
+fi
 summary=$logs/summary.txt
 mkdir -p "$logs"
 : > "$summary"
@@ -20,7 +31,7 @@ commit=$(git rev-parse --short HEAD 2>/dev/null || echo unknown)
 if [ -n "$(git status --porcelain 2>/dev/null)" ]; then
     commit="$commit-dirty"
 fi
-echo "make signoff at $commit, threads $threads, flags '${flags}'" | tee -a "$summary"
+echo "make signoff at $commit, threads $threads, flags '${flags}', ECO '${eco}'" | tee -a "$summary"
 
 failed=()
 started=$SECONDS
@@ -62,27 +73,33 @@ step() {
     fi
 }
 
-# Layout of both levels
+# Layout of both levels, and with ECO=1 the ECO on them
 step lane_build        make THREADS="$threads" lane-final lane-gds lane-final-views
 step top_build         make THREADS="$threads" top-final top-gds
+if [ "$eco" = 1 ]; then
+    step eco_lane_build    make THREADS="$threads" ECO=1 lane-final lane-gds lane-final-views
+    step eco_top_build     make THREADS="$threads" ECO=1 top-final top-gds
+fi
 
 # Whole sign-off, the lane first, since the top's levels item reads its report
 # shellcheck disable=SC2086
-step lane_signoff      signoff run signoff/bwdet_lane.toml -j "$threads" --out build/signoff/bwdet_lane $flags
+step lane_signoff      signoff run signoff/bwdet_lane$suffix.toml -j "$threads" \
+                           --out build/signoff/bwdet_lane$suffix $flags
 # shellcheck disable=SC2086
-step top_signoff       signoff run signoff/bwdet_top.toml -j "$threads" --out build/signoff/bwdet_top $flags
+step top_signoff       signoff run signoff/bwdet_top$suffix.toml -j "$threads" \
+                           --out build/signoff/bwdet_top$suffix $flags
 
 # Own scripts
-step lane_floorplan    make THREADS="$threads" lane-floorplan-check
-step top_floorplan     make THREADS="$threads" top-floorplan-check
-step lane_crossings    make THREADS="$threads" lane-crossings
-step top_crossings     make THREADS="$threads" top-crossings
-step lane_flat_timing  make THREADS="$threads" lane-flat-timing
-step top_flat_timing   make THREADS="$threads" top-flat-timing
-step lane_clocks       make THREADS="$threads" lane-clock-targets
-step top_clocks        make THREADS="$threads" top-clock-targets
-step lane_scan_shift   make THREADS="$threads" lane-scan-shift
-step top_scan_shift    make THREADS="$threads" top-scan-shift
-step four_state        make xcheck
+step lane_floorplan    make THREADS="$threads" "${eco_flag[@]}" lane-floorplan-check
+step top_floorplan     make THREADS="$threads" "${eco_flag[@]}" top-floorplan-check
+step lane_crossings    make THREADS="$threads" "${eco_flag[@]}" lane-crossings
+step top_crossings     make THREADS="$threads" "${eco_flag[@]}" top-crossings
+step lane_flat_timing  make THREADS="$threads" "${eco_flag[@]}" lane-flat-timing
+step top_flat_timing   make THREADS="$threads" "${eco_flag[@]}" top-flat-timing
+step lane_clocks       make THREADS="$threads" "${eco_flag[@]}" lane-clock-targets
+step top_clocks        make THREADS="$threads" "${eco_flag[@]}" top-clock-targets
+step lane_scan_shift   make THREADS="$threads" "${eco_flag[@]}" lane-scan-shift
+step top_scan_shift    make THREADS="$threads" "${eco_flag[@]}" top-scan-shift
+step four_state        make "${eco_flag[@]}" xcheck
 
 finish
