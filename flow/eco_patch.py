@@ -138,7 +138,12 @@ def read_outputs(lef_paths):
 # ----------------------------------------------------------------------
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
-WORDS = 64
+WORDS = 256
+
+# A net that is 1, or 0, in fewer of the 16,384 random patterns than this
+# was not exercised, for example the select of a register write that needs
+# a full address, and its values say nothing about its function.
+EXERCISED = 64
 
 
 def is_state(master, functions):
@@ -251,6 +256,11 @@ def fingerprint(values):
     return values.tobytes()
 
 
+def exercised(values):
+    ones = int(np.unpackbits(values.view(np.uint8)).sum())
+    return EXERCISED <= ones <= WORDS * 64 - EXERCISED
+
+
 # ----------------------------------------------------------------------
 # Patch
 # ----------------------------------------------------------------------
@@ -316,6 +326,42 @@ def build_patch(old, new, outputs, functions, seed=1):
         if fingerprint(new_sim.value(net)) != fingerprint(old_sim.value(net)):
             raise ValueError(f"output {net} changes; the patch handles register inputs only")
 
+    # A new net is taken from an old one only when it and every net that it
+    # depends on were exercised, so that no rare condition hides behind
+    # equal values
+    trusted = {}
+
+    def is_trusted(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in trusted:
+                stack.pop()
+                continue
+            if not exercised(new_sim.value(current)):
+                trusted[current] = False
+                stack.pop()
+                continue
+            if current in new.inputs or current not in new_sim.driver:
+                trusted[current] = True
+                stack.pop()
+                continue
+            name, _ = new_sim.driver[current]
+            master, pins = new.cells[name]
+            if is_state(master, functions):
+                trusted[current] = True
+                stack.pop()
+                continue
+            inputs = [input_net for input_pin, input_net in pins.items()
+                      if input_pin not in outputs[master]]
+            missing = [input_net for input_net in inputs if input_net not in trusted]
+            if missing:
+                stack.extend(missing)
+                continue
+            trusted[current] = all(trusted[input_net] for input_net in inputs)
+            stack.pop()
+        return trusted[net]
+
     # New cells whose values no old net has, from the needed nets back
     added = {}
     net_spec = {}
@@ -324,7 +370,11 @@ def build_patch(old, new, outputs, functions, seed=1):
         if net in net_spec:
             return net_spec[net]
         key = fingerprint(new_sim.value(net))
-        if key in old_net_for:
+        driver = new_sim.driver.get(net)
+        leaf = (net in new.inputs or driver is None
+                or is_state(new.cells[driver[0]][0], functions)
+                or new.cells[driver[0]][0].startswith("TIE"))
+        if key in old_net_for and (leaf or is_trusted(net)):
             result = old_net_for[key]
         elif net not in new_sim.driver:
             raise ValueError(f"net {net} of the new netlist has no driver and no old counterpart")

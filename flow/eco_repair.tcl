@@ -18,9 +18,9 @@ suppress_message STA 3792
 read_constraints_on_tree func extracted
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set name [string tolower $corner]
+set corner_name [string tolower $corner]
 set check [expr {$corner eq "FF" ? "min" : "max"}]
-report_clock_slack $build_dir/reports/eco_${name}_before.txt $check
+report_clock_slack $build_dir/reports/eco_${corner_name}_before.txt $check
 
 set block [ord::get_db_block]
 
@@ -96,15 +96,15 @@ if {$changed || $resized} {
     detailed_route \
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer \
-        -output_drc $build_dir/reports/eco_${name}_drc.rpt \
+        -output_drc $build_dir/reports/eco_${corner_name}_drc.rpt \
         -verbose 1
 }
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-set antennas [check_antennas -report_file $build_dir/reports/eco_${name}_antenna.txt]
+set antennas [check_antennas -report_file $build_dir/reports/eco_${corner_name}_antenna.txt]
 
-set out [open $build_dir/reports/eco_${name}.txt w]
+set out [open $build_dir/reports/eco_${corner_name}.txt w]
 puts $out "corner             $corner"
 puts $out "nets rerouted      $changed"
 puts $out "cells resized      $resized"

@@ -177,7 +177,7 @@ def classify(records, ltf_end, config):
     if reason == "detected":
         return "detected", ""
     valid, stored_index, stored_value = record["stored"]
-    stored_first = valid and near(stored_index, first)
+    stored_first = near(stored_index, first)
     detail = (f"peak {record['value']} at {(record['index'] - 4) & 0xFF}, "
               f"stored {stored_value} at {stored_index} (valid {int(valid)}), "
               f"spacing {spacing}")

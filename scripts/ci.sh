@@ -4,9 +4,11 @@
 # Runs every CI step and counts the results
 # ----------------------------------------------------------------------
 # Three groups run side by side on 15 cores: the top's function sign-off
-# on 8, the lane's function sign-off and the short tests on 3, and the
-# flow through placement on 4. Routing and the own checks of routed
-# results belong to make signoff.
+# on 8, the lane's function sign-off, the short tests and the function
+# sign-off of release 1.2's patched RTL on 3, and the flow through
+# placement on 4. Routing and the own checks of routed results belong to
+# make signoff. The top mutants of the patched RTL run in make signoff-eco
+# only, because two of their proofs at once would not fit in memory.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -44,6 +46,12 @@ short_tests() {
     step crossings_bad        make THREADS=3 crossings-bad
     step flat_timing_bad      make THREADS=3 flat-timing-bad
     step scan_shift_bad       make THREADS=3 scan-shift-bad
+    step eco_source           make THREADS=3 eco-source
+    step eco_model_tests      bash -c 'cd build/eco/src && python3 -m pytest -q -p no:cacheprovider model'
+    step signoff_lane_eco_function signoff run signoff/bwdet_lane_eco.toml \
+        --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_lane_eco
+    step signoff_top_eco_bench signoff run signoff/bwdet_top_eco.toml \
+        --only lock,design,bench,coverage -j 3 --out build/ci/signoff_top_eco
 }
 
 # Flow through placement of the lane and the top, and its checks. The
@@ -68,7 +76,7 @@ placement &
 wait
 
 # A group that stops early leaves steps without a line, which fails too.
-expected=17
+expected=21
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "${passed} passed, ${failed} failed of ${expected} in $((SECONDS - started)) s"
