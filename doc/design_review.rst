@@ -175,3 +175,75 @@ testbench README.
      - A subchannel with a full count takes over at once (specification 4.8,
        rule 2).
      - top run ``tracker``
+
+3 Release 1.2 Review
+====================
+
+The ECO plan of release 1.2 (run e1) was reviewed by a reader who had no
+part in it and who had only the requirements, the changed sections of the
+specification and the plan. The reader worked single and four-antenna
+PPDUs, back-to-back PPDUs with gaps of 0 and 16 samples, the
+guard-interval and sidelobe peaks, overlapping PPDUs on other subchannels,
+a radio reset inside an L-LTF, a change of ``ltf_thresh`` in traffic, the
+8-bit index wrap, and the change's timing and scan through a model of the
+specified rules. The following table lists the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An L-STF plateau that breaks up near its end gives an early last
+       hit (10 dB with ``stf_ratio`` 7, or 6 dB at the reset values), so
+       the timer is already below 200 at the first symbol's end and the
+       guard-interval pair can fire.
+     - moderate
+     - Not fixed in this ECO: reloading the timer on a late plateau sample
+       needs a new register per subchannel. The window's lower bound of 150
+       (E2) keeps such an event from being raised late, and the limit is
+       stated (specification 3.7).
+     - run e1 (four antennas at 6 dB: 92.3%, 11 arming misses)
+   * - E2
+     - Events fall outside the cyclic shifts' spread: a sidelobe five
+       samples early pairs at distance 61, and after a missed L-LTF peaks
+       of the L-SIG and data pair 30 to 130 samples late, past the tag
+       deadline.
+     - moderate
+     - The event window of the arm timer became 150 to 199 (no register),
+       which rejects every later pair. The sidelobe case needs a fifth
+       look-ahead entry, over the tag budget, so it is stated as a limit.
+     - run e1 (event offsets, stray events 0) and top case
+       ``reset_early_320``
+   * - E3
+     - With ``stf_ratio`` 0 or 1 the plateau does not end, the timer stays
+       at 320 and release 1.2 detects nothing.
+     - moderate
+     - Stated in the register description (interface 4.1).
+     - not tested
+   * - E4
+     - The arm timer's value after a lane reset was not stated, and a kept
+       value would let the data after the reset raise events.
+     - moderate
+     - Stated: reset clears the timer, as the RTL and the model already
+       did (specification 3.7).
+     - lane runs with ``+midreset=1``, top run ``reset_radio``
+   * - E5
+     - The plan named no ECO patch, sign-off configuration, frozen table,
+       equivalence proof, shift-mode timing or crossing report.
+     - moderate
+     - All are part of ``make signoff-eco`` (patches in ``eco/``, the ECO
+       configurations with a frozen table, equivalence against the
+       patched synthesis, the own scripts on the ECO's layouts).
+     - run s5
+   * - E6
+     - The timer figures of the specification did not agree with the
+       stated time of the last L-STF hit.
+     - minor
+     - Restated with the index at which the timer is read (``t + 4``) and
+       the measured time of the last hit (specification 3.7).
+     - run e1

@@ -325,7 +325,7 @@ on a peak (index ``t + 4``) read 220 to 241 for the first symbol and 156 to
 rejects the guard-interval pair and every later pair. An L-STF whose
 plateau breaks up near its end (below 10 dB SNR, or with a high
 ``stf_ratio``) gives an earlier last hit, and its event can then fall
-outside the window (Detector Design Review, release 1.2, rows E1 and E2).
+outside the window (Design Review of the Plan, section 3, rows E1 and E2).
 In the same conditions a filter sidelobe five samples before the second
 symbol's end can pair with the first symbol's peak, so that ``t`` lies
 five samples early. Release 1.2 needs ``stf_ratio`` of 2 or more, because
