@@ -348,7 +348,9 @@ routed netlist (r3).
 ================
 
 ``make handoff`` builds the views in the following table from the routed
-databases of one build.
+databases of one build: release 1.1's with ``make handoff`` into
+``build/handoff``, and release 1.2's with ``make handoff ECO=1`` into
+``build/eco/handoff``.
 
 =======================================  ====================================
 File                                     Purpose
