@@ -649,3 +649,43 @@ The placed levels look as follows.
 .. image:: images/bwdet_lane_place.png
 
 .. image:: images/bwdet_top_place.png
+
+10 Functional ECO
+=================
+
+Release 1.2 changes the lane's pairing rules and the top's reset value of
+``ltf_thresh`` (Detector Specification, section 3.7) by ECO on the routed
+databases of release 1.1, whose RTL, constraints and flow stay as they
+are. ``make signoff-eco`` rebuilds release 1.1 in ``build/LEVEL`` and then
+takes each level through the following steps in ``build/eco/LEVEL``.
+
+1. The patches in ``eco/`` (RTL, model, testbenches) are applied in order
+   to a copy of the sources in ``build/eco/src``, and every test case is
+   generated again from the patched model.
+2. The patched RTL is synthesized with the release's script. The top is
+   synthesized against the release lane's slow view, as the release was.
+3. ``flow/eco_patch.py`` simulates the release's and the patched netlist
+   on the same 16,384 random values of the ports and register outputs. A
+   net of the patched netlist is taken from a release net with the same
+   values, but only when it and its whole cone were exercised, so that a
+   rare condition (a register write that needs a full address) cannot
+   hide behind equal values. The cells left over are the patch, with the
+   register inputs that change.
+4. ``flow/eco.tcl`` adds the patch's cells to the routed database, each at
+   the centre of the pins that it joins and then legalized into a free
+   site while every release cell stays locked, reconnects the changed
+   register inputs, removes the logic that drives nothing any more, and
+   routes again only the nets whose pins changed.
+5. ``flow/eco_repair.tcl`` repairs hold at FF and then setup at SS, each
+   on the wires extracted at its corner, with a hold margin just under
+   zero so that only failing paths change.
+6. The final timing, views, GDS and own checks are those of the release
+   flow, run with ``ECO=1``. The top reads the ECO lane's views, each
+   corner written in a run of its own.
+
+The patch adds no register, so the scan chains and the clock trees stay
+as routed. The sign-off configurations ``signoff/bwdet_lane_eco.toml`` and
+``signoff/bwdet_top_eco.toml`` hold the same limits files, the patched
+RTL and its synthesis, and a frozen table that keeps ports, pins, pin
+order, outline and clock tree of release 1.1. Run e2 of the run records
+gives the cells added, removed and moved and the nets routed again.

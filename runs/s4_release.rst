@@ -69,8 +69,10 @@ top's default draw it proved one control mutant equivalent and set one
 aside by its rule (a change only of a RAM's idle pins, unused reads, word
 order or scan mode), and both were redrawn. The only top
 survivor is DROPS bit 9, which needs 512 drops. The top's clock targets
-read skew 2.1 ps on ``clk_half`` and 43.8 ps on ``clk_qtr`` at the
-divided-clock pins, and the SLVT share is 10.9% of 59,347 placed cells.
+read a skew (latest less earliest arrival at the domain's register clock
+pins) of 2.1 ps on ``clk_half`` and 43.8 ps on ``clk_qtr`` at FF. The SS
+figures of the same layout, 61.0 ps on ``clk_qtr``, are those of run s2.
+The SLVT share is 10.9% of 59,347 placed cells.
 
 3 Hand-off
 ==========

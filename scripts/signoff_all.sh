@@ -16,7 +16,9 @@ flags=${SIGNOFF_FLAGS:-}
 keep_going=${KEEP_GOING:-0}
 eco=${ECO:-0}
 logs=build/make_signoff
-eco_flag=()
+# A make that calls this script passes its own ECO on to every make below
+# it, so each step names its mode.
+eco_flag=(ECO=0)
 suffix=""
 if [ "$eco" = 1 ]; then
     logs=build/make_signoff_eco
@@ -74,8 +76,8 @@ step() {
 }
 
 # Layout of both levels, and with ECO=1 the ECO on them
-step lane_build        make THREADS="$threads" lane-final lane-gds lane-final-views
-step top_build         make THREADS="$threads" top-final top-gds
+step lane_build        make THREADS="$threads" ECO=0 lane-final lane-gds lane-final-views
+step top_build         make THREADS="$threads" ECO=0 top-final top-gds
 if [ "$eco" = 1 ]; then
     step eco_lane_build    make THREADS="$threads" ECO=1 lane-final lane-gds lane-final-views
     step eco_top_build     make THREADS="$threads" ECO=1 top-final top-gds
