@@ -70,7 +70,19 @@ proc patch_net {spec} {
             if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
                 error "eco: port [lindex $spec 1] has no net"
             }
-            return [$bterm getNet]
+            # Logic joins an input behind its port buffer, as the release's does
+            set net [$bterm getNet]
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {[string match BUF* [$master getName]] && [$iterm isInputSignal]} {
+                    foreach output [[$iterm getInst] getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            return [$output getNet]
+                        }
+                    }
+                }
+            }
+            return $net
         }
         new {
             set net [$block findNet [lindex $spec 1]]
