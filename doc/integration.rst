@@ -25,6 +25,23 @@ flow's own reports and checks of the same layout. Figures marked as
 estimates rest on the SRAM's typical-only timing view or on its black-box
 layout and power (section 8).
 
+Release 1.2 (run s5) replaces release 1.1 by a functional ECO on its
+routed databases (Detector Specification, section 3.7). For the chip the
+following changes. The outline, the pins, their order and layers, the
+supply pins and the clock trees of both levels are those of release 1.1,
+and so are the port budgets of section 5. The GDS, the netlists, the SPEF
+and the Liberty views of both levels are new and must replace release
+1.1's together. ``LTF_CFG.ltf_thresh`` resets to 112 instead of 128, and
+``stf_ratio`` must be 2 or more. The figures below are those of release
+1.1's runs. Run s5 measured on release 1.2's layout register clock
+arrivals within 0.1 ps of the ranges of section 4.1 (``clk_root`` 529.8
+to 548.8 ps and ``hclk`` 104.7 to 108.2 ps at SS), crossing pairs of
+45.2 ps at SS and 18.2 ps at FF, a static drop of 1.43% at the top and
+0.096% in the lane, and a power of 136.0 mW at the top and 2.98 mW a lane.
+Its mean arrivals and port register offsets were not compared item by
+item with the tables below. The views of ``build/eco/handoff`` were built
+from run s5's databases.
+
 The following table gives the corners of the kit at which the block is
 timed. Setup and hold are signed off at all three, and power, IR drop and
 clock slew at the typical corner (s1).
