@@ -418,7 +418,7 @@ def rst_table(header, rows):
                      + [rule])
 
 
-def write_readme(all_cases, program, counts):
+def write_readme(all_cases, program, counts, output=OUTPUT):
     top_rows = [(f"``{case.name}``", case.instants, counts.get(case.name, ""),
                  case.description) for case in all_cases if case.kind == "top"]
     lane_rows = [(f"``{case.name}``", case.lane, case.instants,
@@ -609,7 +609,7 @@ instant before it asserts ``lane_rst_n``. In the top cases no event,
 trigger, search or tag is pending within a few instants of a radio reset,
 so the exact assertion time does not change the expected tags.
 """
-    (OUTPUT / "README.rst").write_text(text)
+    (output / "README.rst").write_text(text)
 
 
 # ----------------------------------------------------------------------
@@ -642,6 +642,8 @@ def main(argv=None):
                         help="configuration programmed in the warm-up ('none' for none)")
     parser.add_argument("--reset", action="append", default=[],
                         metavar="NAME=VALUE", help="reset value of the model")
+    parser.add_argument("--out", type=pathlib.Path, default=OUTPUT,
+                        help="folder that receives top/ and lane/ (tests/cases)")
     args = parser.parse_args(argv)
 
     reset_config = replace(RESET_CONFIG, **parse_settings(args.reset, {}))
@@ -662,7 +664,7 @@ def main(argv=None):
     rows, counts = [], {}
     for name in names:
         case = all_cases[name]
-        folder = OUTPUT / case.kind / name
+        folder = args.out / case.kind / name
         if case.kind == "top":
             samples, schedule, result, searches = run_top_case(case, reset_config,
                                                                program)
@@ -686,7 +688,7 @@ def main(argv=None):
     wrong = [row for row in rows if row[-1] != "ok"]
     print(f"{len(rows) - len(wrong)} ok, {len(wrong)} wrong")
     if args.all and not args.check:
-        write_readme(list(all_cases.values()), program, counts)
+        write_readme(list(all_cases.values()), program, counts, args.out)
     return 0
 
 
