@@ -314,6 +314,98 @@ def case_workload(instants=1500, overload_at=9):
 
 
 # ----------------------------------------------------------------------
+# Long overload
+# ----------------------------------------------------------------------
+
+DROPS_LONG_WANTED = 600
+
+
+class QueuePlan:
+    """queue_decisions taken one trigger at a time, for L-LTF ends in
+    ascending order."""
+
+    def __init__(self):
+        self.running_end = None
+        self.held_end = None
+        self.ends = []
+        self.decisions = []
+        self.drops = 0
+
+    def margin(self, ltf_end):
+        # Searches end at least 44 instants apart, so the last four ends
+        # hold every one near a new close
+        close = ltf_end + CLOSE_DELAY
+        return min((abs(close - end) for end in self.ends[-4:]), default=999)
+
+    def add(self, ltf_end):
+        close = ltf_end + CLOSE_DELAY
+        while self.running_end is not None and self.running_end <= close:
+            self.running_end, self.held_end = self.held_end, None
+        if self.running_end is None:
+            decision = "start"
+            self.running_end = close + SEARCH_INSTANTS
+            self.ends.append(self.running_end)
+        elif self.held_end is None:
+            decision = "held"
+            self.held_end = self.running_end + SEARCH_INSTANTS
+            self.ends.append(self.held_end)
+        else:
+            decision = "drop"
+            self.drops += 1
+        self.decisions.append(decision)
+        return decision
+
+
+def drops_long_plan(wanted=DROPS_LONG_WANTED, seed=1401):
+    """Lone 20 MHz PPDUs, each at the first L-LTF end that the placement
+    rules of case_workload allow, until `wanted` triggers are dropped."""
+    rng = np.random.default_rng(seed)
+    free = [0] * 16
+    queue = QueuePlan()
+    placed = []
+    ltf_end = FIRST_START + 319
+    while queue.drops < wanted:
+        start = ltf_end - 319
+        subchannels = [sub for sub in range(16) if free[sub] <= start]
+        recent = [other for other, _, _ in placed[-24:] if ltf_end - other < 140]
+        if (not subchannels
+                or any(aliased(ltf_end - other) or ltf_end - other < 8 for other in recent)
+                or queue.margin(ltf_end) < 5):
+            ltf_end += 1
+            continue
+        sub = int(rng.choice(subchannels))
+        placed.append((ltf_end, sub, queue.add(ltf_end)))
+        free[sub] = Ppdu(start, (sub,)).end + PPDU_GAP
+        ltf_end += 8
+    return placed, queue
+
+
+def case_drops_long():
+    rng = np.random.default_rng(1402)
+    placed, queue = drops_long_plan()
+    ppdus = [Ppdu(ltf_end - 319, (sub,), cfo_hz=float(rng.uniform(-50e3, 50e3)),
+                  seed=14000 + index,
+                  expect="dropped" if decision == "drop" else "tag",
+                  label=f"20 MHz on {sub}" + (", dropped" if decision == "drop" else ""))
+             for index, (ltf_end, sub, decision) in enumerate(placed)]
+
+    end = max(placed[-1][0] + TAIL, queue.ends[-1] + 16)
+    schedule = [ScheduleEntry(end - 6, ACTION_READ, REG_DROPS, None),
+                ScheduleEntry(end - 5, ACTION_READ, REG_TAGS, None),
+                ScheduleEntry(end - 4, ACTION_READ, REG_SEARCHES, None),
+                ScheduleEntry(end - 3, ACTION_READ, REG_STATUS, None)]
+    case = Case("drops_long", "top", end, ppdus,
+                f"{len(ppdus)} lone 20 MHz PPDUs placed as densely as the "
+                "workload rules allow, so that most triggers close while a "
+                f"search runs and the hold slot is full and {queue.drops} "
+                "are dropped.",
+                schedule=schedule, noise_seed=1403)
+    case.notes.append(" ".join(f"{name} {queue.decisions.count(name)}"
+                               for name in ("start", "held", "drop")))
+    return case
+
+
+# ----------------------------------------------------------------------
 # Reset cases
 # ----------------------------------------------------------------------
 

@@ -132,6 +132,12 @@ def build_cases(reset_config):
     return factories
 
 
+def long_cases():
+    """Cases that --all leaves out, because their stimulus is too large to
+    keep in tests/cases. --case writes them on request."""
+    return {"drops_long": scenes.case_drops_long}
+
+
 def ends(case, status=True):
     return scenes.with_end_reads(case, status)
 
@@ -649,6 +655,7 @@ def main(argv=None):
     reset_config = replace(RESET_CONFIG, **parse_settings(args.reset, {}))
     program = parse_settings(args.program, PROGRAM)
     factories = build_cases(reset_config)
+    requested = {**factories, **long_cases()}
     if args.list:
         for case in (factory() for factory in factories.values()):
             print(f"{case.kind:4s} {case.name:16s} {case.instants:5d}  {case.description}")
@@ -657,9 +664,9 @@ def main(argv=None):
     if not names:
         parser.error("give --all, --case NAME or --list")
     for name in names:
-        if name not in factories:
+        if name not in requested:
             parser.error(f"unknown case {name}")
-    all_cases = {name: factories[name]() for name in names}
+    all_cases = {name: requested[name]() for name in names}
 
     rows, counts = [], {}
     for name in names:

@@ -215,6 +215,16 @@ def test_overload_drops_the_third_trigger():
     assert queue_decisions([529, 601])[0] == ["start", "start"]
 
 
+def test_long_overload_plan_drops_600_triggers():
+    placed, _ = scenes.drops_long_plan()
+    ltf_ends = [ltf_end for ltf_end, _, _ in placed]
+    decisions, _ = queue_decisions(ltf_ends)
+    assert decisions == [decision for _, _, decision in placed]
+    assert decisions.count("drop") >= 600
+    assert scenes.timing_margin(ltf_ends) >= 5
+    assert min(later - earlier for earlier, later in zip(ltf_ends, ltf_ends[1:])) >= 8
+
+
 # ----------------------------------------------------------------------
 # Margin scenes
 # ----------------------------------------------------------------------
