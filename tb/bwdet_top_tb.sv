@@ -18,10 +18,13 @@ module bwdet_top_tb;
   // ====================================================================
 
   localparam int  LANES          = 8;
-  localparam int  MAX_INSTANTS   = 8192;
-  localparam int  MAX_TAGS       = 2048;
-  localparam int  MAX_ACTIONS    = 512;
-  localparam int  MAX_SEARCHES   = 512;
+
+  // Case memory sizes, which a long run overrides
+  parameter  int  MAX_INSTANTS   = 8192;
+  parameter  int  MAX_TAGS       = 2048;
+  parameter  int  MAX_ACTIONS    = 512;
+  parameter  int  MAX_SEARCHES   = 512;
+
   localparam int  PASS_DELAY     = 4;
   localparam real TAG_LIMIT_NS   = 5000.0;
   localparam int  SEARCH_MIN     = 1980;
@@ -34,6 +37,7 @@ module bwdet_top_tb;
   localparam logic [11:0] ADDR_LTF_CFG      = 12'h00C;
   localparam logic [11:0] ADDR_TRACK_CFG    = 12'h014;
   localparam logic [11:0] ADDR_STATUS       = 12'h020;
+  localparam logic [11:0] ADDR_DROPS        = 12'h024;
   localparam logic [11:0] ADDR_TAGS         = 12'h028;
 
   // CTRL, STF_CFG, LTF_CFG, LINK_CFG, TRACK_CFG
@@ -214,6 +218,7 @@ module bwdet_top_tb;
   logic [31:0]  read_log  [256];
   int           bus_cycles = 0;
   int           hrdata_checks = 0;
+  int           drops_read = -1;
 
   // Status expectations
   bit           mismatch_expected = 0;
@@ -1226,6 +1231,8 @@ module bwdet_top_tb;
           if (data !== arg2)
             fail($sformatf("read of %03h at instant %0d returned %08h, the case expects %08h",
                            arg1[11:0], instant, data, arg2));
+          if (case_name == "drops_long" && arg1[11:0] == ADDR_DROPS)
+            drops_read = int'(data);
         end
         default: ;
       endcase
@@ -1400,6 +1407,8 @@ module bwdet_top_tb;
       fail($sformatf("pass-through delay is %0d clk_qtr cycles", measured));
     $display("Checked %0d clk_qtr cycles, %0d status snapshots, %0d exact LAST_SEARCH reads",
              checked_cycles, status_checks, last_search_checks);
+    if (drops_read >= 0)
+      $display("FIGURE drops %0d", drops_read);
     $display("FIGURE passthrough_qtr_cycles %0d", measured);
     $display("FIGURE search_cycles %0d", search_cycles_max);
     $display("FIGURE tag_latency_ns %0.1f", latency_max);
