@@ -412,6 +412,87 @@ xcheck:
 endif
 
 # ----------------------------------------------------------------------
+# Long overload run of the top
+# ----------------------------------------------------------------------
+# The case drops_long drops 600 triggers in about 37,000 instants, far
+# beyond the time budget of the sign-off runs, so it runs on its own and
+# is generated into the build folder. With ECO=1 the patched copy's
+# model, RTL and testbench run it.
+ifeq ($(ECO),1)
+DROPS_DIR     := build/drops/eco
+DROPS_SRC     := $(ECO_SRC)
+DROPS_SOURCES := $(ECO_SRC)/sources.sum
+else
+DROPS_DIR     := build/drops
+DROPS_SRC     := .
+DROPS_SOURCES := $(wildcard model/*.py)
+endif
+
+TOP_BENCH_FILES := tb/models/asap7_icg.sv tb/models/asap7_cells.sv tb/models/fakeram7_256x32.sv \
+                   tb/bwdet_top_tb.sv
+DROPS_BENCH     := $(abspath $(addprefix $(DROPS_SRC)/,$(TOP_BENCH_FILES)))
+DROPS_CASE      := $(DROPS_DIR)/cases/top/drops_long/meta.hex
+DROPS_EDIT      := drop_count <= (drop_count + 16'd1) \& ~16'h0200;
+
+$(DROPS_DIR)/stamps/cases.sum: $(DROPS_SOURCES) FORCE
+	$(stamp)
+
+$(DROPS_CASE): $(DROPS_DIR)/stamps/cases.sum
+	@start=$$SECONDS; cd $(DROPS_SRC) && python3 -m model.generate --case drops_long \
+	    --out $(abspath $(DROPS_DIR)/cases) > $(abspath $(DROPS_DIR))/generate.log 2>&1; \
+	status=$$?; echo "drops_long generated in $$((SECONDS - start)) s (exit $$status)"; exit $$status
+	@test -s $@
+
+# The testbench reads its cases from tests/cases of the folder that it
+# runs in, because release 1.1's testbench takes no cases folder. Each run
+# therefore starts in a folder of its own, whose rtl is the RTL under test
+# and whose tests/cases is the generated folder.
+# $(call drops_folder,FOLDER)
+define drops_folder
+	@rm -rf $(1) && mkdir -p $(1)/tests
+	@ln -s $(abspath $(DROPS_DIR)/cases) $(1)/tests/cases
+endef
+
+# $(call drops_bench,FOLDER,LOG)
+define drops_bench
+	start=$$SECONDS; status=0; \
+	(cd $(1) && $(LONG_BENCH_RUN) -f rtl/top.f $(DROPS_BENCH) +test=drops_long) > $(2) 2>&1 || status=$$?; \
+	seconds=$$((SECONDS - start)); \
+	grep '^ERROR\|^FIGURE\|^BENCH' $(2); \
+	drops=$$(sed -n 's/^FIGURE drops \([0-9][0-9]*\)$$/\1/p' $(2)); \
+	last=$$(tail -n 1 $(2))
+endef
+
+.PHONY: top-drops top-drops-bad
+top-drops: $(DROPS_CASE)
+	$(call drops_folder,$(DROPS_DIR)/run)
+	@ln -s $(abspath $(DROPS_SRC)/rtl) $(DROPS_DIR)/run/rtl
+	@$(call drops_bench,$(DROPS_DIR)/run,$(DROPS_DIR)/top_drops.log); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ "$${drops:-0}" -ge 512 ]; then \
+	    echo "top-drops: PASS, DROPS $$drops, bench run $$seconds s"; \
+	else \
+	    echo "top-drops: FAIL (exit $$status, DROPS $${drops:-not printed}, log $(DROPS_DIR)/top_drops.log)"; \
+	    exit 1; \
+	fi
+
+# The copy holds bit 9 of the drop counter at 0, and the DROPS read at the
+# end must be the run's only error
+top-drops-bad: $(DROPS_CASE)
+	$(call drops_folder,$(DROPS_DIR)/bad)
+	@cp -r $(DROPS_SRC)/rtl $(DROPS_DIR)/bad/rtl
+	@sed -i "s/drop_count <= drop_count + 16'd1;/$(DROPS_EDIT)/" $(DROPS_DIR)/bad/rtl/top/search_control.sv
+	@grep -qF "$(subst \&,&,$(DROPS_EDIT))" $(DROPS_DIR)/bad/rtl/top/search_control.sv \
+	    || { echo "top-drops-bad: the edit of drop_count did not apply"; exit 1; }
+	@$(call drops_bench,$(DROPS_DIR)/bad,$(DROPS_DIR)/top_drops_bad.log); \
+	errors=$$(grep -c '^ERROR' $(DROPS_DIR)/top_drops_bad.log); \
+	misses=$$(grep -c '^ERROR .*: read of 024 at instant' $(DROPS_DIR)/top_drops_bad.log); \
+	if [ "$$last" = "BENCH FAIL" ] && [ $$misses -ge 1 ] && [ $$errors -eq $$misses ]; then \
+	    echo "bad case caught, DROPS $$drops, bench run $$seconds s"; \
+	else \
+	    echo "bad case not caught (exit $$status, $$errors errors, $$misses on DROPS)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------
 # Own checks of the routed levels
 # ----------------------------------------------------------------------
 # These read what lane-final (or the top's final timing) left in the
