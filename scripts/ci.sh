@@ -43,6 +43,8 @@ short_tests() {
     step signoff_lane_function signoff run signoff/bwdet_lane.toml \
         --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_lane
     step four_state_startup   make xcheck
+    step top_drops            make THREADS=3 top-drops
+    step top_drops_bad        make THREADS=3 top-drops-bad
     step crossings_bad        make THREADS=3 crossings-bad
     step flat_timing_bad      make THREADS=3 flat-timing-bad
     step scan_shift_bad       make THREADS=3 scan-shift-bad
@@ -76,7 +78,7 @@ placement &
 wait
 
 # A group that stops early leaves steps without a line, which fails too.
-expected=21
+expected=23
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "${passed} passed, ${failed} failed of ${expected} in $((SECONDS - started)) s"
