@@ -239,7 +239,7 @@ specified rules. The following table lists the findings.
      - All are part of ``make signoff-eco`` (patches in ``eco/``, the ECO
        configurations with a frozen table, equivalence against the
        patched synthesis, the own scripts on the ECO's layouts).
-     - run s5
+     - run s6
    * - E6
      - The timer figures of the specification did not agree with the
        stated time of the last L-STF hit.

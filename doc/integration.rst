@@ -18,33 +18,25 @@ the tag are specified in the Detector Interface, and the floorplan, grid
 and clock trees in the Detector Physical Implementation. This note gives
 what the chip must provide and what it receives.
 
-Every figure names the run that made it, as in the table of runs. Run s1
-is the whole sign-off of the lane at commit cf81b1a and of the top at
-commit 1667986, whose layout is that of commit c3ef5a5. Run r3 is the
-flow's own reports and checks of the same layout. Figures marked as
-estimates rest on the SRAM's typical-only timing view or on its black-box
-layout and power (section 8).
+Every figure names the run that made it, as in the table of runs. Run s6
+is the whole sign-off of release 1.2 in one clean build at commit
+f36540e, with the flow's own reports and checks of the same layouts, and
+the views of ``build/eco/handoff`` were built from its databases. Figures
+marked as estimates rest on the SRAM's typical-only timing view or on its
+black-box layout and power (section 8).
 
-Release 1.2 (run s5) replaces release 1.1 by a functional ECO on its
-routed databases (Detector Specification, section 3.7). For the chip the
+Release 1.2 replaces release 1.1 by a functional ECO on its routed
+databases (Detector Specification, section 3.7). For the chip the
 following changes. The outline, the pins, their order and layers, the
 supply pins and the clock trees of both levels are those of release 1.1,
 and so are the port budgets of section 5. The GDS, the netlists, the SPEF
 and the Liberty views of both levels are new and must replace release
 1.1's together. ``LTF_CFG.ltf_thresh`` resets to 112 instead of 128, and
-``stf_ratio`` must be 2 or more. The figures below are those of release
-1.1's runs. Run s5 measured on release 1.2's layout register clock
-arrivals within 0.1 ps of the ranges of section 4.1 (``clk_root`` 529.8
-to 548.8 ps and ``hclk`` 104.7 to 108.2 ps at SS), crossing pairs of
-45.2 ps at SS and 18.2 ps at FF, a static drop of 1.43% at the top and
-0.096% in the lane, and a power of 136.0 mW at the top and 2.98 mW a lane.
-Its mean arrivals and port register offsets were not compared item by
-item with the tables below. The views of ``build/eco/handoff`` were built
-from run s5's databases.
+``stf_ratio`` must be 2 or more.
 
 The following table gives the corners of the kit at which the block is
 timed. Setup and hold are signed off at all three, and power, IR drop and
-clock slew at the typical corner (s1).
+clock slew at the typical corner (s6).
 
 =========  ========  ===========
 Corner     Supply    Temperature
@@ -139,21 +131,21 @@ The Detector Physical Implementation, section 4, gives the whole grid.
 The following table gives the layers that each level routes on.
 
 =====  ==========  ==========  ====================================
-Level  Signals     Clocks      Highest layer with wire (s1)
+Level  Signals     Clocks      Highest layer with wire (s6)
 =====  ==========  ==========  ====================================
-Top    M2 to M7    M4 to M7    M7 (60.8 mm of the 662.7 mm total)
+Top    M2 to M7    M4 to M7    M7 (60.8 mm of the 663.1 mm total)
 Lane   M2 to M5    M4 to M5    M5
 =====  ==========  ==========  ====================================
 
 The lane's abstract blocks M1 to M5 over its whole area, so the top
 crosses the lanes on M6 and M7 alone. No wire of the block lies above M7
-(s1), which leaves M8 and M9 to the chip.
+(s6), which leaves M8 and M9 to the chip.
 
 3.3 Power and static IR drop
 ----------------------------
 
 The following table gives the power at the typical corner on the
-workload test of the top's testbench (s1). The SRAMs are counted at
+workload test of the top's testbench (s6). The SRAMs are counted at
 about 6.0 mW each: 3.0 mW from their Liberty view on the workload and
 the sign-off configuration's 3 mW per SRAM on top of it. Their share and
 the total are estimates.
@@ -161,15 +153,15 @@ the total are estimates.
 =================  ==========  ======================================
 Part               Power mW    Note
 =================  ==========  ======================================
-Own cells          16.1        s1
-8 lanes            24.0        2.997 mW each, from the lane's own s1
+Own cells          16.1        s6
+8 lanes            23.9        2.984 mW each, from the lane's own s6
 16 SRAMs           96.0        estimate
-Total              136.1       estimate
+Total              135.9       estimate
 =================  ==========  ======================================
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The following table gives the static IR drop of each rail
-(s1).
+(s6).
 
 =====  ====  ================  =====  =================================
 Level  Net   Drop              Limit  Worst point
@@ -184,7 +176,7 @@ The drop is counted from the block's supply pins inward. Sign-off placed
 an ideal source of 0.70 V (0 V for ``VSS``) on every M7 pin shape of the
 top, which is each of the 33 straps along its whole length, and on the
 69 M5 pin shapes of the lane (its 23 straps). The currents are those of
-the power table above, with each lane instance drawing its 2.997 mW. The
+the power table above, with each lane instance drawing its 2.984 mW. The
 worst points of the top lie on the SRAMs, so the top's figures are
 estimates. The chip's own drop up to the M7 straps adds to them.
 
@@ -199,7 +191,7 @@ clock at up to 250 MHz with no phase relation. The block builds its own
 trees from these two ports and makes ``clk_half`` and ``clk_qtr`` from
 ``clk_root`` in its divider. The following table gives the mean clock
 arrival at the block's registers, counted from the clock port, as
-sign-off measured it in function mode (s1). The port budgets of section 5
+sign-off measured it in function mode (s6). The port budgets of section 5
 count from these arrivals, so the chip's registers that exchange data
 with the block should be clocked at the same times.
 
@@ -209,11 +201,11 @@ Clock     Port       SS ps     TT ps     FF ps
 clk_root  clk_root   545.1     398.3     313.0
 clk_half  clk_root   535.9     389.4     306.1
 clk_qtr   clk_root   567.1     414.4     328.6
-hclk      hclk       105.2     77.5      62.0
+hclk      hclk       105.4     77.6      62.0
 ========  =========  ========  ========  ========
 
 In shift mode, where ``clk_root`` clocks every radio register, its mean
-arrival is 547.4, 400.1 and 314.6 ps at SS, TT and FF (s1). The
+arrival is 547.4, 400.1 and 314.6 ps at SS, TT and FF (s6). The
 specification's limits on insertion delay are 595 ps for ``clk_root`` and
 714 ps for the divided clocks. The following table gives the spread of
 the arrivals. A port register's offset is its distance from the mean of
@@ -222,19 +214,19 @@ its clock, which sign-off limits to 5% of the period.
 ===================================  =================  =================  ====
 Quantity                             SS                 FF                 Run
 ===================================  =================  =================  ====
-clk_root registers                   529.9 to 548.8 ps  --                 r3
-clk_half and clk_qtr registers       531.8 to 593.0 ps  --                 r3
-hclk registers                       104.7 to 108.2 ps  60.8 to 64.3 ps    r3
-Port register offset, clk_root       4.8 ps             5.6 ps             s1
-Port register offset, clk_half       0.4 ps             0.3 ps             s1
-Port register offset, clk_qtr        33.1 ps            26.5 ps            s1
-Port register offset, hclk           1.8 ps             1.8 ps             s1
-Port register offset, shift          63.6 ps            46.9 ps            s1
-Crossing pairs, worst (limit 80 ps)  45.3 ps            18.2 ps            r3
+clk_root registers                   529.8 to 548.8 ps  298.6 to 317.1 ps  s6
+clk_half and clk_qtr registers       531.8 to 593.0 ps  298.8 to 342.6 ps  s6
+hclk registers                       104.7 to 108.2 ps  60.8 to 64.3 ps    s6
+Port register offset, clk_root       4.9 ps             5.7 ps             s6
+Port register offset, clk_half       0.4 ps             0.3 ps             s6
+Port register offset, clk_qtr        33.1 ps            26.6 ps            s6
+Port register offset, hclk           1.8 ps             1.8 ps             s6
+Port register offset, shift          63.6 ps            46.9 ps            s6
+Crossing pairs, worst (limit 80 ps)  45.2 ps            18.2 ps            s6
 ===================================  =================  =================  ====
 
 The skew within a domain is therefore 18.9 ps on ``clk_root`` and 61.0 ps
-on the divided clocks at SS (r3), against the specification's 100 ps.
+on the divided clocks at SS (s6), against the specification's 100 ps.
 
 4.2 Divider strobe
 ------------------
@@ -321,8 +313,8 @@ hclk      both  1,600   ``scan_in[54]``, ``scan_out[54]``, static in this
 In shift mode (``test_mode`` = 1, ``clk_root`` and ``hclk`` at 100 MHz)
 every port takes 4,000 ps, with a minimum of 0 ps. The AHB ports,
 ``hresetn``, ``scan_in[54]`` and ``scan_out[54]`` count on ``hclk`` and
-all others, ``scan_en`` included, on ``clk_root``. In s1 the worst output
-path had +140.9 ps of setup at SS and the worst output hold was +48.1 ps
+all others, ``scan_en`` included, on ``clk_root``. In s6 the worst output
+path of function mode had +141.6 ps of setup at SS and the worst output hold was +48.1 ps
 at FF, and the block's worst paths overall had +17.0 ps of setup and
 +10.3 ps of hold.
 
@@ -336,7 +328,7 @@ timed at 100 MHz. In function mode ``test_mode`` and ``scan_en`` must be
 held at 0. The block has 55 chains with 74,068 scan flops, each chain
 from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 47 run through the
 lanes, lane k on chains 6k to 6k + 5, and 48 to 54 are the top's own. The
-following table gives the chains (r3).
+following table gives the chains (s6).
 
 ============  ========  ========  ==========================  ========
 Chains        Function  Shift     Flops                       Scan-out
@@ -359,7 +351,7 @@ to one clock tree and needs no lockup latch. Paths between ``hclk`` and
 ``clk_root`` have no hold check in shift mode either, so captures across
 them must be masked. The divider's two counter flops are left out of
 scan. A shift through every chain at 100 MHz passed in simulation of the
-routed netlist (r3).
+routed netlist (s6).
 
 7 Hand-off Views
 ================
@@ -425,11 +417,11 @@ The following figures and checks are estimates or partial.
   cells, which the chip must replace, and the design rule and layout
   checks took them as their LEF pins.
 - The design rule check covered 166 of the top's 828 windows and 36 of
-  the lane's 78 (s1). The kit has no LVS deck, so the layout check traced
+  the lane's 78 (s6). The kit has no LVS deck, so the layout check traced
   the metal to the cells' pins and extracted no device, and it traced the
   lanes to their pins only.
 - One set of RC rules serves every corner, so the wire parasitics do not
-  change from SS to FF (s1).
+  change from SS to FF (s6).
 - The standalone SDC gives each port budget as a number against the
   clock at the port, with the routed clock arrival added: the late
   arrival at SS for maximum delays and the early arrival at FF for
@@ -444,6 +436,6 @@ The following figures and checks are estimates or partial.
   port on ``clk_root`` in function mode. Chain 54, whose flops run on
   ``hclk``, is constrained on ``hclk`` in the SDC, which meets that budget
   with room to spare.
-- The routed top was proved equal to its RTL except for 696 of 26,765
+- The routed top was proved equal to its RTL except for 694 of 26,765
   compare points in the pair units' multiplier products, which were
-  compared over 20,000 random cycles instead (s1).
+  compared over 64 random runs of 20,000 cycles instead (s6).

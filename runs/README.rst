@@ -277,12 +277,32 @@ level's own cells, from the placement log.
      - 0
      - 0
      - 8,265 own cells
+   * - s6
+     - f36540e
+     - lane
+     - release 1.2, one clean pass of make signoff-eco --release, SIGNOFF PASS
+     - +151.1 (SS)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 4,205
+   * - s6
+     - f36540e
+     - top
+     - release 1.2, one clean pass of make signoff-eco --release, SIGNOFF PASS
+     - +17.0 (SS)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 8,265 own cells
 
 Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
 ``r1_lane_route.rst``, ``t1_pair_engine_pipeline.rst``,
 ``r2_top_route.rst``, ``r3_top_closure.rst``, ``s1_whole_signoff.rst``,
 ``s2_clean_rebuild.rst``, ``s3_release.rst``, ``s4_release.rst``,
 ``e1_four_antenna_cause.rst``, ``e2_functional_eco.rst``,
-``s5_release_1_2.rst``. The figures that
+``s5_release_1_2.rst``, ``s6_release_1_2.rst``. The figures that
 the sign-off command compares with its own are in ``signoff.csv``, written
 by ``signoff run --record``.
