@@ -47,7 +47,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/model/cases.py b/model/case
  from .top import (ACTION_BUS_RESET, ACTION_RADIO_RESET, ACTION_READ,
                    ACTION_WRITE, CLOSE_DELAY, ID_VALUE, REG_CTRL, REG_DROPS,
                    REG_ID, REG_LINK_CFG, REG_LTF_CFG, REG_SEARCHES,
-@@ -781,8 +781,11 @@
+@@ -873,8 +873,11 @@
                  seed=10711, expect="none", label="L-STF alone on 12")
      case = lane_scene("lane_arm_timer", 6, [opening], "", noise_seed=1072,
                        instants=1460, lane_config=lane_settings())
@@ -59,7 +59,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/model/cases.py b/model/case
      other = Ppdu(timed.ltf_end - 8 - 319, (13,), cfo_hz=small_cfo(rng),
                   seed=10713, label="20 MHz on 13, L-LTF end 8 earlier")
      pair = Ppdu(after(timed), (12, 13), stf_only=True, cfo_hz=small_cfo(rng),
-@@ -791,6 +794,7 @@
+@@ -883,6 +886,7 @@
  
      armed = timed_ltf(case, 0, 1, 10715,
                        "L-LTF without L-STF on 12, timer at 1")
@@ -67,7 +67,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/model/cases.py b/model/case
      expired = timed_ltf(case, 1, 1, 10716,
                          "L-LTF without L-STF on 13, timer run out")
      expired = replace(expired, start=expired.start + 1, expect="none")
-@@ -801,7 +805,193 @@
+@@ -893,7 +897,266 @@
                          "arm time of 320 completions after an L-STF: decided "
                          "with the timer at 4 just after an event on the other "
                          "subchannel, at 1, and one completion after it ran "
@@ -259,10 +259,83 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/model/cases.py b/model/case
 +        "L-LTF reaches chains 2 and 3, placed so that the second L-LTF peak "
 +        "is decided with the arm timer at 199 and 150 (event) and at 200 and "
 +        "149 (no event), on each subchannel.")
++    return case
++
++
++# Rounds of lane_arm_cross: the subchannel decided at an edge of the event
++# window, its timer at the decision, and its timer when the other
++# subchannel raises its event. The timer there has bit 3 set, so a clear
++# that reached this bit would move the decision 8 completions across the
++# edge, from 155 to 147 or from 205 to 197.
++ARM_CROSS_ROUNDS = ((0, 155, 187), (0, 205, 219), (1, 155, 187), (1, 205, 219))
++ARM_CROSS_RAISED = 175
++
++
++def case_lane_arm_cross():
++    lane = 1
++    case = Case("lane_arm_cross", "lane", 2100, [], "", lane=lane,
++                noise_seed=1482, lane_config=lane_settings())
++    planned = []
++    start = FIRST_START
++    for number, (edge, timer, crossing) in enumerate(ARM_CROSS_ROUNDS):
++        other = 1 - edge
++        seed = 14810 + 10 * number
++        decided = bound_ppdu(case, edge, start + crossing - ARM_CROSS_RAISED,
++                             timer, seed + edge)
++        # Subchannel 1 completes after subchannel 0 within an instant, so an
++        # event of subchannel 0 finds the timer of subchannel 1 from the
++        # instant before.
++        event = decided.ltf_end + 4 + timer - crossing + edge
++
++        # Other subchannel's event moved onto that instant
++        probe = bound_ppdu(case, other, start, ARM_CROSS_RAISED, seed + other)
++        fired = probe.ltf_end + 4 + ARM_CROSS_RAISED - event
++        raiser = bound_ppdu(case, other, start, fired, seed + other)
++        case.ppdus += [raiser, decided]
++        planned.append((edge, decided.ltf_end, timer, crossing,
++                        raiser.ltf_end, fired))
++        start = max(after(ppdu) for ppdu in case.ppdus)
++    if start + TAIL > case.instants:
++        raise RuntimeError("lane_arm_cross: the scene is too short")
++
++    # Timers, order and events
++    timers = [arm_timers(case, sub) for sub in (0, 1)]
++    raised = sorted((sub, instant - 4) for sub in (0, 1)
++                    for instant in event_instants(case, sub))
++    for edge, ltf_end, timer, crossing, other_end, fired in planned:
++        decision, event = ltf_end + 4, other_end + 4
++        if timers[edge][decision] != (timer, True):
++            raise RuntimeError(f"lane_arm_cross: second peak at {ltf_end} "
++                               f"decided with {timers[edge][decision]}, not "
++                               f"timer {timer}")
++        if timers[1 - edge][event] != (fired, True):
++            raise RuntimeError(f"lane_arm_cross: second peak at {other_end} "
++                               f"decided with {timers[1 - edge][event]}, not "
++                               f"timer {fired}")
++        hit = max(instant for instant in range(decision)
++                  if timers[edge][instant][0] == ARM_TIME)
++        held = timers[edge][event - edge][0]
++        if ((1 - edge, other_end) not in raised or not hit < event < decision
++                or held != crossing or not held & 8):
++            raise RuntimeError(f"lane_arm_cross: event at {other_end} on "
++                               f"subchannel {1 - edge} finds timer {held}, not "
++                               f"{crossing} with bit 3 set between the hit at "
++                               f"{hit} and the decision at {decision}")
++    wanted = sorted([(1 - edge, other_end) for edge, *_, other_end, _ in planned]
++                    + [(edge, ltf_end) for edge, ltf_end, timer, *_ in planned
++                       if ARM_EVENT[0] <= timer <= ARM_EVENT[1]])
++    if raised != wanted:
++        raise RuntimeError(f"lane_arm_cross: events {raised}, not {wanted}")
++    case.description = (
++        f"Lane {lane} with the PPDUs of lane_arm_bound. In each round one "
++        "subchannel raises an event while the arm timer of the other holds "
++        "187 or 219, with bit 3 set, and the second L-LTF peak of the other "
++        "is then decided with the timer at 155 (event) or 205 (no event). "
++        "Each subchannel takes both roles.")
      return case
  
  
-@@ -1194,6 +1384,26 @@
+@@ -1286,6 +1549,26 @@
                       "ends 60 instants apart.", noise_seed=1172)
  
  
@@ -300,18 +373,19 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/model/generate.py b/model/g
          "hold_edge":                 scenes.case_hold_edge,
          "full_range":                scenes.case_full_range,
          "cfo_chain":                 scenes.case_cfo_chain,
-@@ -128,6 +129,10 @@
+@@ -128,6 +129,11 @@
          "lane_one_chain":            scenes.case_lane_one_chain,
          "lane_disabled":             scenes.case_lane_disabled,
          "lane_arm_timer":            scenes.case_lane_arm_timer,
 +        "lane_arm_bound":            scenes.case_lane_arm_bound,
++        "lane_arm_cross":            scenes.case_lane_arm_cross,
 +        **{f"lane_pair_{kind}_{'at' if offset == 0 else 'over'}":
 +           (lambda offset=offset, kind=kind: scenes.case_lane_pair(kind, offset))
 +           for kind in scenes.PAIR_SCENES for offset in (0, 1)},
      }
      return factories
  
-@@ -313,6 +318,12 @@
+@@ -319,6 +325,12 @@
      if isinstance(ppdu, scenes.TrimmedPpdu):
          record["stf_kept"] = ppdu.stf_kept
          record["stf_chains"] = list(ppdu.stf_chains)
@@ -324,7 +398,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/model/generate.py b/model/g
      return record
  
  
-@@ -518,6 +529,14 @@
+@@ -524,6 +536,14 @@
  for all lanes at once. ``lone_sweep`` sends a lone 20 MHz PPDU on every
  subchannel in turn.
  
@@ -339,7 +413,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/model/generate.py b/model/g
  ``reset_plateau_3`` resets the radio 100 instants into an L-STF on lane 3
  instead, in a scene without noise whose PPDU is silent for 8 samples from
  the reset, and with ``stf_energy_min`` at 0. ``gain_decay`` sends a 20 dB
-@@ -603,6 +622,29 @@
+@@ -609,6 +629,39 @@
  L-LTFs from the last L-STF hit that the model finds, so that each is
  decided at a given value of the arm timer.
  
@@ -366,6 +440,16 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/model/generate.py b/model/g
 +each on each subchannel, and checks the timer and the events with the
 +model.
 +
++``lane_arm_cross`` sends the same PPDUs on lane 1 in four rounds. In each
++round one subchannel raises an event while the arm timer of the other
++holds 187 or 219, whose bit 3 is set, and the second peak of the other is
++decided later with the timer at 155 (event) or 205 (no event). A clear that
++reached bit 3 of the wrong timer would move these decisions to 147 and
++197, across the edges of the event window. Each subchannel takes both
++roles. The generator checks with the model the timer at every decision,
++that the other subchannel's event lies between the last L-STF hit and the
++decision and finds the timer with bit 3 set, and the events.
++
  Around a lane reset ``words.hex`` lists every word of the instants before
  the reset, so the testbench must let the lane deliver the words of the last
  instant before it asserts ``lane_rst_n``. In the top cases no event,
@@ -380,7 +464,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/model/test_model.py b/model
  import pytest
  
  from . import cases as scenes
-@@ -275,3 +276,30 @@
+@@ -285,3 +286,39 @@
      assert covered == len(frozenset().union(*(scenes.ltf_window_pattern(hz)[1]
                                                for hz in offsets)))
      assert covered > 400
@@ -411,6 +495,15 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/model/test_model.py b/model
 +    assert wave.shape[1] == ppdu.length == 160 + 160 + 2 * 80 - 12
 +    assert not wave[:2, 160:].any() and not wave[2:, :148].any()
 +    assert ppdu.ltf_end == 160 + 160 - 12 - 1
++
++
++@pytest.mark.parametrize("edge, timer, crossing", scenes.ARM_CROSS_ROUNDS)
++def test_arm_cross_rounds_move_across_the_event_window(edge, timer, crossing):
++    # Clearing bit 3 at the other subchannel's event lowers the decision by 8
++    low, high = scenes.ARM_EVENT
++    assert crossing & 8 and timer < crossing < scenes.ARM_TIME
++    assert (low <= timer <= high) != (low <= timer - 8 <= high)
++    assert (1 - edge, timer, crossing) in scenes.ARM_CROSS_ROUNDS
 diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
@@ -516,7 +609,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/bwdet_lane_tb.sv b/tb/bw
 diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/bwdet_top_tb.sv b/tb/bwdet_top_tb.sv
 --- a/tb/bwdet_top_tb.sv
 +++ b/tb/bwdet_top_tb.sv
-@@ -37,7 +37,7 @@
+@@ -41,7 +41,7 @@
    localparam logic [11:0] ADDR_TAGS         = 12'h028;
  
    // CTRL, STF_CFG, LTF_CFG, LINK_CFG, TRACK_CFG
@@ -525,7 +618,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/bwdet_top_tb.sv b/tb/bwd
                                               32'h0030_020B, 32'h0000_0410};
    localparam logic [31:0] CFG_MASK   [5] = '{32'h0000_0001, 32'h00FF_FF0F, 32'h0000_03FF,
                                               32'h00FF_0F1F, 32'h0000_3F7F};
-@@ -130,6 +130,7 @@
+@@ -134,6 +134,7 @@
    string        test_name;
    string        case_name;
    string        case_dir;
@@ -533,7 +626,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/bwdet_top_tb.sv b/tb/bwd
    string        pattern_name;
    string        case_names [$];
    int           seed = 0;
-@@ -229,6 +230,8 @@
+@@ -234,6 +235,8 @@
    int           last_search_checks = 0;
    int           status_checks = 0;
  
@@ -542,7 +635,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/bwdet_top_tb.sv b/tb/bwd
    int           errors = 0;
  
    // ====================================================================
-@@ -287,6 +290,7 @@
+@@ -292,6 +295,7 @@
      if (test_name == "ahb" || test_name == "div_sync" || test_name == "reset_combo")
        case_name = "basic";
      void'($value$plusargs("case=%s", case_name));
@@ -550,7 +643,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/bwdet_top_tb.sv b/tb/bwd
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("inject_error=%d", inject))
-@@ -336,7 +340,7 @@
+@@ -341,7 +345,7 @@
  
    task automatic load_case(string name);
      case_name = name;
@@ -559,7 +652,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/bwdet_top_tb.sv b/tb/bwd
      foreach (meta_mem[i])
        meta_mem[i] = '0;
      if (!file_exists({case_dir, "/meta.hex"}) || !file_exists({case_dir, "/west.hex"})
-@@ -1403,6 +1407,8 @@
+@@ -1412,6 +1416,8 @@
      $display("FIGURE passthrough_qtr_cycles %0d", measured);
      $display("FIGURE search_cycles %0d", search_cycles_max);
      $display("FIGURE tag_latency_ns %0.1f", latency_max);
@@ -568,7 +661,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/bwdet_top_tb.sv b/tb/bwd
      if (errors == 0)
        $display("BENCH PASS");
      else
-@@ -1490,6 +1496,8 @@
+@@ -1499,6 +1505,8 @@
          case_reset();
        end
        run_case(number == 0 ? 24 : 12);
@@ -577,7 +670,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/bwdet_top_tb.sv b/tb/bwd
        wait (actions_done);
        if (number < case_names.size() - 1)
          final_checks();
-@@ -1562,7 +1570,7 @@
+@@ -1571,7 +1579,7 @@
      bus_reset_hold(8);
      bus_read_phase(ADDR_LTF_CFG, id);
      bus_flush();
