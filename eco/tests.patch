@@ -8,7 +8,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/designs/bwdet_lane.json b/d
 -      "+cases=lane_basic,lane_burst,lane_dense,lane_cfo,lane_reset,lane_stf_only,lane_gi_peak,basic_lane0,basic_lane3",
 -      "+cases=lane_ltf_only,lane_early_ltf,lane_stale_sums,lane_one_chain,lane_disabled,lane_arm_timer,lane_stf_len_at,lane_stf_len_over",
 +      "+cases=lane_basic,lane_burst,lane_dense,lane_cfo,lane_reset,lane_stf_only,lane_gi_peak,basic_lane0,basic_lane3,lane_pair_near_at,lane_pair_near_over,lane_pair_far_at,lane_pair_far_over",
-+      "+cases=lane_ltf_only,lane_early_ltf,lane_stale_sums,lane_one_chain,lane_disabled,lane_arm_timer,lane_arm_bound,lane_stf_len_at,lane_stf_len_over",
++      "+cases=lane_ltf_only,lane_early_ltf,lane_stale_sums,lane_one_chain,lane_disabled,lane_arm_timer,lane_arm_bound,lane_arm_cross,lane_stf_len_at,lane_stf_len_over",
        "+cases=lane_stf_ratio_at,lane_stf_ratio_over,lane_stf_energy_at,lane_stf_energy_over,lane_ltf_thresh_at,lane_ltf_thresh_over +pattern=burst",
        "+cases=lane_basic +pattern=random +midreset=1 +seed=1",
        "+cases=lane_reset +pattern=random +midreset=1 +unarmed=1 +seed=2",
@@ -692,16 +692,17 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/lane_testbench.rst b/tb/
  +pattern=NAME      spread, burst, dense or random (the case's own)
  +midreset=1        the mid-instant reset of section 2.3, in every case
  +unarmed=1         ``cfg_stf_min_len`` = 255 in every case, with no event
-@@ -183,43 +186,48 @@
+@@ -183,43 +186,49 @@
  ~~~~~~~~
  
  The design's run list holds the following runs, each with ``+cases=`` and
 -the listed cases. All of them together take about 3.6 s of processor time
 -with Verilator (3.40 s measured for runs 1 to 11 and 0.17 s for run 12),
 -far below the 40 s budget of the sign-off checks.
-+the listed cases. All of them together take about 6.4 s of processor time
++the listed cases. All of them together take about 6.6 s of processor time
 +with Verilator, measured with four runs at a time, far below the 40 s
-+budget of the sign-off checks.
++budget of the sign-off checks. The figure of run 2 includes the 0.17 s
++that ``lane_arm_cross`` takes alone.
  
  ===  =========================================  ==================  =====  ======  =====
  Run  Cases                                      Options             Words  Events  CPU s
@@ -714,13 +715,12 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/lane_testbench.rst b/tb/
 +     lane_gi_peak, basic_lane0, basic_lane3,
 +     lane_pair_near_at, lane_pair_near_over,
 +     lane_pair_far_at, lane_pair_far_over
-+2    lane_ltf_only, lane_early_ltf,             own patterns        22698  19      0.69
++2    lane_ltf_only, lane_early_ltf,             own patterns        28698  25      0.86
       lane_stale_sums, lane_one_chain,
       lane_disabled, lane_arm_timer,
--     lane_stf_len_at, lane_stf_len_over
++     lane_arm_bound, lane_arm_cross,
+      lane_stf_len_at, lane_stf_len_over
 -3    lane_stf_ratio_at, lane_stf_ratio_over,    burst               7188   3       0.18
-+     lane_arm_bound, lane_stf_len_at,
-+     lane_stf_len_over
 +3    lane_stf_ratio_at, lane_stf_ratio_over,    burst               7188   3       0.35
       lane_stf_energy_at, lane_stf_energy_over,
       lane_ltf_thresh_at, lane_ltf_thresh_over
@@ -758,7 +758,7 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/lane_testbench.rst b/tb/
  ===  =========================================  ==================  =====  ======  =====
  
  The words and events of a run with ``+midreset=1`` include those of the
-@@ -266,7 +274,16 @@
+@@ -266,7 +275,20 @@
  lane_disabled         ``cfg_enable`` = 0, words but no event
  lane_arm_timer        L-LTFs without L-STF decided with the arm timer at 4
                        (8 completions after an event on the other
@@ -769,6 +769,10 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/lane_testbench.rst b/tb/
 +                      and 150 (event) and at 200 and 149 (no event), each on
 +                      both subchannels, with the L-STF and the L-LTF on
 +                      separate chains
++lane_arm_cross        second L-LTF peaks decided with the arm timer at 155
++                      (event) and at 205 (no event) after an event on the
++                      other subchannel, which finds this timer at 187 or 219
++                      with bit 3 set, each on both subchannels
 +lane_pair_near_at/    long-symbol peaks 60 samples apart (event), and 59
 +over                  apart (no event)
 +lane_pair_far_at/     long-symbol peaks 68 samples apart (event), and 69
