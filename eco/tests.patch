@@ -692,73 +692,69 @@ diff -ruN -x __pycache__ -x .pytest_cache -x cases a/tb/lane_testbench.rst b/tb/
  +pattern=NAME      spread, burst, dense or random (the case's own)
  +midreset=1        the mid-instant reset of section 2.3, in every case
  +unarmed=1         ``cfg_stf_min_len`` = 255 in every case, with no event
-@@ -183,43 +186,49 @@
- ~~~~~~~~
- 
+@@ -185,42 +188,47 @@
  The design's run list holds the following runs, each with ``+cases=`` and
--the listed cases. All of them together take about 3.6 s of processor time
--with Verilator (3.40 s measured for runs 1 to 11 and 0.17 s for run 12),
--far below the 40 s budget of the sign-off checks.
-+the listed cases. All of them together take about 6.6 s of processor time
-+with Verilator, measured with four runs at a time, far below the 40 s
-+budget of the sign-off checks. The figure of run 2 includes the 0.17 s
-+that ``lane_arm_cross`` takes alone.
+ the listed cases. The words, events and wall times are those of the
+ bench item of ``signoff run --only lock,design,bench,coverage,mutants``
+-in CI at commit 877b55e. All runs together took 4.7 s, far below the
+-40 s budget of the sign-off checks.
++on the release 1.2 configuration at commit f9d8554. All runs together
++took 5.2 s, far below the 40 s budget of the sign-off checks.
  
- ===  =========================================  ==================  =====  ======  =====
- Run  Cases                                      Options             Words  Events  CPU s
- ===  =========================================  ==================  =====  ======  =====
--1    lane_basic, lane_burst, lane_dense,        own patterns        21254  30      0.53
-+1    lane_basic, lane_burst, lane_dense,        own patterns        30734  38      1.25
+ ===  =========================================  ==================  =====  ======  ======
+ Run  Cases                                      Options             Words  Events  Wall s
+ ===  =========================================  ==================  =====  ======  ======
+-1    lane_basic, lane_burst, lane_dense,        own patterns        21254  30      0.63
++1    lane_basic, lane_burst, lane_dense,        own patterns        30478  34      0.94
       lane_cfo, lane_reset, lane_stf_only,
 -     lane_gi_peak, basic_lane0, basic_lane3
--2    lane_ltf_only, lane_early_ltf,             own patterns        20098  17      0.52
+-2    lane_ltf_only, lane_early_ltf,             own patterns        20098  17      0.54
 +     lane_gi_peak, basic_lane0, basic_lane3,
 +     lane_pair_near_at, lane_pair_near_over,
 +     lane_pair_far_at, lane_pair_far_over
-+2    lane_ltf_only, lane_early_ltf,             own patterns        28698  25      0.86
++2    lane_ltf_only, lane_early_ltf,             own patterns        28698  25      1.02
       lane_stale_sums, lane_one_chain,
       lane_disabled, lane_arm_timer,
 +     lane_arm_bound, lane_arm_cross,
       lane_stf_len_at, lane_stf_len_over
--3    lane_stf_ratio_at, lane_stf_ratio_over,    burst               7188   3       0.18
-+3    lane_stf_ratio_at, lane_stf_ratio_over,    burst               7188   3       0.35
+-3    lane_stf_ratio_at, lane_stf_ratio_over,    burst               7188   3       0.19
++3    lane_stf_ratio_at, lane_stf_ratio_over,    burst               7188   3       0.20
       lane_stf_energy_at, lane_stf_energy_over,
       lane_ltf_thresh_at, lane_ltf_thresh_over
--4    lane_basic                                 random, midreset,   3876   6       0.13
-+4    lane_basic                                 random, midreset,   3876   6       0.20
+-4    lane_basic                                 random, midreset,   3876   6       0.22
++4    lane_basic                                 random, midreset,   3876   6       0.17
                                                  seed 1
--5    lane_reset                                 random, midreset,   4278   0       0.13
-+5    lane_reset                                 random, midreset,   4278   0       0.20
+-5    lane_reset                                 random, midreset,   4278   0       0.15
++5    lane_reset                                 random, midreset,   4278   0       0.14
                                                  unarmed, seed 2
 -6    lane_stf_only                              dense, midreset,    3877   0       0.07
-+6    lane_stf_only                              dense, midreset,    3877   0       0.12
++6    lane_stf_only                              dense, midreset,    3877   0       0.09
                                                  unarmed, seed 3
--7    lane_ltf_only, lane_stf_len_at,            random, seed 4      9148   5       0.29
-+7    lane_ltf_only, lane_stf_len_at,            random, seed 4      9148   5       0.54
+-7    lane_ltf_only, lane_stf_len_at,            random, seed 4      9148   5       0.30
++7    lane_ltf_only, lane_stf_len_at,            random, seed 4      9148   5       0.32
       lane_stf_len_over, lane_stf_ratio_at,
       lane_stf_ratio_over, lane_ltf_thresh_at
--8    lane_ltf_only, lane_arm_timer,             dense               13638  9       0.28
-+8    lane_ltf_only, lane_arm_timer,             dense               13638  9       0.33
+-8    lane_ltf_only, lane_arm_timer,             dense               13638  9       0.24
++8    lane_ltf_only, lane_arm_timer,             dense               13638  7       0.31
       lane_stale_sums, lane_early_ltf,
       lane_stf_energy_at, lane_stf_energy_over
--9    lane_ltf_only, lane_stale_sums,            random, midreset,   22150  19      0.71
-+9    lane_ltf_only, lane_stale_sums,            random, midreset,   22150  19      0.82
+-9    lane_ltf_only, lane_stale_sums,            random, midreset,   22150  19      0.97
++9    lane_ltf_only, lane_stale_sums,            random, midreset,   22150  17      0.77
       lane_arm_timer, lane_early_ltf,            seed 5
       lane_one_chain
--10   lane_cfo, lane_ltf_only, lane_stale_sums   random, midreset,   14409  0       0.46
-+10   lane_cfo, lane_ltf_only, lane_stale_sums   random, midreset,   14409  0       0.82
+-10   lane_cfo, lane_ltf_only, lane_stale_sums   random, midreset,   14409  0       0.88
++10   lane_cfo, lane_ltf_only, lane_stale_sums   random, midreset,   14409  0       0.49
                                                  unarmed, seed 6
--11   lane_ltf_thresh_weak_at,                   dense               6534   9       0.12
-+11   lane_ltf_thresh_weak_at,                   dense               6534   9       0.20
+ 11   lane_ltf_thresh_weak_at,                   dense               6534   9       0.21
       lane_ltf_thresh_weak_over, lane_one_chain
--12   full_range_lane3                           random, seed 7      3938   8       0.17
-+12   full_range_lane3, lane_pair_near_at,       random, seed 7      15842  18      0.86
+-12   full_range_lane3                           random, seed 7      3762   8       0.32
++12   full_range_lane3, lane_pair_near_at,       random, seed 7      17386  16      0.55
 +     lane_pair_near_over, lane_pair_far_at,
 +     lane_pair_far_over, lane_arm_bound
- ===  =========================================  ==================  =====  ======  =====
+ ===  =========================================  ==================  =====  ======  ======
  
  The words and events of a run with ``+midreset=1`` include those of the
-@@ -266,7 +275,20 @@
+@@ -267,7 +275,20 @@
  lane_disabled         ``cfg_enable`` = 0, words but no event
  lane_arm_timer        L-LTFs without L-STF decided with the arm timer at 4
                        (8 completions after an event on the other
