@@ -86,7 +86,9 @@ The lane's survivors are mutant 24 (a bit of the L-STF correlation's
 reset write, release 1.1's known survivor) and mutant 16: the arm timer
 cleared to 1 instead of 0 after an event. With the event window at 150
 to 199, a timer of 1 decrements to 0 at the next completion and raises
-no event, so that mutant changes no output by reasoning. The top's
+no event, so that mutant changes no output by reasoning. That reasoning
+was wrong, and the case that catches the mutant is described in the
+record of run s6, section 2. The top's
 survivors are mutant 26 (an SRAM's chip enable stuck at 1, a change of
 its idle pins only), mutant 99 (the channel matcher's shape state) and
 DROPS bit 9, which needs 512 drops. The survivor prover did not finish:

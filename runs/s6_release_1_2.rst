@@ -77,10 +77,19 @@ Scan chains shifted                6 of 6                55 of 55
 =================================  ====================  ====================
 
 The lane's survivors are mutant 24 (a bit of the L-STF correlation's
-reset write, release 1.1's known survivor) and mutant 16 (the arm timer
-cleared to 1 instead of 0 after an event), which changes no output by
-reasoning, because with the event window at 150 to 199 a timer of 1
-decrements to 0 at the next completion and raises no event.
+reset write, release 1.1's known survivor) and mutant 16. Run s5 read
+mutant 16 as the arm timer cleared to 1 instead of 0 after an event, and
+took it to change no output. That reading was wrong. The mutated netlist
+inverts one bit of the write mask of ``arm_timer[decide_sub] <= 9'd0``,
+so an event on subchannel 1 clears bit 3 of subchannel 0's timer. A
+decision of subchannel 0 after such an event then moves by 8 timer steps
+and can cross an edge of the event window. The lane case
+``lane_arm_cross``, added after this run in ``eco/tests.patch``, places
+the second L-LTF peak of one subchannel at timer 155 and at 205 after the
+other subchannel's event, in both roles. With it the lane's function
+sign-off of release 1.2 (``signoff run --only
+lock,design,bench,coverage,mutants``) catches mutant 16 in run 2 and
+gives 29 of 30 and 20 of 20, with mutant 24 alone surviving.
 
 At the top, mutant 26 (an SRAM's chip enable stuck at 1) was set aside by
 the sign-off command's rule for changes of a RAM's idle pins and redrawn,
