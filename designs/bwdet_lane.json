@@ -28,8 +28,8 @@
     "seconds": 3,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+cases=lane_basic,lane_burst,lane_dense,lane_cfo,lane_reset,lane_stf_only,lane_gi_peak,basic_lane0,basic_lane3",
-      "+cases=lane_ltf_only,lane_early_ltf,lane_stale_sums,lane_one_chain,lane_disabled,lane_arm_timer,lane_stf_len_at,lane_stf_len_over",
+      "+cases=lane_basic,lane_burst,lane_dense,lane_cfo,lane_reset,lane_stf_only,lane_gi_peak,basic_lane0,basic_lane3,lane_pair_near_at,lane_pair_near_over,lane_pair_far_at,lane_pair_far_over",
+      "+cases=lane_ltf_only,lane_early_ltf,lane_stale_sums,lane_one_chain,lane_disabled,lane_arm_timer,lane_arm_bound,lane_arm_cross,lane_stf_len_at,lane_stf_len_over",
       "+cases=lane_stf_ratio_at,lane_stf_ratio_over,lane_stf_energy_at,lane_stf_energy_over,lane_ltf_thresh_at,lane_ltf_thresh_over +pattern=burst",
       "+cases=lane_basic +pattern=random +midreset=1 +seed=1",
       "+cases=lane_reset +pattern=random +midreset=1 +unarmed=1 +seed=2",
@@ -39,7 +39,7 @@
       "+cases=lane_ltf_only,lane_stale_sums,lane_arm_timer,lane_early_ltf,lane_one_chain +pattern=random +midreset=1 +seed=5",
       "+cases=lane_cfo,lane_ltf_only,lane_stale_sums +pattern=random +midreset=1 +unarmed=1 +seed=6",
       "+cases=lane_ltf_thresh_weak_at,lane_ltf_thresh_weak_over,lane_one_chain +pattern=dense",
-      "+cases=full_range_lane3 +pattern=random +seed=7"
+      "+cases=full_range_lane3,lane_pair_near_at,lane_pair_near_over,lane_pair_far_at,lane_pair_far_over,lane_arm_bound +pattern=random +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -85,7 +85,7 @@
       "+test=div_sync +seed=3",
       "+test=ahb +seed=4 +hclk_ns=4.003",
       "+test=reset_combo +seed=5",
-      "+test=puncture_320 +cases=puncture_320,lone_sweep,link_ratio_9_12_at,link_ratio_9_12_over,link_ratio_4_5_at,link_ratio_4_5_over,link_ratio_8_9_at,link_ratio_8_9_over,link_ratio_12_13_at,link_ratio_12_13_over +pattern=burst"
+      "+test=puncture_320 +cases=puncture_320,lone_sweep,four_antenna,link_ratio_9_12_at,link_ratio_9_12_over,link_ratio_4_5_at,link_ratio_4_5_over,link_ratio_8_9_at,link_ratio_8_9_over,link_ratio_12_13_at,link_ratio_12_13_over +pattern=burst"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,8 +8,8 @@ from functools import lru_cache
 
 import numpy as np
 
-from .lane import Lane, LaneConfig
-from .signals import CHAINS, STF_LENGTH, Ppdu, pack, render
+from .lane import ARM_EVENT, ARM_TIME, Lane, LaneConfig
+from .signals import CHAINS, STF_LENGTH, SYMBOL_LENGTH, Ppdu, pack, render
 from .top import (ACTION_BUS_RESET, ACTION_RADIO_RESET, ACTION_READ,
                   ACTION_WRITE, CLOSE_DELAY, ID_VALUE, REG_CTRL, REG_DROPS,
                   REG_ID, REG_LINK_CFG, REG_LTF_CFG, REG_SEARCHES,
@@ -873,8 +873,11 @@ def case_lane_arm_timer():
                 seed=10711, expect="none", label="L-STF alone on 12")
     case = lane_scene("lane_arm_timer", 6, [opening], "", noise_seed=1072,
                       instants=1460, lane_config=lane_settings())
+    # The timer is below the event window at the end of the arm time, so
+    # none of these L-LTFs may raise an event
     timed = timed_ltf(case, 0, 4, 10712,
                       "L-LTF without L-STF on 12, timer at 4")
+    timed = replace(timed, expect="none")
     other = Ppdu(timed.ltf_end - 8 - 319, (13,), cfo_hz=small_cfo(rng),
                  seed=10713, label="20 MHz on 13, L-LTF end 8 earlier")
     pair = Ppdu(after(timed), (12, 13), stf_only=True, cfo_hz=small_cfo(rng),
@@ -883,6 +886,7 @@ def case_lane_arm_timer():
 
     armed = timed_ltf(case, 0, 1, 10715,
                       "L-LTF without L-STF on 12, timer at 1")
+    armed = replace(armed, expect="none")
     expired = timed_ltf(case, 1, 1, 10716,
                         "L-LTF without L-STF on 13, timer run out")
     expired = replace(expired, start=expired.start + 1, expect="none")
@@ -893,7 +897,266 @@ def case_lane_arm_timer():
                         "arm time of 320 completions after an L-STF: decided "
                         "with the timer at 4 just after an event on the other "
                         "subchannel, at 1, and one completion after it ran "
-                        "out.")
+                        "out. The timer lies below the event window of 150 "
+                        "to 199 each time, so none raises an event.")
+    return case
+
+
+# ----------------------------------------------------------------------
+# Lane cases at the margins of the pairing window and the event bound
+# ----------------------------------------------------------------------
+
+@dataclass
+class SpacedLtfPpdu(Ppdu):
+    """PPDU whose long training symbols stand `spacings` samples apart.
+
+    A spacing above 64 sends the first samples of the symbol once more
+    after the earlier symbol. A spacing below 64 drops the last samples of
+    the earlier symbol, whose peak is then a partial match. The symbols in
+    `weak` have `weakened` samples negated, which lowers their peak by about
+    8 a chain. `paired` counts from 1 the symbol whose end the event marks."""
+    spacings: tuple = (64,)
+    weak: tuple = ()
+    weakened: int = 4
+    paired: int = 2
+
+    @property
+    def ltf_end(self):
+        return (self.start + STF_LENGTH + 95
+                + sum(self.spacings[:self.paired - 1]))
+
+    @property
+    def length(self):
+        return (STF_LENGTH + 96 + sum(self.spacings)
+                + SYMBOL_LENGTH * (1 + self.data_symbols))
+
+    def waveforms(self):
+        base = replace(self, spacings=(64,), weak=(), paired=2)
+        waves = Ppdu.waveforms(base)
+        guard = waves[:, :, STF_LENGTH:STF_LENGTH + 32]
+        symbol = waves[:, :, STF_LENGTH + 32:STF_LENGTH + 96]
+        pieces = [waves[:, :, :STF_LENGTH], guard]
+        for number in range(len(self.spacings) + 1):
+            sent = symbol.copy()
+            if number in self.weak:
+                sent[:, :, 24:24 + self.weakened] *= -1
+            spacing = (self.spacings[number] if number < len(self.spacings)
+                       else 64)
+            pieces.append(sent[:, :, :min(spacing, 64)])
+            pieces.append(symbol[:, :, :max(spacing - 64, 0)])
+        pieces.append(waves[:, :, STF_LENGTH + 160:])
+        return np.concatenate(pieces, axis=2)
+
+
+# Lane, spacing at the edge, spacing beyond it and seed number
+PAIR_SCENES = {"near": (2, 60, 59, 11), "far": (4, 68, 69, 12)}
+
+
+def case_lane_pair(kind, offset):
+    """Pairing window edge at D0 = 60 (near) or D1 = 68 (far)."""
+    lane, edge, beyond, number = PAIR_SCENES[kind]
+    spacing = beyond if offset else edge
+    rng = np.random.default_rng(1400 + number)
+    ppdus = []
+    start = FIRST_START
+    for sub in (2 * lane, 2 * lane + 1):
+        gains = np.exp(2j * np.pi * rng.random((1, 1, CHAINS)))
+        if kind == "near":
+            shape = {"spacings": (spacing, 60), "weak": (0,)}
+        else:
+            shape = {"spacings": (spacing, 68), "weak": (1,)}
+        ppdus.append(SpacedLtfPpdu(
+            start, (sub,), gains=gains, snr_db=30, cfo_hz=small_cfo(rng),
+            seed=14000 + 100 * number + sub, paired=2,
+            expect="none" if offset else "tag",
+            label=f"20 MHz on {sub}, long-symbol spacings {shape['spacings'][0]} "
+                  f"and {shape['spacings'][1]}", **shape))
+        start = after(ppdus[-1])
+    name = f"lane_pair_{kind}_{'at' if offset == 0 else 'over'}"
+    case = lane_scene(name, lane, ppdus, "", noise_seed=1400 + number + 50,
+                      lane_config=lane_settings())
+    if kind == "near":
+        case.description = (
+            f"Lane {lane} with three long symbols on each subchannel, the first "
+            f"weakened and {spacing} samples before the second, which is 60 "
+            "before the third. The event marks the "
+            + ("second symbol at distance 60." if offset == 0 else
+               "no symbol: 59 is outside the window, the second peak "
+               "replaces the first, and its pair with the third comes "
+               "after the arm timer's event window."))
+    else:
+        case.description = (
+            f"Lane {lane} with three long symbols on each subchannel, the second "
+            f"weakened and {spacing} samples after the first, and the third 68 "
+            "after the second. The event marks the "
+            + ("second symbol at distance 68." if offset == 0 else
+               "no symbol: the first peak goes stale at 69, the lower second "
+               "peak takes its place, and its pair with the third comes "
+               "after the arm timer's event window."))
+    raised = [instant - 4 for sub in (0, 1) for instant in event_instants(case, sub)]
+    if sorted(raised) != [ppdu.ltf_end for ppdu in ppdus if ppdu.expect == "tag"]:
+        raise RuntimeError(f"{name}: events at {sorted(raised)}, not at the "
+                           "marked long symbols")
+    return case
+
+
+def arm_timers(case, sub):
+    """Updated arm timer and peak flag of a subchannel at every instant."""
+    samples = top_stimulus(case)[:, case.lane, :]
+    lane = Lane(LaneConfig(**case.lane_config))
+    timers = []
+    for row in samples.tolist():
+        before = lane.subchannels[sub].arm
+        lane.instant(row)
+        trace = lane.trace[sub]
+        timers.append((ARM_TIME if trace.hit else max(before - 1, 0), trace.peak))
+    return timers
+
+
+@dataclass
+class SplitPpdu(Ppdu):
+    """PPDU whose L-STF reaches receive chains 0 and 1 alone, and whose L-LTF
+    and later fields reach chains 2 and 3 alone, `ltf_delay` samples later
+    than in a plain PPDU."""
+    ltf_delay: int = 0
+
+    @property
+    def ltf_end(self):
+        return super().ltf_end + self.ltf_delay
+
+    @property
+    def length(self):
+        return super().length + self.ltf_delay
+
+    def waveforms(self):
+        waves = Ppdu.waveforms(replace(self, ltf_delay=0))
+        result = np.zeros((len(self.occupied), CHAINS, self.length), complex)
+        result[:, :2, :STF_LENGTH] = waves[:, :2, :STF_LENGTH]
+        result[:, 2:, STF_LENGTH + self.ltf_delay:] = waves[:, 2:, STF_LENGTH:]
+        return result
+
+
+# The L-STF and the L-LTF take separate chains. An L-LTF on the chains of
+# the L-STF cuts its plateau short, and the second peak is then decided
+# near timer 180 wherever it is placed.
+def bound_ppdu(case, sub, start, timer, seed):
+    """PPDU whose second L-LTF peak is decided with the arm timer at `timer`."""
+    subchannel = 2 * case.lane + sub
+    ppdu = SplitPpdu(start, (subchannel,), gains=np.ones((1, 1, CHAINS)),
+                     snr_db=30, cfo_hz=3e3, seed=seed, data_symbols=0,
+                     expect="tag" if ARM_EVENT[0] <= timer <= ARM_EVENT[1] else "none",
+                     label=f"20 MHz on {subchannel}, L-STF on chains 0-1, "
+                           f"L-LTF on chains 2-3, timer at {timer}")
+    stf = TrimmedPpdu(start, (subchannel,), gains=ppdu.gains, snr_db=30,
+                      cfo_hz=3e3, seed=seed, stf_only=True, stf_chains=(0, 1))
+    hit = last_hit(replace(case, ppdus=case.ppdus + [stf]), sub)
+    return replace(ppdu, ltf_delay=hit + ARM_TIME - 4 - timer - ppdu.ltf_end)
+
+
+def case_lane_arm_bound():
+    lane = 7
+    case = Case("lane_arm_bound", "lane", 2200, [], "", lane=lane,
+                noise_seed=1472, lane_config=lane_settings())
+    planned = []
+    start = FIRST_START
+    for number, timers in enumerate(((199, 200), (200, 199), (150, 149), (149, 150))):
+        for sub, timer in enumerate(timers):
+            ppdu = bound_ppdu(case, sub, start, timer, 14710 + 10 * number + sub)
+            case.ppdus.append(ppdu)
+            planned.append((sub, ppdu.ltf_end, timer))
+        start = max(after(ppdu) for ppdu in case.ppdus)
+    if start + TAIL > case.instants:
+        raise RuntimeError("lane_arm_bound: the scene is too short")
+
+    for sub, ltf_end, timer in planned:
+        decided = arm_timers(case, sub)[ltf_end + 4]
+        if decided != (timer, True):
+            raise RuntimeError(f"lane_arm_bound: second peak at {ltf_end} "
+                               f"decided with {decided}, not timer {timer}")
+    raised = sorted((sub, instant - 4) for sub in (0, 1)
+                    for instant in event_instants(case, sub))
+    wanted = sorted((sub, ltf_end) for sub, ltf_end, timer in planned
+                    if ARM_EVENT[0] <= timer <= ARM_EVENT[1])
+    if raised != wanted:
+        raise RuntimeError(f"lane_arm_bound: events {raised}, not {wanted}")
+    case.description = (
+        f"Lane {lane} with PPDUs whose L-STF reaches chains 0 and 1 and whose "
+        "L-LTF reaches chains 2 and 3, placed so that the second L-LTF peak "
+        "is decided with the arm timer at 199 and 150 (event) and at 200 and "
+        "149 (no event), on each subchannel.")
+    return case
+
+
+# Rounds of lane_arm_cross: the subchannel decided at an edge of the event
+# window, its timer at the decision, and its timer when the other
+# subchannel raises its event. The timer there has bit 3 set, so a clear
+# that reached this bit would move the decision 8 completions across the
+# edge, from 155 to 147 or from 205 to 197.
+ARM_CROSS_ROUNDS = ((0, 155, 187), (0, 205, 219), (1, 155, 187), (1, 205, 219))
+ARM_CROSS_RAISED = 175
+
+
+def case_lane_arm_cross():
+    lane = 1
+    case = Case("lane_arm_cross", "lane", 2100, [], "", lane=lane,
+                noise_seed=1482, lane_config=lane_settings())
+    planned = []
+    start = FIRST_START
+    for number, (edge, timer, crossing) in enumerate(ARM_CROSS_ROUNDS):
+        other = 1 - edge
+        seed = 14810 + 10 * number
+        decided = bound_ppdu(case, edge, start + crossing - ARM_CROSS_RAISED,
+                             timer, seed + edge)
+        # Subchannel 1 completes after subchannel 0 within an instant, so an
+        # event of subchannel 0 finds the timer of subchannel 1 from the
+        # instant before.
+        event = decided.ltf_end + 4 + timer - crossing + edge
+
+        # Other subchannel's event moved onto that instant
+        probe = bound_ppdu(case, other, start, ARM_CROSS_RAISED, seed + other)
+        fired = probe.ltf_end + 4 + ARM_CROSS_RAISED - event
+        raiser = bound_ppdu(case, other, start, fired, seed + other)
+        case.ppdus += [raiser, decided]
+        planned.append((edge, decided.ltf_end, timer, crossing,
+                        raiser.ltf_end, fired))
+        start = max(after(ppdu) for ppdu in case.ppdus)
+    if start + TAIL > case.instants:
+        raise RuntimeError("lane_arm_cross: the scene is too short")
+
+    # Timers, order and events
+    timers = [arm_timers(case, sub) for sub in (0, 1)]
+    raised = sorted((sub, instant - 4) for sub in (0, 1)
+                    for instant in event_instants(case, sub))
+    for edge, ltf_end, timer, crossing, other_end, fired in planned:
+        decision, event = ltf_end + 4, other_end + 4
+        if timers[edge][decision] != (timer, True):
+            raise RuntimeError(f"lane_arm_cross: second peak at {ltf_end} "
+                               f"decided with {timers[edge][decision]}, not "
+                               f"timer {timer}")
+        if timers[1 - edge][event] != (fired, True):
+            raise RuntimeError(f"lane_arm_cross: second peak at {other_end} "
+                               f"decided with {timers[1 - edge][event]}, not "
+                               f"timer {fired}")
+        hit = max(instant for instant in range(decision)
+                  if timers[edge][instant][0] == ARM_TIME)
+        held = timers[edge][event - edge][0]
+        if ((1 - edge, other_end) not in raised or not hit < event < decision
+                or held != crossing or not held & 8):
+            raise RuntimeError(f"lane_arm_cross: event at {other_end} on "
+                               f"subchannel {1 - edge} finds timer {held}, not "
+                               f"{crossing} with bit 3 set between the hit at "
+                               f"{hit} and the decision at {decision}")
+    wanted = sorted([(1 - edge, other_end) for edge, *_, other_end, _ in planned]
+                    + [(edge, ltf_end) for edge, ltf_end, timer, *_ in planned
+                       if ARM_EVENT[0] <= timer <= ARM_EVENT[1]])
+    if raised != wanted:
+        raise RuntimeError(f"lane_arm_cross: events {raised}, not {wanted}")
+    case.description = (
+        f"Lane {lane} with the PPDUs of lane_arm_bound. In each round one "
+        "subchannel raises an event while the arm timer of the other holds "
+        "187 or 219, with bit 3 set, and the second L-LTF peak of the other "
+        "is then decided with the timer at 155 (event) or 205 (no event). "
+        "Each subchannel takes both roles.")
     return case
 
 
@@ -1284,6 +1547,26 @@ def case_lone_sweep():
     return top_scene("lone_sweep", ppdus,
                      "One lone 20 MHz PPDU on each subchannel, with L-LTF "
                      "ends 60 instants apart.", noise_seed=1172)
+
+
+# Lone 20 MHz PPDUs from four antennas with the legacy cyclic shifts, in
+# two rounds over the subchannels, each found by a search of its own
+FOUR_ANTENNA_ROUNDS = 2
+
+
+def case_four_antenna():
+    rng = np.random.default_rng(1301)
+    order = [int(sub) for _ in range(FOUR_ANTENNA_ROUNDS)
+             for sub in rng.permutation(16)]
+    ppdus = [Ppdu(FIRST_START + 72 * index, (sub,), antennas=4,
+                  cfo_hz=small_cfo(rng), seed=13010 + index,
+                  label=f"20 MHz on {sub}, four antennas ({index + 1})")
+             for index, sub in enumerate(order)]
+    return top_scene("four_antenna", ppdus,
+                     f"{len(ppdus)} lone 20 MHz PPDUs sent from four antennas "
+                     "with the legacy cyclic shifts, two on each subchannel, "
+                     "with L-LTF ends 72 instants apart, at the reset values.",
+                     noise_seed=1302)
 
 
 FULL_RANGE_KEPT = 100

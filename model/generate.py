@@ -67,6 +67,7 @@ def build_cases(reset_config):
            (lambda offset=offset, sub=sub: scenes.case_stf_edge(offset, sub))
            for sub in (0, 6) for offset in (0, 1)},
         "lone_sweep":                scenes.case_lone_sweep,
+        "four_antenna":              scenes.case_four_antenna,
         "hold_edge":                 scenes.case_hold_edge,
         "full_range":                scenes.case_full_range,
         "cfo_chain":                 scenes.case_cfo_chain,
@@ -128,6 +129,11 @@ def build_cases(reset_config):
         "lane_one_chain":            scenes.case_lane_one_chain,
         "lane_disabled":             scenes.case_lane_disabled,
         "lane_arm_timer":            scenes.case_lane_arm_timer,
+        "lane_arm_bound":            scenes.case_lane_arm_bound,
+        "lane_arm_cross":            scenes.case_lane_arm_cross,
+        **{f"lane_pair_{kind}_{'at' if offset == 0 else 'over'}":
+           (lambda offset=offset, kind=kind: scenes.case_lane_pair(kind, offset))
+           for kind in scenes.PAIR_SCENES for offset in (0, 1)},
     }
     return factories
 
@@ -319,6 +325,12 @@ def ppdu_record(ppdu):
     if isinstance(ppdu, scenes.TrimmedPpdu):
         record["stf_kept"] = ppdu.stf_kept
         record["stf_chains"] = list(ppdu.stf_chains)
+    if isinstance(ppdu, scenes.SpacedLtfPpdu):
+        record["ltf_spacings"] = list(ppdu.spacings)
+        record["weak_symbols"] = list(ppdu.weak)
+        record["paired_symbol"] = ppdu.paired
+    if isinstance(ppdu, scenes.SplitPpdu):
+        record["ltf_delay"] = ppdu.ltf_delay
     return record
 
 
@@ -524,6 +536,14 @@ scenes of the same names on the top, and ``reset_early_320`` does the same
 for all lanes at once. ``lone_sweep`` sends a lone 20 MHz PPDU on every
 subchannel in turn.
 
+``four_antenna`` sends 32 lone 20 MHz PPDUs from four antennas with the
+legacy cyclic shifts, two rounds over the subchannels in a random order, at
+20 dB SNR and with the reset values. Their L-LTF ends are 72 instants
+apart. At a spacing near 64 the first long-symbol peak of one PPDU falls
+beside the second peak of the PPDU before it, and a search links the two
+subchannels. Each PPDU is found by a search of its own, and the tags are
+those of the model, which misses one PPDU whose L-STF never arms.
+
 ``reset_plateau_3`` resets the radio 100 instants into an L-STF on lane 3
 instead, in a scene without noise whose PPDU is silent for 8 samples from
 the reset, and with ``stf_energy_min`` at 0. ``gain_decay`` sends a 20 dB
@@ -608,6 +628,39 @@ the ``_over`` case takes one more and loses it. A PPDU can keep only the
 end of its L-STF, or none of it. The ``lane_arm_timer`` case places its
 L-LTFs from the last L-STF hit that the model finds, so that each is
 decided at a given value of the arm timer.
+
+The ``lane_pair_near`` and ``lane_pair_far`` pairs move the long training
+symbols of a PPDU apart. A spacing above 64 repeats the first samples of
+the symbol before the next one, and a spacing below 64 drops the last
+samples of the symbol before it, whose peak is then a partial match. Each
+PPDU has three long symbols, and four samples of one of them are negated
+to lower its peak. In ``lane_pair_near`` the first symbol is the weak one
+and stands 60 (``_at``) or 59 (``_over``) samples before the second, which
+is 60 before the third. The ``_at`` event marks the second symbol, and the
+``_over`` case raises none. In ``lane_pair_far`` the second symbol is the
+weak one and stands 68 or 69 samples after the first, and the third 68
+after the second. The ``_at`` event marks the second symbol, and the
+``_over`` case raises none. Any pair with the third symbol is decided after
+the arm timer's event window, so the stale rule at 69 changes no output of
+these scenes. The generator checks with the model that every event marks
+the intended symbol.
+
+``lane_arm_bound`` sends PPDUs whose L-STF reaches chains 0 and 1 and
+whose L-LTF reaches chains 2 and 3, so that the L-LTF does not cut the
+plateau short. It places each L-LTF from the last L-STF hit so that its
+second peak is decided with the arm timer at 199, 200, 150 or 149, once of
+each on each subchannel, and checks the timer and the events with the
+model.
+
+``lane_arm_cross`` sends the same PPDUs on lane 1 in four rounds. In each
+round one subchannel raises an event while the arm timer of the other
+holds 187 or 219, whose bit 3 is set, and the second peak of the other is
+decided later with the timer at 155 (event) or 205 (no event). A clear that
+reached bit 3 of the wrong timer would move these decisions to 147 and
+197, across the edges of the event window. Each subchannel takes both
+roles. The generator checks with the model the timer at every decision,
+that the other subchannel's event lies between the last L-STF hit and the
+decision and finds the timer with bit 3 set, and the events.
 
 Around a lane reset ``words.hex`` lists every word of the instants before
 the reset, so the testbench must let the lane deliver the words of the last

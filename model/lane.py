@@ -17,7 +17,8 @@ LTF_SIGN_Q = 0x3084FC1E0F81BDE6
 MASK64         = (1 << 64) - 1
 SECTION_MASKS  = tuple(0xFFFF << (16 * section) for section in range(4))
 ARM_TIME       = 320
-PAIR_SPACINGS  = (63, 64, 65)
+ARM_EVENT      = (150, 199)
+PAIR_SPACINGS  = tuple(range(60, 69))
 EVENT_MIN_K    = 200
 STREAMS        = 8
 CHAINS         = 4
@@ -63,7 +64,7 @@ class LaneConfig:
     stf_ratio:      int = 6
     stf_min_len:    int = 48
     stf_energy_min: int = 4
-    ltf_thresh:     int = 128
+    ltf_thresh:     int = 112
 
 
 # ----------------------------------------------------------------------
@@ -239,13 +240,14 @@ class Lane:
                     and all(value > older for older in state.peaks[5:9])
                     and all(value >= newer for newer in state.peaks[0:4]))
             spacing = (candidate - state.pair_index) & 0xFF
-            if state.pair_valid and spacing > 65:
+            if state.pair_valid and spacing > PAIR_SPACINGS[-1]:
                 state.pair_valid = False
             if peak:
                 larger = max(value, state.pair_value)
                 smaller = min(value, state.pair_value)
                 if (state.pair_valid and spacing in PAIR_SPACINGS
                         and 4 * smaller >= 3 * larger and armed
+                        and ARM_EVENT[0] <= state.arm <= ARM_EVENT[1]
                         and count >= EVENT_MIN_K and config.enable):
                     event = (sub, candidate)
                     state.pair_valid = False

@@ -5,6 +5,7 @@
 
 import itertools
 
+import numpy as np
 import pytest
 
 from . import cases as scenes
@@ -172,6 +173,47 @@ def test_lane_discards_until_stream_zero():
     assert lane.streams[4].gain == 0
 
 
+def pairing_event(spacing, timer, value=150):
+    """Event of a lane whose stored peak lies spacing before a new peak."""
+    lane = Lane()
+    lane.index = 100
+    state = lane.subchannels[0]
+    state.peaks = [100, 100, 100, value, 100, 100, 100, 100, 100]
+    state.msum = 100
+    state.pair_valid = True
+    state.pair_index = (lane.index - 4 - spacing) & 0xFF
+    state.pair_value = value
+    state.arm = timer + 1
+    return lane._complete(0, 250)[1]
+
+
+@pytest.mark.parametrize("spacing, raised", [
+    (59, False), (60, True), (64, True), (68, True), (69, False),
+])
+def test_pair_distance_window(spacing, raised):
+    assert (pairing_event(spacing, 150) is not None) == raised
+
+
+@pytest.mark.parametrize("timer, raised", [
+    (0, False), (149, False), (150, True), (199, True), (200, False), (319, False),
+])
+def test_event_needs_timer_from_150_to_199(timer, raised):
+    assert (pairing_event(64, timer) is not None) == raised
+
+
+def test_four_antenna_ppdu_at_reset_values():
+    from .signals import pack, render
+    # Release 1.1 misses this PPDU: one long symbol peaks below 128
+    ppdu = Ppdu(210, (0,), antennas=4, seed=7014)
+    samples = pack(render([ppdu], 620, seed=8014))[:, 0, :].tolist()
+    lane = Lane()
+    events = []
+    for row in samples:
+        events += lane.instant(row)[1]
+    assert [sub for sub, _ in events] == [0]
+    assert ((ppdu.ltf_end - events[0][1]) & 0xFF) <= 4
+
+
 # ----------------------------------------------------------------------
 # Ground-truth check, with a deliberately wrong expectation
 # ----------------------------------------------------------------------
@@ -244,3 +286,39 @@ def test_ltf_window_offsets_share_one_peak():
     assert covered == len(frozenset().union(*(scenes.ltf_window_pattern(hz)[1]
                                               for hz in offsets)))
     assert covered > 400
+
+
+@pytest.mark.parametrize("spacings", [(59, 60), (60, 60), (68, 68), (69, 68)])
+def test_spaced_long_symbols_keep_their_length(spacings):
+    ppdu = scenes.SpacedLtfPpdu(210, (0,), spacings=spacings, weak=(1,), paired=3)
+    assert ppdu.waveforms().shape[2] == ppdu.length
+    assert ppdu.ltf_end == 210 + 160 + 95 + sum(spacings)
+
+
+def test_spaced_long_symbols_peak_where_placed():
+    # Without noise a full long symbol meets the reference exactly
+    ppdu = scenes.SpacedLtfPpdu(0, (0,), gains=np.ones((1, 1, 4)),
+                                spacings=(69, 68), weak=(1,))
+    wave = ppdu.waveforms()[0, 0]
+    signs_i, signs_q = wave.real < 0, wave.imag < 0
+    ends = [160 + 95, 160 + 95 + 69, 160 + 95 + 69 + 68]
+    peaks = [matched_filter(scenes.sign_words(signs_i, end),
+                            scenes.sign_words(signs_q, end)) for end in ends]
+    assert peaks[0] == peaks[2] == 64 and peaks[1] < 64
+
+
+def test_split_ppdu_moves_the_ltf_to_chains_2_and_3():
+    ppdu = scenes.SplitPpdu(0, (0,), gains=np.ones((1, 1, 4)), ltf_delay=-12)
+    wave = ppdu.waveforms()[0]
+    assert wave.shape[1] == ppdu.length == 160 + 160 + 2 * 80 - 12
+    assert not wave[:2, 160:].any() and not wave[2:, :148].any()
+    assert ppdu.ltf_end == 160 + 160 - 12 - 1
+
+
+@pytest.mark.parametrize("edge, timer, crossing", scenes.ARM_CROSS_ROUNDS)
+def test_arm_cross_rounds_move_across_the_event_window(edge, timer, crossing):
+    # Clearing bit 3 at the other subchannel's event lowers the decision by 8
+    low, high = scenes.ARM_EVENT
+    assert crossing & 8 and timer < crossing < scenes.ARM_TIME
+    assert (low <= timer <= high) != (low <= timer - 8 <= high)
+    assert (1 - edge, timer, crossing) in scenes.ARM_CROSS_ROUNDS

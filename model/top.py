@@ -51,7 +51,7 @@ class Config:
     stf_ratio:      int = 6
     stf_min_len:    int = 48
     stf_energy_min: int = 4
-    ltf_thresh:     int = 128
+    ltf_thresh:     int = 112
     link_ratio:     int = 11
     cfo_tol:        int = 2
     mf_floor:       int = 48

@@ -191,6 +191,7 @@ module bwdet_lane_tb;
   string        case_names [$];
   string        case_name;
   string        case_dir;
+  string        cases_root   = "tests/cases";
   string        pattern_name = "";
   logic [31:0]  meta_mem     [16];
   logic [191:0] west_mem     [MAX_INSTANTS];
@@ -239,6 +240,7 @@ module bwdet_lane_tb;
         start = position + 1;
       end
 
+    void'($value$plusargs("cases_root=%s", cases_root));
     void'($value$plusargs("pattern=%s", pattern_name));
     void'($value$plusargs("inject_error=%d", inject));
     if ($value$plusargs("midreset=%d", value))
@@ -256,7 +258,7 @@ module bwdet_lane_tb;
     bit    found;
 
     case_name = name;
-    case_dir  = {"tests/cases/lane/", case_name};
+    case_dir  = {cases_root, "/lane/", case_name};
     expected_words[0].delete();
     expected_words[1].delete();
     word_pointer  = '{0, 0};

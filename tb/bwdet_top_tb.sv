@@ -41,7 +41,7 @@ module bwdet_top_tb;
   localparam logic [11:0] ADDR_TAGS         = 12'h028;
 
   // CTRL, STF_CFG, LTF_CFG, LINK_CFG, TRACK_CFG
-  localparam logic [31:0] CFG_RESET  [5] = '{32'h0000_0001, 32'h0004_3006, 32'h0000_0080,
+  localparam logic [31:0] CFG_RESET  [5] = '{32'h0000_0001, 32'h0004_3006, 32'h0000_0070,
                                              32'h0030_020B, 32'h0000_0410};
   localparam logic [31:0] CFG_MASK   [5] = '{32'h0000_0001, 32'h00FF_FF0F, 32'h0000_03FF,
                                              32'h00FF_0F1F, 32'h0000_3F7F};
@@ -134,6 +134,7 @@ module bwdet_top_tb;
   string        test_name;
   string        case_name;
   string        case_dir;
+  string        cases_root = "tests/cases";
   string        pattern_name;
   string        case_names [$];
   int           seed = 0;
@@ -234,6 +235,8 @@ module bwdet_top_tb;
   int           last_search_checks = 0;
   int           status_checks = 0;
 
+  int           four_antenna_tags = -1;
+
   int           errors = 0;
 
   // ====================================================================
@@ -292,6 +295,7 @@ module bwdet_top_tb;
     if (test_name == "ahb" || test_name == "div_sync" || test_name == "reset_combo")
       case_name = "basic";
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases_root=%s", cases_root));
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("inject_error=%d", inject))
@@ -341,7 +345,7 @@ module bwdet_top_tb;
 
   task automatic load_case(string name);
     case_name = name;
-    case_dir = {"tests/cases/top/", case_name};
+    case_dir = {cases_root, "/top/", case_name};
     foreach (meta_mem[i])
       meta_mem[i] = '0;
     if (!file_exists({case_dir, "/meta.hex"}) || !file_exists({case_dir, "/west.hex"})
@@ -1412,6 +1416,8 @@ module bwdet_top_tb;
     $display("FIGURE passthrough_qtr_cycles %0d", measured);
     $display("FIGURE search_cycles %0d", search_cycles_max);
     $display("FIGURE tag_latency_ns %0.1f", latency_max);
+    if (four_antenna_tags >= 0)
+      $display("FIGURE four_antenna_detected %0d", four_antenna_tags);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1499,6 +1505,8 @@ module bwdet_top_tb;
         case_reset();
       end
       run_case(number == 0 ? 24 : 12);
+      if (case_name == "four_antenna")
+        four_antenna_tags = tag_index;
       wait (actions_done);
       if (number < case_names.size() - 1)
         final_checks();
@@ -1571,7 +1579,7 @@ module bwdet_top_tb;
     bus_reset_hold(8);
     bus_read_phase(ADDR_LTF_CFG, id);
     bus_flush();
-    if (read_log[id & 255] !== 32'h0000_0080)
+    if (read_log[id & 255] !== CFG_RESET[2])
       fail($sformatf("LTF_CFG read in the first cycle after hresetn returned %08h",
                      read_log[id & 255]));
     bus_release();

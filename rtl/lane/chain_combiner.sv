@@ -225,11 +225,11 @@ module chain_combiner
     decide_now    <= sum_index;
     decide_value  <= value;
     decide_peak   <= peak_found;
-    decide_stale  <= sum_test && (distance > 8'd65);
-    decide_reach  <= (distance >= 8'd63) && (distance <= 8'd65);
+    decide_stale  <= sum_test && (distance > PAIR_FARTHEST);
+    decide_reach  <= (distance >= PAIR_NEAREST) && (distance <= PAIR_FARTHEST);
     decide_ratio  <= {value_low, 2'b00} >= 10'(value_high) + {1'b0, value_high, 1'b0};
     decide_higher <= !value_lower;
-    decide_armed  <= timer_next != 9'd0;
+    decide_armed  <= (timer_next >= ARM_EVENT_FIRST) && (timer_next <= ARM_EVENT_LAST);
     decide_aged   <= sum_aged;
   end
 

@@ -38,7 +38,7 @@ module config_transfer (
   localparam logic [3:0] STF_RATIO_RESET      = 4'd6;
   localparam logic [7:0] STF_MIN_LEN_RESET    = 8'd48;
   localparam logic [7:0] STF_ENERGY_MIN_RESET = 8'd4;
-  localparam logic [9:0] LTF_THRESH_RESET     = 10'd128;
+  localparam logic [9:0] LTF_THRESH_RESET     = 10'd112;
   localparam logic [4:0] LINK_RATIO_RESET     = 5'd11;
   localparam logic [3:0] CFO_TOL_RESET        = 4'd2;
   localparam logic [7:0] MF_FLOOR_RESET       = 8'd48;
