@@ -14,8 +14,8 @@ LANE := bwdet_lane
 TOP  := bwdet_top
 
 # Folders of the routed levels whose timing, views, GDS and own checks
-# are made. ECO=1 selects the functional ECO of release 1.2 on top of the
-# release 1.1 databases, which stay in build/LEVEL.
+# are made. ECO=1 selects the functional ECO of eco/ on top of the
+# release databases, which stay in build/LEVEL.
 ifeq ($(ECO),1)
 LANE_DIR := build/eco/$(LANE)
 TOP_DIR  := build/eco/$(TOP)
@@ -378,8 +378,8 @@ signoff:
 	THREADS=$(THREADS) SIGNOFF_FLAGS="$(strip $(SIGNOFF_FLAGS))" KEEP_GOING=$(KEEP_GOING) ECO=$(ECO) \
 	    bash scripts/signoff_all.sh
 
-# Release 1.2: release 1.1 rebuilt, the ECO applied, and both levels signed
-# off on the ECO's configurations
+# The release rebuilt, the ECO of eco/ applied, and both levels signed off
+# on the ECO's configurations
 signoff-eco:
 	$(MAKE) --no-print-directory signoff ECO=1
 

@@ -1,17 +1,18 @@
 # ======================================================================
 # eco.mk
-# Functional ECO of release 1.2 on the routed databases
+# Functional ECO on the routed databases
 # ======================================================================
 
 # The release's RTL, constraints and flow stay as they are and rebuild
-# the release 1.1 databases in build/LEVEL. The patches in eco/ are
-# applied to a copy in build/eco/src, which is synthesized for the patch
-# and for the proofs, and each level's ECO starts from its routed release
-# database. With ECO=1 the level folders are build/eco/LEVEL, whose
-# 10_route.odb comes from the rules below.
+# the release databases in build/LEVEL. The patches in eco/ are applied
+# in name order to a copy in build/eco/src, which is synthesized for the
+# patch and for the proofs, and each level's ECO starts from its routed
+# release database. With ECO=1 the level folders are build/eco/LEVEL,
+# whose 10_route.odb comes from the rules below. With no patch in eco/
+# the copy equals the release and the patch is empty.
 
 ECO_SRC     := build/eco/src
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tests.patch
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED  := $(shell find rtl model tb tests designs -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
 # Cell views that the patch reads for pin directions and functions

@@ -27,7 +27,7 @@ def prefixed(path, prefix):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("destination")
-    parser.add_argument("patches", nargs="+")
+    parser.add_argument("patches", nargs="*")
     arguments = parser.parse_args()
 
     destination = Path(arguments.destination)

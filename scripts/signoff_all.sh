@@ -5,9 +5,9 @@
 # ----------------------------------------------------------------------
 # Stops at the first failing step unless KEEP_GOING=1, and then fails at
 # the end. SIGNOFF_FLAGS passes --release or --record to both runs.
-# ECO=1 signs off release 1.2: the release 1.1 databases are rebuilt, the
-# functional ECO is applied to them, and the sign-off and own scripts run
-# on the ECO's configurations and layouts.
+# ECO=1 signs off the functional ECO of eco/: the release databases are
+# rebuilt, the ECO is applied to them, and the sign-off and own scripts
+# run on the ECO's configurations and layouts.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

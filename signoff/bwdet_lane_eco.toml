@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # bwdet_lane_eco.toml
-# Sign-off of the lane's functional ECO (release 1.2)
+# Sign-off of the lane's functional ECO
 # ----------------------------------------------------------------------
 
 include = "signoff/bwdet_lane.limits.toml"
@@ -24,11 +24,11 @@ gds   = "build/eco/bwdet_lane/final/bwdet_lane.gds"
 # Frozen release
 # ----------------------------------------------------------------------
 # The ECO changes logic inside the lane only, so the lane keeps every
-# port, pin, pin order, outline and clock tree of release 1.1.
+# port, pin, pin order, outline and clock tree of the release.
 [frozen]
 start  = "build/bwdet_lane/10_route.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the top and the chip place release 1.1's abstract of the lane, and the ECO adds no register"
+reason = "the top and the chip place the release's abstract of the lane, and an ECO adds no register"
 
 # Size of the patch on the routed database
 [[goal]]

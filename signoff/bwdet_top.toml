@@ -18,6 +18,11 @@ synth = "build/bwdet_top/synth/bwdet_top.v"
 def   = "build/bwdet_top/10_route.def"
 gds   = "build/bwdet_top/final/bwdet_top.gds"
 
+# Detection of four-antenna PPDUs at the reset values, at least 95% of 32
+[[goal]]
+figure = "bench_four_antenna_detected"
+min    = 31
+
 # ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------

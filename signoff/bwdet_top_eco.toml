@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # bwdet_top_eco.toml
-# Sign-off of the top's functional ECO (release 1.2)
+# Sign-off of the top's functional ECO
 # ----------------------------------------------------------------------
 
 include = "signoff/bwdet_top.limits.toml"
@@ -23,13 +23,13 @@ gds   = "build/eco/bwdet_top/final/bwdet_top.gds"
 # ----------------------------------------------------------------------
 # Frozen release
 # ----------------------------------------------------------------------
-# The ECO changes the reset values of the top's configuration registers
-# and, inside the lanes, their pairing logic, so the top's netlist and
-# placement change. Ports, pins, pin order, outline and clock tree stay.
+# A functional ECO changes the top's netlist and placement, and through
+# the lanes' views their timing. Ports, pins, pin order, outline and clock
+# tree stay.
 [frozen]
 start  = "build/bwdet_top/10_route.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the chip places release 1.1's abstract of the top, and the ECO adds no register"
+reason = "the chip places the release's abstract of the top, and an ECO adds no register"
 
 # Detection of four-antenna PPDUs at the reset values, at least 95% of 32
 [[goal]]
