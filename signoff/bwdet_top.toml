@@ -18,6 +18,17 @@ synth = "build/bwdet_top/synth/bwdet_top.v"
 def   = "build/bwdet_top/10_route.def"
 gds   = "build/bwdet_top/final/bwdet_top.gds"
 
+# ----------------------------------------------------------------------
+# Interface of release 1.2
+# ----------------------------------------------------------------------
+# The chip's floorplan places release 1.2's abstract of the top. The start
+# holds that release's die, rows and pins only, cut from its routed DEF by
+# scripts/interface_start.py.
+[frozen]
+start  = "signoff/start/bwdet_top_release_1_2.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "a new base of the hard macro keeps the ports, pin shapes, pin order and outline that the chip already places"
+
 # Detection of four-antenna PPDUs at the reset values, at least 95% of 32
 [[goal]]
 figure = "bench_four_antenna_detected"
