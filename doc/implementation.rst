@@ -689,3 +689,111 @@ as routed. The sign-off configurations ``signoff/bwdet_lane_eco.toml`` and
 RTL and its synthesis, and a frozen table that keeps ports, pins, pin
 order, outline and clock tree of release 1.1. Run e2 of the run records
 gives the cells added, removed and moved and the nets routed again.
+
+11 Spare Sufficiency Check
+==========================
+
+``flow/spare_check.tcl`` reads a routed database and a functional patch
+in the form that ``flow/eco.tcl`` applies, and decides whether the unused
+spare cells near the patch can build every cell that it adds. Release
+1.2's patches are checked on the new base in this way, and the patches of
+a later metal-only ECO come in the same form.
+
+A spare is unused while each of its inputs sits on a spare tie-low net
+(``spare_NNN_low_K``) and its output drives nothing. A spare flop counts
+by its D pin alone, and its output may feed the scan chain, directly or
+through the hold buffers on the chain.
+
+11.1 Recipes
+------------
+
+Every added cell is mapped onto spare roles by a table of recipes in the
+script. A cell whose function a role has maps onto that role, and any
+other cell onto a small netlist of roles that computes its function (AND4
+as three ``and2``, a full adder as ``xor2``, ``xnor2``, ``ao21`` and
+``oai21``). A cell type may have several recipes. Inverters and buffers
+above x2 take the large role. A small inverter that is short in reach may
+take a large inverter, or a ``nand2`` or ``nor2`` with its inputs joined,
+and a small buffer may take a large buffer. A tie-high net of the patch
+takes an inverter whose input stays on the spare tie net. A cell type
+without a recipe fails the check.
+
+Before each check, every recipe is evaluated against the Liberty function
+of each LVT kit cell that it stands for, on all input values, and any
+difference stops the check. Flops (DFFHQN onto the spare scan flop) are
+compared by their pins, because Liberty gives their output as an
+internal state.
+
+The cells are served one at a time, each with the recipe that adds least
+to the shortfall and, among those, the one whose roles are least
+contended. A role left short weighs more in the next of up to 40 rounds,
+the best round is kept, and single cells then move to another recipe
+while that lowers the shortfall. The search is heuristic, so a FAIL can
+in rare cases hide a cover that it did not find.
+
+11.2 Anchors and Reach
+----------------------
+
+The pins of the existing design that the patch joins (its ``old`` pins
+and its ports) anchor the check. A register is found by its name without
+the mapping suffix after ``$`` (such as ``$_SDFFE_PP0P_``), which can
+change from one synthesis to the next, and a port by its name. Release
+1.2's patches were made against release 1.1's netlists, whose gates have
+no counterpart in a new synthesis, so they are read with
+``PATCH_NETLIST=earlier`` and their gates are counted as not found. A
+patch made against the database's own netlist is read with
+``PATCH_NETLIST=same``, which also finds gates by name. A check without
+any anchor fails.
+
+A spare is in reach when its cell centre lies within 30 um of an anchor
+pin. The spare placement keeps every register within 25 um of a module's
+point, and the cells of a lane module lie within 3.3 um of its centre as
+routed, so every register of the lane has a whole module in reach. In the
+routed top the legalizer spreads a module's cells by up to 10.6 um, so a
+register may reach only part of its nearest module.
+
+11.3 Verdict and Results
+------------------------
+
+The check passes when the unused spares in reach cover the demand of
+every role. A PASS means that enough cells of each role stand near the
+patch. It does not place or route the connections and does not time
+them, and it pools the spares of all anchors, so a cell may be counted
+near one anchor while its other pins lie far away. The report gives the
+added cells by type with their recipes, the anchors found and asked, and
+for each role the unused spares of the level, those in reach, the demand
+and the shortfall. The check exits with status 1 on FAIL and on any
+error, such as a missing file, a database without spares or a patch line
+outside the expected form.
+
+The following table lists the targets, whose reports are written to
+``build/spare_check/``.
+
+=======================  ======================================================
+Target                   Result
+=======================  ======================================================
+``lane-spare-check``     release 1.2's lane patch on the routed lane
+``top-spare-check``      release 1.2's top patch on the routed top, which is
+                         read with the routed lane's views
+``spare-check-bad``      the lane patch with every added cell four times,
+                         which must fail on a shortfall
+``spare-recipes-bad``    the self test with a wrong AO32 recipe, which must
+                         stop the check
+=======================  ======================================================
+
+The following table gives the results of release 1.2's patches on the
+first routed databases with spares, which hold 10 modules in the lane and
+48 in the top.
+
+=====  ===========  =============  ===============  ======  =====  =======
+Level  Cells added  Anchors found  Spares in reach  Demand  Short  Verdict
+=====  ===========  =============  ===============  ======  =====  =======
+Lane   40           12 of 40       100              69      0      PASS
+Top    30           18 of 27       76               40      0      PASS
+=====  ===========  =============  ===============  ======  =====  =======
+
+Every register and port of both patches is found, and none of their
+gates. Both patches pass with little margin. In the lane, ten of the 19
+roles are used up in reach, and each of the two OA331 cells is built from
+seven gates. The lane patch with every cell four times is short by 152
+cells in ten roles.
