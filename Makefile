@@ -69,7 +69,8 @@ $(eval $(call layout_stage,$(LANE),1_floorplan,flow/floorplan.tcl,build/$(LANE)/
 $(eval $(call layout_stage,$(LANE),2_power,flow/power.tcl,build/$(LANE)/1_floorplan.odb))
 $(eval $(call layout_stage,$(LANE),3_scan,flow/scan_swap.tcl,build/$(LANE)/2_power.odb))
 $(eval $(call layout_stage,$(LANE),4_global,flow/global_place.tcl,build/$(LANE)/3_scan.odb $(LANE_SDC)))
-$(eval $(call layout_stage,$(LANE),5_stitch,flow/scan_stitch.tcl,build/$(LANE)/4_global.odb $(LANE_SDC)))
+$(eval $(call layout_stage,$(LANE),4_spares,flow/spares.tcl,build/$(LANE)/4_global.odb $(LANE_SDC)))
+$(eval $(call layout_stage,$(LANE),5_stitch,flow/scan_stitch.tcl,build/$(LANE)/4_spares.odb $(LANE_SDC)))
 $(eval $(call layout_stage,$(LANE),6_place,flow/place.tcl,flow/report.tcl build/$(LANE)/5_stitch.odb $(LANE_SDC)))
 
 .PHONY: lane-synth lane-floorplan lane-power lane-scan lane-global lane-stitch lane-place
@@ -200,7 +201,8 @@ $(eval $(call layout_stage,$(TOP),1_floorplan,flow/floorplan.tcl,build/$(TOP)/sy
 $(eval $(call layout_stage,$(TOP),2_power,flow/power.tcl,build/$(TOP)/1_floorplan.odb))
 $(eval $(call layout_stage,$(TOP),3_scan,flow/scan_swap.tcl,build/$(TOP)/2_power.odb))
 $(eval $(call layout_stage,$(TOP),4_global,flow/global_place.tcl,build/$(TOP)/3_scan.odb $(TOP_SDC)))
-$(eval $(call layout_stage,$(TOP),5_stitch,flow/scan_stitch.tcl,build/$(TOP)/4_global.odb $(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP),4_spares,flow/spares.tcl,build/$(TOP)/4_global.odb $(TOP_SDC)))
+$(eval $(call layout_stage,$(TOP),5_stitch,flow/scan_stitch.tcl,build/$(TOP)/4_spares.odb $(TOP_SDC)))
 $(eval $(call layout_stage,$(TOP),6_place,flow/place.tcl,flow/report.tcl build/$(TOP)/5_stitch.odb $(TOP_SDC)))
 
 .PHONY: top-synth top-floorplan top-power top-scan top-global top-stitch top-place
@@ -649,4 +651,5 @@ scan-shift-bad:
 # ----------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------
+include flow/spares.mk
 include flow/handoff.mk

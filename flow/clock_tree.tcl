@@ -335,4 +335,18 @@ if {$crossing > $crossing_skew} {
 }
 
 global_connect
+# ----------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------
+# The spare flops are leaves of the trees now, and are held from here on
+# like the other spares.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match $spare_pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "clock tree: $spare_flops spare flops held"
+
 save_stage 7_cts

@@ -4,7 +4,7 @@
 # ======================================================================
 
 source flow/common.tcl
-open_stage 4_global
+open_stage 4_spares
 read_constraints func
 
 set block [ord::get_db_block]

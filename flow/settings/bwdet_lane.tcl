@@ -33,6 +33,11 @@ set pin_sides {
 }
 
 set tap_distance 25.0
+
+# Largest pitch of the spare grid in x and y, and the farthest that a
+# register may lie from a spare module, in um
+set spare_pitch {30.0 27.0}
+set spare_reach 25.0
 set macro_halo   2.0
 
 # ----------------------------------------------------------------------

@@ -73,6 +73,11 @@ set north_height  10.8
 set centre_height 16.2
 
 set tap_distance 25.0
+
+# Largest pitch of the spare grid in x and y, and the farthest that a
+# register may lie from a spare module, in um
+set spare_pitch {30.0 30.0}
+set spare_reach 25.0
 set macro_halo   1.0
 
 # M4 track pitch, on which the lanes and SRAMs are placed

@@ -56,6 +56,34 @@ set scan_twin {
     DFFHQNx3 SDFHx3
 }
 
+# Spare module: role, cell and count. The mix follows the cells that the
+# functional ECO of release 1.2 added (AO32, INV, AND2, OR2, AO21, OA21
+# and AOI22 most) and the usual ECO functions. No mux stands in the kit,
+# so AO22 with an inverter on its select takes that place.
+set spare_cells {
+    inv_small  INVx1_ASAP7_75t_L    3
+    inv_large  INVx3_ASAP7_75t_L    1
+    buf_small  BUFx2_ASAP7_75t_L    1
+    buf_large  BUFx4_ASAP7_75t_L    1
+    nand2      NAND2x1_ASAP7_75t_L  2
+    nor2       NOR2x1_ASAP7_75t_L   2
+    and2       AND2x2_ASAP7_75t_L   1
+    or2        OR2x2_ASAP7_75t_L    1
+    aoi21      AOI21x1_ASAP7_75t_L  1
+    oai21      OAI21x1_ASAP7_75t_L  1
+    aoi22      AOI22x1_ASAP7_75t_L  1
+    oai22      OAI22x1_ASAP7_75t_L  1
+    ao21       AO21x1_ASAP7_75t_L   1
+    oa21       OA21x2_ASAP7_75t_L   1
+    ao22       AO22x1_ASAP7_75t_L   1
+    ao32       AO32x1_ASAP7_75t_L   2
+    xor2       XOR2x1_ASAP7_75t_L   1
+    xnor2      XNOR2x1_ASAP7_75t_L  1
+    flop       SDFHx1_ASAP7_75t_L   2
+}
+set spare_tie_fanout 12
+set spare_pattern    spare_*
+
 # Fixed cells
 set tap_cell   TAPCELL_ASAP7_75t_L
 set tie_high   {TIEHIx1_ASAP7_75t_L H}
