@@ -690,7 +690,82 @@ RTL and its synthesis, and a frozen table that keeps ports, pins, pin
 order, outline and clock tree of release 1.1. Run e2 of the run records
 gives the cells added, removed and moved and the nets routed again.
 
-11 Spare Sufficiency Check
+11 Spare Cells
+==============
+
+Both levels carry spare modules, so that a later fix can be made in the
+metal layers alone. A module is a cluster of unused gates and flops with
+its inputs tied low and its outputs open. The following table gives one
+module. The gate types follow the cells that release 1.2's functional ECO
+added (run e2: AO32, INV, AND2, OR2, AO21, OA21 and AOI22 most) and the
+usual ECO functions. The kit has no multiplexer, so AO22 with an inverter
+on its select stands in for one.
+
+============  =====================  =====  ==================================
+Role          Cell                   Count  Use
+============  =====================  =====  ==================================
+inv_small     INVx1                  3      inversion, small loads
+inv_large     INVx3                  1      inversion, long wires
+buf_small     BUFx2                  1      buffering, hold delay
+buf_large     BUFx4                  1      buffering, long wires
+nand2         NAND2x1                2      general logic
+nor2          NOR2x1                 2      general logic
+and2, or2     AND2x2, OR2x2          1, 1   enables, gating terms
+aoi21, oai21  AOI21x1, OAI21x1       1, 1   compound terms
+aoi22, oai22  AOI22x1, OAI22x1       1, 1   compound terms
+ao21, oa21    AO21x1, OA21x2         1, 1   compound terms
+ao22          AO22x1                 1      multiplexer
+ao32          AO32x1                 2      compare and select terms
+xor2, xnor2   XOR2x1, XNOR2x1        1, 1   parity, compare
+flop          SDFHx1                 2      state
+tie           TIELOx1                4      one a 12 inputs
+============  =====================  =====  ==================================
+
+All cells are LVT, like the flops and the bulk of the logic. The 23 gates,
+2 flops and 4 ties of a module take 3.24 um2.
+
+11.1 Placement
+--------------
+
+``flow/spares.tcl`` inserts the modules after global placement (stage
+``4_spares``), so that they take their place among placed logic and are
+legalized with it. The module points form a regular grid over the core
+whose pitch is the largest that divides the core evenly within 30 x 27 um
+in the lane and 30 x 30 um in the top. A point that falls on a macro or
+its halo moves to the nearest free spot just outside it, by half a pitch
+at most, and a point is kept only where a register lies within 25 um. In
+the top the lanes and SRAMs cover most of the grid, so the modules stand
+in the spine, the edge strips and the channels, which hold the top's own
+logic. A register still farther than 25 um from every module would get a
+module of its own at the free spot nearest to it, and the stage stops if
+one stays out of reach.
+
+Spare gates and ties are marked dont_touch when they are created, so no
+repair resizes, buffers or removes them. Spare flops stay free until the
+clock trees stand, because the tree builder stops at a held sink, and are
+marked dont_touch at the end of the clock tree stage.
+
+11.2 Spare Flops
+----------------
+
+Each spare flop is clocked by the free clock net of the registers around
+it. The first flop of a module takes the clock that most registers within
+25 um use, and the second takes the next most common clock where one is
+present. A clock gate's output counts as the net ahead of the gate, so a
+spare flop never depends on an enable. A clock that no module took would
+replace the second flop of the module with most of its registers in
+reach. The tree builder then balances each spare flop with its
+neighbours, so that using it changes no tree.
+
+Spare flops are scan flops on the scan enable, and the stitch stage puts
+them in the chain of their clock like any other register. A used spare
+then needs no new scan wiring, because its SI, SE and scan output are
+already in place, and the chain tests each spare flop as it shifts.
+Capture loads the tied D, so a spare flop adds no fault that the chain
+leaves untested. Each chain grows by the spare flops of its clock in its
+band, and the shift takes that many more cycles.
+
+12 Spare Sufficiency Check
 ==========================
 
 ``flow/spare_check.tcl`` reads a routed database and a functional patch
@@ -704,7 +779,7 @@ A spare is unused while each of its inputs sits on a spare tie-low net
 by its D pin alone, and its output may feed the scan chain, directly or
 through the hold buffers on the chain.
 
-11.1 Recipes
+12.1 Recipes
 ------------
 
 Every added cell is mapped onto spare roles by a table of recipes in the
@@ -731,7 +806,7 @@ the best round is kept, and single cells then move to another recipe
 while that lowers the shortfall. The search is heuristic, so a FAIL can
 in rare cases hide a cover that it did not find.
 
-11.2 Anchors and Reach
+12.2 Anchors and Reach
 ----------------------
 
 The pins of the existing design that the patch joins (its ``old`` pins
@@ -752,7 +827,7 @@ routed, so every register of the lane has a whole module in reach. In the
 routed top the legalizer spreads a module's cells by up to 10.6 um, so a
 register may reach only part of its nearest module.
 
-11.3 Verdict and Results
+12.3 Verdict and Results
 ------------------------
 
 The check passes when the unused spares in reach cover the demand of

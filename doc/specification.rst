@@ -277,10 +277,9 @@ Bits         Field
 Then, in this order, for the subchannel:
 
 1. Arming. If ``hit``, the 9-bit arm timer is set to 320. Otherwise a
-   non-zero timer decrements. The subchannel is armed while the timer is
-   non-zero. In release 1.2 it is armed for an event only while the
-   updated timer is 150 to 199, which is 121 to 170 samples after the last
-   L-STF hit. Reset clears the timer.
+   non-zero timer decrements. The subchannel is armed while the updated
+   timer is 150 to 199 (the event window), which is 121 to 170 samples
+   after the last L-STF hit. Reset clears the timer.
 2. Peak history. When ``k >= 64`` (``k`` of the chain 3 sample), ``msum`` is
    shifted into a nine-entry history ``h[0..8]`` (``h[0]`` newest).
 3. Peak test. When ``k >= 72``, the candidate is ``t = i - 4`` (mod 256) with
@@ -296,8 +295,7 @@ Then, in this order, for the subchannel:
    valid bit is clear or ``v >= pv``, ``(p, pv)`` becomes ``(t, v)`` with the
    valid bit set.
 
-The distance window ``D0`` to ``D1`` is 63 to 65 in release 1.1 and 60 to 68
-in release 1.2.
+The distance window ``D0`` to ``D1`` is 60 to 68.
 
 The ratio test rejects the half-height peak that the L-LTF guard interval
 makes 64 samples before the first long symbol ends, so the event marks the
@@ -307,31 +305,48 @@ samples before each long symbol ends and would else displace the first
 symbol's peak. ``t`` is the sample index of the last L-LTF
 sample (within the spread of the cyclic shifts).
 
-Release 1.2 changes three values for PPDUs sent from several antennas (run
-e1 of the run records). With the legacy cyclic shifts each long symbol
-arrives as up to four copies, the latest up to four samples after the
-earliest, and either symbol's peak can sit on a different copy, so the two
-peaks of one L-LTF stand 60 to 68 samples apart. The copies also lower and
-widen the filter's peak, so the reset value of ``ltf_thresh`` falls from 128
-to 112 (Detector Interface, section 4.1). At that threshold the
-guard-interval peak is often more than three quarters of the first symbol's
-peak, and the pair would raise an event 64 samples early. Peaks of the
-L-SIG and data symbols can also pass the lower threshold and pair after a
-missed L-LTF. The first long symbol ends 96 samples after the last L-STF
-sample and the second 160. In run e1 the last L-STF hit came 0 to 21
-samples after the last L-STF sample, so the updated timer at the decision
-on a peak (index ``t + 4``) read 220 to 241 for the first symbol and 156 to
-177 for the second. The window of 150 to 199 takes the second symbol and
-rejects the guard-interval pair and every later pair. An L-STF whose
-plateau breaks up near its end (below 10 dB SNR, or with a high
-``stf_ratio``) gives an earlier last hit, and its event can then fall
-outside the window (Design Review of the Plan, section 3, rows E1 and E2).
-In the same conditions a filter sidelobe five samples before the second
-symbol's end can pair with the first symbol's peak, so that ``t`` lies
-five samples early. Release 1.2 needs ``stf_ratio`` of 2 or more, because
-with 0 or 1 the plateau does not end and the timer stays at 320. The events of one lane leave
-on ``det_*`` in the order they are raised. ``det_now`` is the index ``i``
-after the chain 3 sample of the lane's second subchannel is completed.
+The distance window, the event window and the reset value of
+``ltf_thresh`` are set for PPDUs sent from several antennas. With the
+legacy cyclic shifts each long symbol arrives as up to four copies, the
+latest up to four samples after the earliest, and either symbol's peak can
+sit on a different copy, so the two peaks of one L-LTF can stand up to four
+samples closer or further apart than 64. The copies also lower and widen
+the filter's peak, so the reset value of ``ltf_thresh`` is 112 (Detector
+Interface, section 4.1). At that threshold the guard-interval peak is often
+more than three quarters of the first symbol's peak, and the pair would
+raise an event 64 samples early. Peaks of the L-SIG and data symbols can
+also pass the threshold and pair after a missed L-LTF. The first long
+symbol ends 96 samples after the last L-STF sample and the second 160. In
+run e1 of the run records the last L-STF hit came 0 to 21 samples after
+the last L-STF sample, so the updated timer at the decision on a peak
+(index ``t + 4``) read 220 to 241 for the first symbol and 156 to 177 for
+the second. The event window therefore takes the second symbol and rejects
+the guard-interval pair and every later pair.
+
+``stf_ratio`` must be 2 or more, because with 0 or 1 the plateau does not
+end, the timer stays at 320 and no event is raised. An L-STF whose plateau
+breaks up near its end (below 10 dB SNR, or with a high ``stf_ratio``)
+gives an earlier last hit, and its event can then fall outside the event
+window (Design Review of the Plan, section 3, rows E1 and E2). In the same
+conditions a filter sidelobe five samples before the second symbol's end
+can pair with the first symbol's peak, so that ``t`` lies five samples
+early.
+
+The events of one lane leave on ``det_*`` in the order they are raised.
+``det_now`` is the index ``i`` after the chain 3 sample of the lane's
+second subchannel is completed.
+
+3.7.1 History
+~~~~~~~~~~~~~
+
+Release 1.1 used a distance window of 63 to 65, raised an event at any
+non-zero arm timer and reset ``ltf_thresh`` to 128. It detected 83.7% of
+the PPDUs sent from four antennas at 20 dB (run e1 of the run records),
+because one long symbol's peak often stayed below that threshold and the
+two peaks often stood 60 to 62 or 66 to 68 samples apart. A lower
+threshold alone made the rate worse, since the guard-interval pair then
+cleared the arm timer, so the three rules above were adopted together and
+detect 100% of the same PPDUs.
 
 3.8 Lane outputs
 ----------------
