@@ -426,6 +426,12 @@ and ``Pa`` = sum of ``va[n]^2``, ``Pb`` = sum of ``vb[n]^2`` over the window.
 pair passes the score test when ``S* > 0`` and ``32 * S* >= link_ratio * (Pa
 + Pb)``.
 
+Each unit forms the threshold with a ``clk_root`` copy of ``link_ratio``
+that is loaded in every cycle, so a threshold uses the ratio of the
+previous ``clk_root`` cycle. A new set therefore applies to thresholds from
+the second ``clk_root`` cycle after the radio side takes it, well before
+its acknowledge (section 4.7) reaches the register file.
+
 4.5 CFO test
 ------------
 
