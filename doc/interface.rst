@@ -215,8 +215,7 @@ Offset   Name         Type  Contents
 0x008    STF_CFG      RW    bits 3:0 ``stf_ratio``, reset 6;
                             bits 15:8 ``stf_min_len``, reset 48;
                             bits 23:16 ``stf_energy_min``, reset 4
-0x00C    LTF_CFG      RW    bits 9:0 ``ltf_thresh``, reset 112 (release
-                            1.1: 128)
+0x00C    LTF_CFG      RW    bits 9:0 ``ltf_thresh``, reset 112
 0x010    LINK_CFG     RW    bits 4:0 ``link_ratio``, reset 11;
                             bits 11:8 ``cfo_tol``, reset 2;
                             bits 23:16 ``mf_floor``, reset 48
@@ -231,12 +230,13 @@ Offset   Name         Type  Contents
 0x030    LAST_SEARCH  RO    bits 11:0 root cycles of the last search
 =======  ===========  ====  =================================================
 
-``track_depth`` values 0 and above 64 are taken as 1 and 64. Release 1.2
-detects nothing with ``stf_ratio`` below 2, because its events need the
-end of the L-STF plateau (Detector Specification, section 3.7). The counters in
-DROPS, TAGS and SEARCHES wrap and are cleared only by ``rst_n``. LAST_SEARCH
-counts ``clk_root`` cycles from the start of a search to the cycle in which
-its last result leaves the channel matcher, and saturates at 4095.
+``track_depth`` values 0 and above 64 are taken as 1 and 64. No PPDU is
+detected with ``stf_ratio`` below 2, because every event needs the end of
+the L-STF plateau (Detector Specification, section 3.7). Release 1.1 reset
+``ltf_thresh`` to 128. The counters in DROPS, TAGS and SEARCHES wrap and
+are cleared only by ``rst_n``. LAST_SEARCH counts ``clk_root`` cycles from
+the start of a search to the cycle in which its last result leaves the
+channel matcher, and saturates at 4095.
 
 4.2 Configuration transfer
 --------------------------
