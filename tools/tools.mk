@@ -44,6 +44,9 @@ EQUIV_SCRIPT = tools/equivalence.sh
 # nanosecond, so the time scale is given.
 XCHECK_RUN = $(SIM_RUN) --timescale 1ns/1ps --top xcheck_tb
 
+# What the simulator prints where an assertion of the RTL fails
+SIM_ASSERTION_FAILED = \[ProcAssertFail\] concurrent assertion failed
+
 # Long run of the top testbench, whose case memories are sized for the
 # sign-off runs and are raised here for a case of up to 65,535 instants
 LONG_BENCH_RUN = $(SIM_RUN) --timescale 1ns/1ps --top bwdet_top_tb --threads $(THREADS) \
