@@ -495,6 +495,31 @@ top-drops-bad: $(DROPS_CASE)
 	fi
 
 # ----------------------------------------------------------------------
+# Ratio copy of the pair units
+# ----------------------------------------------------------------------
+# The copy holds its first value instead of following the ratio, and the
+# assertion on the ratio of every threshold must stop the link_ratio_at run.
+RATIO_BAD_DIR  := build/link_ratio_bad
+RATIO_BAD_EDIT := link_ratio_copy <= link_ratio_copy;
+
+.PHONY: link-ratio-bad
+link-ratio-bad:
+	@rm -rf $(RATIO_BAD_DIR) && mkdir -p $(RATIO_BAD_DIR)/tests
+	@ln -s $(abspath tests/cases) $(RATIO_BAD_DIR)/tests/cases
+	@cp -r rtl $(RATIO_BAD_DIR)/rtl
+	@sed -i 's/link_ratio_copy <= link_ratio;/$(RATIO_BAD_EDIT)/' $(RATIO_BAD_DIR)/rtl/top/pair_unit.sv
+	@grep -qF "$(RATIO_BAD_EDIT)" $(RATIO_BAD_DIR)/rtl/top/pair_unit.sv \
+	    || { echo "link-ratio-bad: the edit of the copy did not apply"; exit 1; }
+	@status=0; (cd $(RATIO_BAD_DIR) && $(LONG_BENCH_RUN) -f rtl/top.f $(abspath $(TOP_BENCH_FILES)) \
+	    +test=link_ratio_at) > $(RATIO_BAD_DIR)/bench.log 2>&1 || status=$$?; \
+	failures=$$(grep -c 'pair_unit.sv.*$(SIM_ASSERTION_FAILED)' $(RATIO_BAD_DIR)/bench.log); \
+	if [ $$status -ne 0 ] && [ $$failures -ge 1 ]; then \
+	    echo "bad case caught, $$failures assertion failures in the pair units"; \
+	else \
+	    echo "bad case not caught (exit $$status, $$failures assertion failures)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------
 # Own checks of the routed levels
 # ----------------------------------------------------------------------
 # These read what lane-final (or the top's final timing) left in the

@@ -180,7 +180,20 @@ module pair_unit (
   logic [29:0]      scaled_power;
   logic [24:0]      threshold;
 
-  assign scaled_power = link_ratio * power_sum;
+  // One clk_qtr register holds the ratio for all eight units, and its
+  // product with the power sum was among the top's worst paths, so each
+  // unit works from a clk_root copy one cycle behind it.
+  logic [4:0]       link_ratio_copy;
+
+  always_ff @(posedge clk_root) begin
+    link_ratio_copy <= link_ratio;
+  end
+
+  assign scaled_power = link_ratio_copy * power_sum;
+
+  // Every threshold is formed with the ratio of the cycle before
+  assert property (@(posedge clk_root) disable iff (!radio_rst_n)
+                   product_step && power_restart |-> link_ratio_copy == $past(link_ratio));
 
   always_ff @(posedge clk_root) begin
     if (product_step) begin
