@@ -78,7 +78,7 @@ dict for {clock flops} $flops_of {
 # A clock with several chains is cut into bands across its longer side,
 # one band a chain. Inside a band the chain runs row by row, turning at
 # the end of each row.
-proc chain_order {flops} {
+proc chain_order {flops {first_turn 0}} {
     global dbu row_height
     set rows {}
     foreach inst $flops {
@@ -87,7 +87,7 @@ proc chain_order {flops} {
         dict lappend rows $row [list $x $inst]
     }
     set ordered {}
-    set turn 0
+    set turn $first_turn
     foreach row [lsort -integer [dict keys $rows]] {
         set cells [lsort -integer -index 0 [dict get $rows $row]]
         if {$turn} {
@@ -184,8 +184,22 @@ foreach {index clock limit} $scan_chains {
         error "scan stitch: chain $index holds [llength $chain] flops, over $limit"
     }
 
+    # Of the two snakes through the band, the one that ends nearer the
+    # scan output pin is taken, because the last flop drives that pin.
+    set out_pin [$block findBTerm $scan_out_port\[$index\]]
+    set order [chain_order $chain 0]
+    set other [chain_order $chain 1]
+    if {[llength $order] > 1} {
+        lassign [centre [lindex $order end]] x0 y0
+        lassign [centre [lindex $other end]] x1 y1
+        set pin_x [expr {([[$out_pin getBBox] xMin] + [[$out_pin getBBox] xMax]) / 2}]
+        set pin_y [expr {([[$out_pin getBBox] yMin] + [[$out_pin getBBox] yMax]) / 2}]
+        if {abs($x1 - $pin_x) + abs($y1 - $pin_y) < abs($x0 - $pin_x) + abs($y0 - $pin_y)} {
+            set order $other
+        }
+    }
+
     # No chain may end on the first stage of a synchronizer.
-    set order [chain_order $chain]
     while {[llength $order] > 1 && [is_first_sync_stage [lindex $order end]]} {
         set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
     }

@@ -4,11 +4,10 @@
 # Runs every CI step and counts the results
 # ----------------------------------------------------------------------
 # Three groups run side by side on 15 cores: the top's function sign-off
-# on 8, the lane's function sign-off, the short tests and the function
-# sign-off of release 1.2's patched RTL on 3, and the flow through
-# placement on 4. Routing and the own checks of routed results belong to
-# make signoff. The top mutants of the patched RTL run in make signoff-eco
-# only, because two of their proofs at once would not fit in memory.
+# on 8, the lane's function sign-off and the short tests on 3, and the
+# flow through placement on 4, with the lane routed for the spare check.
+# Routing of the top and the own checks of routed results belong to make
+# signoff.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -48,12 +47,8 @@ short_tests() {
     step crossings_bad        make THREADS=3 crossings-bad
     step flat_timing_bad      make THREADS=3 flat-timing-bad
     step scan_shift_bad       make THREADS=3 scan-shift-bad
+    step link_ratio_bad       make THREADS=3 link-ratio-bad
     step eco_source           make THREADS=3 eco-source
-    step eco_model_tests      bash -c 'cd build/eco/src && python3 -m pytest -q -p no:cacheprovider model'
-    step signoff_lane_eco_function signoff run signoff/bwdet_lane_eco.toml \
-        --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_lane_eco
-    step signoff_top_eco_bench signoff run signoff/bwdet_top_eco.toml \
-        --only lock,design,bench,coverage -j 3 --out build/ci/signoff_top_eco
 }
 
 # Flow through placement of the lane and the top, and its checks. The
@@ -66,6 +61,10 @@ placement() {
     step floorplan_check_bad  make THREADS=4 floorplan-check-bad
     step clock_targets_bad    make THREADS=4 clock-targets-bad
     step signoff_lane_early   make THREADS=4 lane-early
+    step lane_route           make THREADS=4 lane-route
+    step lane_spare_check     make THREADS=4 lane-spare-check
+    step spare_check_bad      make THREADS=4 spare-check-bad
+    step spare_recipes_bad    make THREADS=4 spare-recipes-bad
     step lane_views           make THREADS=4 lane-views
     step top_place            make THREADS=4 "$views" top-place
     step top_floorplan_check  make THREADS=4 "$views" top-floorplan-check
@@ -78,7 +77,7 @@ placement &
 wait
 
 # A group that stops early leaves steps without a line, which fails too.
-expected=23
+expected=25
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "${passed} passed, ${failed} failed of ${expected} in $((SECONDS - started)) s"

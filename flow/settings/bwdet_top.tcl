@@ -76,7 +76,7 @@ set tap_distance 25.0
 
 # Largest pitch of the spare grid in x and y, and the farthest that a
 # register may lie from a spare module, in um
-set spare_pitch {30.0 30.0}
+set spare_pitch {36.0 34.0}
 set spare_reach 25.0
 set macro_halo   1.0
 
