@@ -399,7 +399,10 @@ stage's own script around the tree builder.
    2 on ``clk_half``).
 6. The muxes' scan inputs are tapped on root tree nets as late as the
    divided clocks at the muxes, so that shift mode keeps the same
-   arrivals.
+   arrivals. Each tap is a BUFx4 at the tapped net's driver, which drives
+   the wire to the mux. Such a net can be a trunk of the root tree about
+   110 um from the mux, and the bare wire once delayed the root leaves
+   below it by 112 ps after the trees had been matched.
 7. Each lane's early clock pins get BUFx2 buffers until every pin is
    within half a buffer of that lane's latest.
 
@@ -750,12 +753,19 @@ marked dont_touch at the end of the clock tree stage.
 
 Each spare flop is clocked by the free clock net of the registers around
 it. The first flop of a module takes the clock that most registers within
-25 um use, and the second takes the next most common clock where one is
-present. A clock gate's output counts as the net ahead of the gate, so a
-spare flop never depends on an enable. A clock that no module took would
-replace the second flop of the module with most of its registers in
-reach. The tree builder then balances each spare flop with its
-neighbours, so that using it changes no tree.
+25 um use, and the second takes the next most common clock where that one
+holds at least a fifth of those registers. A clock gate's output counts
+as the net ahead of the gate, so a spare flop never depends on an enable.
+A clock that no module took would replace the second flop of the module
+with most of its registers in reach.
+
+The spare flops leave their clock nets while the trees are built, and
+afterwards each joins the leaf net of the nearest register on the same
+clock net, so that it shares that register's arrival and using it changes
+no tree. Left to the tree builder as sinks, the spare flops near the
+register file got short branches of their own and arrived up to 30 ps
+ahead of every functional register of ``clk_qtr``, which widened that
+clock's skew from 61.0 to 96.7 ps.
 
 Spare flops are scan flops on the scan enable, and the stitch stage puts
 them in the chain of their clock like any other register. A used spare

@@ -15,6 +15,54 @@ set block [ord::get_db_block]
 set dbu   [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------
+# Spare flops off the trees
+# ----------------------------------------------------------------------
+# Each spare flop leaves its clock net while the trees are built and then
+# joins the leaf net of the nearest register on that net. Clock gates are
+# no such neighbour, since their leaves come early by the gated branch. As sinks of the
+# builder they got short branches of their own in the spine, up to 30 ps
+# ahead of every register of clk_qtr.
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set spare_sinks {}
+set registers_on {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [$inst findITerm GCLK] ne "NULL"} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {[string match $spare_pattern [$inst getName]]} {
+        lappend spare_sinks [list $inst [[$clock_pin getNet] getName]]
+    } else {
+        dict lappend registers_on [[$clock_pin getNet] getName] [concat [centre_of $inst] [list $inst]]
+    }
+}
+set spare_neighbours {}
+foreach sink $spare_sinks {
+    lassign $sink inst net_name
+    if {![dict exists $registers_on $net_name]} {
+        error "clock tree: no register shares $net_name with [$inst getName]"
+    }
+    lassign [centre_of $inst] x y
+    set nearest {}
+    set nearest_distance 1e18
+    foreach register [dict get $registers_on $net_name] {
+        lassign $register rx ry register_inst
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $register_inst
+            set nearest_distance $distance
+        }
+    }
+    lappend spare_neighbours [list $inst $nearest]
+    [$inst findITerm CLK] disconnect
+}
+puts "clock tree: [llength $spare_neighbours] spare flops off the trees"
+
+# ----------------------------------------------------------------------
 # Sinks held off the trees
 # ----------------------------------------------------------------------
 # The tree builder would put the SRAMs on a macro tree of their own, far
@@ -252,7 +300,11 @@ foreach clock [dict keys $means] {
 # on the port, that input would run the divided trees well ahead of the
 # root leaves and fail hold along the chains, so it moves to the root tree
 # net nearest the mux whose driver is about as late as the divided clock
-# at the mux's functional input.
+# at the mux's functional input. A buffer at the tap's driver takes the
+# wire to the mux, because that net can be a trunk of the root tree, and
+# the wire's load on it once delayed every root leaf below by over 100 ps
+# after the trees had been matched.
+set tap_buffers {}
 foreach sink $held_sinks {
     lassign $sink kind inst mterm
     if {$kind ne "instance" || [[$inst getMaster] isSequential]} continue
@@ -265,8 +317,22 @@ foreach sink $held_sinks {
         }
     }
     set iterm [$inst findITerm [$mterm getName]]
-    $iterm connect [lindex [nearest_tap $taps $iterm] 1]
-    puts [format "clock tree: %s scan clock tapped at %.1f ps" [$inst getName] $target]
+    lassign [nearest_tap $taps $iterm] distance tap_net tap_x tap_y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_tap_buffer] [$inst getName]_scan_tap]
+    $buffer setLocation $tap_x $tap_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tap_net
+    set net [odb::dbNet_create $block [$inst getName]_scan_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend tap_buffers [get_cells [$buffer getName]]
+    puts [format "clock tree: %s scan clock tapped at %.1f ps, %.1f um from the mux" \
+              [$inst getName] $target [expr {$distance / double($dbu)}]]
+}
+if {[llength $tap_buffers]} {
+    global_connect
+    detailed_placement
 }
 estimate_parasitics -placement
 
@@ -307,13 +373,20 @@ if {[info exists lane_instances]} {
     }
 }
 
-foreach buffer [concat $ram_buffers $delay_buffers $lane_buffers $strip_buffers] {
+foreach buffer [concat $ram_buffers $delay_buffers $lane_buffers $strip_buffers $tap_buffers] {
     set_dont_touch $buffer
 }
 if {$divider_buffer ne "NULL"} {
     set_dont_touch [get_cells [$divider_buffer getName]]
 }
 puts "clock tree: [llength $delay_buffers] delay buffers at the sources, [llength $lane_buffers] at lane pins"
+
+# Spare flops on the leaf nets of their neighbours
+foreach pair $spare_neighbours {
+    lassign $pair inst register
+    [$inst findITerm CLK] connect [[$register findITerm CLK] getNet]
+}
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
 # Reports
@@ -338,8 +411,7 @@ global_connect
 # ----------------------------------------------------------------------
 # Spare flops
 # ----------------------------------------------------------------------
-# The spare flops are leaves of the trees now, and are held from here on
-# like the other spares.
+# The spare flops are held from here on like the other spares.
 set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match $spare_pattern [$inst getName]] && [[$inst getMaster] isSequential]} {

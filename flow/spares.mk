@@ -62,3 +62,14 @@ spare-recipes-bad:
 	else \
 	    echo "bad case not caught (exit $$status)"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------
+# Spare figures of the routed levels
+# ----------------------------------------------------------------------
+.PHONY: lane-spare-report top-spare-report
+
+lane-spare-report top-spare-report: %-spare-report:
+	LEVEL=$($*_LEVEL) BUILD_DIR=$($*_DIR) $(FINAL_ENV_$($*_LEVEL)) \
+	    $(PNR_RUN) flow/spare_report.tcl > $($*_DIR)/logs/spare_report.log 2>&1 \
+	    || { tail -n 5 $($*_DIR)/logs/spare_report.log; exit 1; }
+	@cat $($*_DIR)/reports/spares.txt

@@ -82,6 +82,19 @@ proc free_point {x y} {
             }
         }
     }
+
+    # Boxes that overlap can hide every edge, so rings around the point
+    # are tried next.
+    for {set radius 2.0} {![llength $best] && $radius <= 30.0} {set radius [expr {$radius + 2.0}]} {
+        for {set step 0} {$step < 24} {incr step} {
+            set angle [expr {$step * 3.14159265 / 12}]
+            set cx [expr {$x + $radius * cos($angle)}]
+            set cy [expr {$y + $radius * sin($angle)}]
+            if {[is_free $cx $cy]} {
+                return [list $cx $cy]
+            }
+        }
+    }
     return $best
 }
 
@@ -165,8 +178,10 @@ if {$worst > $spare_reach} {
 # Clock of each module's flops
 # ----------------------------------------------------------------------
 # Spare flops join the clock net that most registers within reach use,
-# and a second domain where one is present, so that the tree builder
-# balances them with their neighbours.
+# and a second domain where it holds a fair share of those registers, so
+# that the tree builder balances them with their neighbours. A few
+# registers of another clock are no neighbourhood, and a spare flop on
+# their tree would stand apart from its other sinks.
 # A gated register counts for the net ahead of its clock gate, so that a
 # spare flop runs on the free clock of its domain.
 proc free_clock_net {net} {
@@ -212,14 +227,23 @@ foreach module $modules {
     if {![llength $counts]} {
         error "spares: the module at ($x, $y) sees no clocked register"
     }
-    set ranked [dict keys $counts]
+    set total 0
+    foreach {name count} $counts {
+        incr total $count
+    }
+    set ranked {}
+    foreach {name count} $counts {
+        if {![llength $ranked] || $count >= $spare_flop_share * $total} {
+            lappend ranked $name
+        }
+    }
     set nets {}
     for {set flop 0} {$flop < $flops_per_module} {incr flop} {
         lappend nets [lindex $ranked [expr {$flop < [llength $ranked] ? $flop : 0}]]
     }
     lappend flop_nets $nets
     lappend near_counts $counts
-    set all_nets [concat $all_nets $ranked]
+    set all_nets [concat $all_nets [dict keys $counts]]
 }
 
 # A clock net that no module took gets the last flop of the module with
@@ -241,6 +265,23 @@ foreach net [lsort -unique $all_nets] {
 # ----------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------
+# A module inside a region joins the region's group, because the
+# legalizer keeps other cells out of a region and would carry the module
+# off to the nearest free spot outside, across a lane.
+proc region_group {x y} {
+    global block dbu
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        foreach box [$region getBoundaries] {
+            if {$x * $dbu > [$box xMin] && $x * $dbu < [$box xMax] && $y * $dbu > [$box yMin] && $y * $dbu < [$box yMax]} {
+                return $group
+            }
+        }
+    }
+    return NULL
+}
+
 proc place_near {inst x y} {
     global dbu
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -259,6 +300,8 @@ foreach module $modules {
     lassign $module x y
     set prefix [format "spare_%03d" $index]
     set clock_nets [lindex $flop_nets $index]
+    set group [region_group $x $y]
+    set first_cell [llength $created]
 
     # Inputs tied low, a few pins to a tie cell
     set inputs {}
@@ -302,6 +345,12 @@ foreach module $modules {
         foreach iterm [lrange $inputs $first [expr {$first + $spare_tie_fanout - 1}]] {
             $iterm connect $net
         }
+    }
+    if {$group ne "NULL"} {
+        foreach inst [lrange $created $first_cell end] {
+            $group addInst $inst
+        }
+        puts "spares: $prefix joins region [[$group getRegion] getName]"
     }
     incr index
 }

@@ -1,21 +1,21 @@
 name,figure,value
 bwdet_lane,bench_det_now_latency_root,26
-bwdet_lane,bench_lane_events,30
-bwdet_lane,bench_lane_words,21254
+bwdet_lane,bench_lane_events,34
+bwdet_lane,bench_lane_words,30478
 bwdet_lane,bench_passthrough_qtr_cycles,2
 bwdet_lane,bench_word_latency_root,24
-bwdet_lane,cell_area_um2,4202.26
+bwdet_lane,cell_area_um2,4271.2
 bwdet_lane,core_area_um2,6352.86
 bwdet_lane,die_area_um2,6541.58
 bwdet_lane,excepted_endpoints,0
 bwdet_lane,exceptions,1
-bwdet_lane,hold_slack_ns,0.006008
+bwdet_lane,hold_slack_ns,0.007063
 bwdet_lane,period_ns,0.941
-bwdet_lane,power_mw,2.99694
-bwdet_lane,setup_slack_ns,0.151077
-bwdet_lane,synth_cells,14739
-bwdet_lane,timed_endpoints,41337
-bwdet_lane,wire_length_um,80710.4
+bwdet_lane,power_mw,3.04238
+bwdet_lane,setup_slack_ns,0.140389
+bwdet_lane,synth_cells,14696
+bwdet_lane,timed_endpoints,41397
+bwdet_lane,wire_length_um,83242.3
 bwdet_lane_eco,bench_det_now_latency_root,26
 bwdet_lane_eco,bench_lane_events,34
 bwdet_lane_eco,bench_lane_words,30478

@@ -91,6 +91,21 @@ step lane_signoff      signoff run signoff/bwdet_lane$suffix.toml -j "$threads" 
 step top_signoff       signoff run signoff/bwdet_top$suffix.toml -j "$threads" \
                            --out build/signoff/bwdet_top$suffix $flags
 
+# Survivor proofs of the top's mutants
+# The mutants check builds two proof models of the top at about 19 GB each,
+# side by side whenever it has two threads, and in the whole run the
+# kernel stopped one of them for want of memory, so no survivor was
+# tried. A function run of its own on one thread builds them one after
+# the other. It runs beside the own scripts, which need little memory,
+# and passes only if every survivor was tried.
+survivor_run() {
+    signoff run "signoff/bwdet_top$suffix.toml" --only lock,design,bench,coverage,mutants -j 1 \
+        --out "build/signoff/bwdet_top${suffix}_survivors" || return $?
+    ! grep -q 'survivors were not tried' "$logs/top_survivors.log"
+}
+step top_survivors survivor_run &
+survivors=$!
+
 # Own scripts
 step lane_floorplan    make THREADS="$threads" "${eco_flag[@]}" lane-floorplan-check
 step top_floorplan     make THREADS="$threads" "${eco_flag[@]}" top-floorplan-check
@@ -104,4 +119,10 @@ step lane_scan_shift   make THREADS="$threads" "${eco_flag[@]}" lane-scan-shift
 step top_scan_shift    make THREADS="$threads" "${eco_flag[@]}" top-scan-shift
 step four_state        make "${eco_flag[@]}" xcheck
 
+# The survivor run's line stands in the summary, and its verdict in the
+# summary decides
+wait "$survivors"
+if grep -q '^FAIL  top_survivors' "$summary"; then
+    failed+=(top_survivors)
+fi
 finish

@@ -76,7 +76,7 @@ set tap_distance 25.0
 
 # Largest pitch of the spare grid in x and y, and the farthest that a
 # register may lie from a spare module, in um
-set spare_pitch {36.0 34.0}
+set spare_pitch {32.0 28.0}
 set spare_reach 25.0
 set macro_halo   1.0
 
@@ -229,6 +229,7 @@ set ram_clock_advance 70
 set ram_clock_buffer  BUFx4_ASAP7_75t_L
 set ram_buffer_delay  80
 set clock_tap_window  40
+set clock_tap_buffer  BUFx4_ASAP7_75t_L
 
 # Delay of a buffer put in front of a lane pin, as the first guess of the
 # step by which the pin is matched

@@ -81,6 +81,9 @@ set spare_cells {
     xnor2      XNOR2x1_ASAP7_75t_L  1
     flop       SDFHx1_ASAP7_75t_L   2
 }
+# Least share of the registers within reach for which a second clock
+# gets a spare flop
+set spare_flop_share 0.2
 set spare_tie_fanout 12
 set spare_pattern    spare_*
 
