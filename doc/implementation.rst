@@ -656,11 +656,12 @@ The placed levels look as follows.
 10 Functional ECO
 =================
 
-Release 1.2 changes the lane's pairing rules and the top's reset value of
-``ltf_thresh`` (Detector Specification, section 3.7) by ECO on the routed
-databases of release 1.1, whose RTL, constraints and flow stay as they
-are. ``make signoff-eco`` rebuilds release 1.1 in ``build/LEVEL`` and then
-takes each level through the following steps in ``build/eco/LEVEL``.
+A functional ECO changes the logic of the routed databases of a release,
+whose RTL, constraints and flow stay as they are. Release 1.2 was made so
+on release 1.1's databases (run e2), and its patches became the mainline
+sources at release 1.3, so ``eco/`` now holds none. ``make signoff-eco``
+rebuilds the release in ``build/LEVEL`` and then takes each level through
+the following steps in ``build/eco/LEVEL``.
 
 1. The patches in ``eco/`` (RTL, model, testbenches) are applied in order
    to a copy of the sources in ``build/eco/src``, and every test case is
@@ -686,12 +687,15 @@ takes each level through the following steps in ``build/eco/LEVEL``.
    flow, run with ``ECO=1``. The top reads the ECO lane's views, each
    corner written in a run of its own.
 
-The patch adds no register, so the scan chains and the clock trees stay
-as routed. The sign-off configurations ``signoff/bwdet_lane_eco.toml`` and
-``signoff/bwdet_top_eco.toml`` hold the same limits files, the patched
-RTL and its synthesis, and a frozen table that keeps ports, pins, pin
-order, outline and clock tree of release 1.1. Run e2 of the run records
-gives the cells added, removed and moved and the nets routed again.
+Release 1.2's patch added no register, so the scan chains and the clock
+trees stayed as routed. The sign-off configurations
+``signoff/bwdet_lane_eco.toml`` and ``signoff/bwdet_top_eco.toml`` hold
+the same limits files, the patched RTL and its synthesis, and a frozen
+table that keeps the release's ports, pins, pin order, outline and clock
+tree. Run e2 of the run records gives the cells that release 1.2's patch
+added, removed and moved and the nets routed again. On release 1.3 a
+patch can be built from the spare cells by metal alone (sections 11 and
+12); that flow is not part of this release.
 
 11 Spare Cells
 ==============
