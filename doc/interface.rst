@@ -24,19 +24,19 @@ the Detector Specification.
 The following table lists the clock, reset and strobe ports. All are on the
 north edge except the test ports, which are on the south edge.
 
-=============  ====  =========  ===============================================
-Port           Dir   Clock      Function
-=============  ====  =========  ===============================================
-clk_root       in    --         1062.5 MHz radio clock from the PLL
-hclk           in    --         250 MHz register port clock, asynchronous
-div_sync       in    clk_root   divider phase strobe, active high, one cycle
-rst_n          in    async      radio reset, active low
-hresetn        in    hclk       register port reset, active low, synchronous
-test_mode      in    static     1 selects the scan configuration
-scan_en        in    clk_root   1 shifts the scan chains
-scan_in[54:0]  in    clk_root   scan chain inputs
-scan_out[54:0] out   clk_root   scan chain outputs
-=============  ====  =========  ===============================================
+==============  ====  =========  ===============================================
+Port            Dir   Clock      Function
+==============  ====  =========  ===============================================
+clk_root        in    --         1062.5 MHz radio clock from the PLL
+hclk            in    --         250 MHz register port clock, asynchronous
+div_sync        in    clk_root   divider phase strobe, active high, one cycle
+rst_n           in    async      radio reset, active low
+hresetn         in    hclk       register port reset, active low, synchronous
+test_mode       in    static     1 selects the scan configuration
+scan_en         in    clk_root   1 shifts the scan chains
+scan_in[54:0]   in    clk_root   scan chain inputs
+scan_out[54:0]  out   clk_root   scan chain outputs
+==============  ====  =========  ===============================================
 
 ``clk_half`` (531.25 MHz) and ``clk_qtr`` (265.625 MHz) are made inside the
 block from ``clk_root`` (section 3). ``clk_qtr`` is the clock of the west and

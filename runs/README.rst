@@ -297,12 +297,53 @@ level's own cells, from the placement log.
      - 0
      - 0
      - 8,265 own cells
+   * - c1
+     - 110c2ad
+     - lane
+     - release 1.3 layout with 10 spare modules, routed (flow's reports)
+     - +137.5 (SS)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 4,271
+   * - c1
+     - 110c2ad
+     - top
+     - release 1.3 layout with 44 spare modules, build g of seven, routed (flow's reports)
+     - +27.7 (SS)
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 8,410 own cells
+   * - s7
+     - 110c2ad
+     - lane
+     - release 1.3, whole signoff run --record, SIGNOFF PASS
+     - +140.4 (SS)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 4,271
+   * - s7
+     - 110c2ad
+     - top
+     - release 1.3, signoff run --record of the figure checks only, SIGNOFF PARTIAL
+     - +35.1 (SS)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - --
+     - 8,410 own cells
 
 Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
 ``r1_lane_route.rst``, ``t1_pair_engine_pipeline.rst``,
 ``r2_top_route.rst``, ``r3_top_closure.rst``, ``s1_whole_signoff.rst``,
 ``s2_clean_rebuild.rst``, ``s3_release.rst``, ``s4_release.rst``,
 ``e1_four_antenna_cause.rst``, ``e2_functional_eco.rst``,
-``s5_release_1_2.rst``, ``s6_release_1_2.rst``. The figures that
+``s5_release_1_2.rst``, ``s6_release_1_2.rst``, ``c1_spare_closure.rst``,
+``s8_release_1_3.rst``. The figures that
 the sign-off command compares with its own are in ``signoff.csv``, written
 by ``signoff run --record``.
