@@ -18,25 +18,36 @@ the tag are specified in the Detector Interface, and the floorplan, grid
 and clock trees in the Detector Physical Implementation. This note gives
 what the chip must provide and what it receives.
 
-Every figure names the run that made it, as in the table of runs. Run s6
-is the whole sign-off of release 1.2 in one clean build at commit
-f36540e, with the flow's own reports and checks of the same layouts, and
-the views of ``build/eco/handoff`` were built from its databases. Figures
+Every figure names the run that made it, as in the table of runs. Run s8
+is the whole sign-off of release 1.3 in one clean build at commit
+8a1ef46, with the flow's own reports and checks of the same layouts. The
+lane passed it. The top did not sign off in s8, because its electrical
+check failed at SS in both modes: 21 scan enable pins of spare flops
+exceed the 0.32 ns slew limit, the worst ``spare_024_flop_0/SE`` at
+0.360 ns. Every other check of the top and every own script passed. The
+hand-off views of release 1.3 were not built from s8. Figures
 marked as estimates rest on the SRAM's typical-only timing view or on its
 black-box layout and power (section 8).
 
-Release 1.2 replaces release 1.1 by a functional ECO on its routed
-databases (Detector Specification, section 3.7). For the chip the
-following changes. The outline, the pins, their order and layers, the
-supply pins and the clock trees of both levels are those of release 1.1,
-and so are the port budgets of section 5. The GDS, the netlists, the SPEF
-and the Liberty views of both levels are new and must replace release
-1.1's together. ``LTF_CFG.ltf_thresh`` resets to 112 instead of 128, and
-``stf_ratio`` must be 2 or more.
+Release 1.3 replaces release 1.2 as a new base, built again from RTL
+with release 1.2's function, so the function and the reset values of
+every register are those of release 1.2. The top's ports, pin shapes, pin
+order and outline were compared by the sign-off frozen item with a start
+cut from release 1.2's routed top, and none had changed (s8). The top's
+abstract of release 1.3 was not written in s8, so its pin layers and
+supply pins were not compared with release 1.2's. The lane's abstract of
+release 1.3 is identical to release 1.2's in every pin name, layer and
+rectangle, so the lane's pins did not move. The port budgets of section 5
+are unchanged. The GDS, the netlists, the SPEF and the Liberty views of
+both levels are new and must replace release 1.2's together. Both levels
+contain spare cells, whose instance names begin with ``spare_``, and a
+later metal-only ECO can use them, so such an ECO changes only the metal
+and via layers. The scan chains are longer and some return their data
+with the other polarity (section 6).
 
 The following table gives the corners of the kit at which the block is
 timed. Setup and hold are signed off at all three, and power, IR drop and
-clock slew at the typical corner (s6).
+clock slew at the typical corner (s8).
 
 =========  ========  ===========
 Corner     Supply    Temperature
@@ -131,21 +142,21 @@ The Detector Physical Implementation, section 4, gives the whole grid.
 The following table gives the layers that each level routes on.
 
 =====  ==========  ==========  ====================================
-Level  Signals     Clocks      Highest layer with wire (s6)
+Level  Signals     Clocks      Highest layer with wire (s8)
 =====  ==========  ==========  ====================================
-Top    M2 to M7    M4 to M7    M7 (60.8 mm of the 663.1 mm total)
+Top    M2 to M7    M4 to M7    M7 (61.8 mm of the 680.4 mm total)
 Lane   M2 to M5    M4 to M5    M5
 =====  ==========  ==========  ====================================
 
 The lane's abstract blocks M1 to M5 over its whole area, so the top
 crosses the lanes on M6 and M7 alone. No wire of the block lies above M7
-(s6), which leaves M8 and M9 to the chip.
+(s8), which leaves M8 and M9 to the chip.
 
 3.3 Power and static IR drop
 ----------------------------
 
 The following table gives the power at the typical corner on the
-workload test of the top's testbench (s6). The SRAMs are counted at
+workload test of the top's testbench (s8). The SRAMs are counted at
 about 6.0 mW each: 3.0 mW from their Liberty view on the workload and
 the sign-off configuration's 3 mW per SRAM on top of it. Their share and
 the total are estimates.
@@ -153,30 +164,30 @@ the total are estimates.
 =================  ==========  ======================================
 Part               Power mW    Note
 =================  ==========  ======================================
-Own cells          16.1        s6
-8 lanes            23.9        2.984 mW each, from the lane's own s6
+Own cells          16.1        s8
+8 lanes            24.3        3.042 mW each, from the lane's own s8
 16 SRAMs           96.0        estimate
-Total              135.9       estimate
+Total              136.5       estimate
 =================  ==========  ======================================
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The following table gives the static IR drop of each rail
-(s6).
+(s8).
 
 =====  ====  ================  =====  =================================
 Level  Net   Drop              Limit  Worst point
 =====  ====  ================  =====  =================================
-Top    VDD   1.43% (9.98 mV)   2%     SRAM of subchannel 5
+Top    VDD   1.42% (9.97 mV)   2%     SRAM of subchannel 5
 Top    VSS   1.43% (10.0 mV)   2%     SRAM of subchannel 12
-Lane   VDD   0.096% (0.67 mV)  1%     a ``clk_half`` leaf buffer
-Lane   VSS   0.089% (0.62 mV)  1%     a cell at the east edge
+Lane   VDD   0.104% (0.73 mV)  1%     the ``clk_root`` root buffer
+Lane   VSS   0.103% (0.72 mV)  1%     a cell at the east edge
 =====  ====  ================  =====  =================================
 
 The drop is counted from the block's supply pins inward. Sign-off placed
 an ideal source of 0.70 V (0 V for ``VSS``) on every M7 pin shape of the
 top, which is each of the 33 straps along its whole length, and on the
 69 M5 pin shapes of the lane (its 23 straps). The currents are those of
-the power table above, with each lane instance drawing its 2.984 mW. The
+the power table above, with each lane instance drawing its 3.042 mW. The
 worst points of the top lie on the SRAMs, so the top's figures are
 estimates. The chip's own drop up to the M7 straps adds to them.
 
@@ -191,21 +202,21 @@ clock at up to 250 MHz with no phase relation. The block builds its own
 trees from these two ports and makes ``clk_half`` and ``clk_qtr`` from
 ``clk_root`` in its divider. The following table gives the mean clock
 arrival at the block's registers, counted from the clock port, as
-sign-off measured it in function mode (s6). The port budgets of section 5
+sign-off measured it in function mode (s8). The port budgets of section 5
 count from these arrivals, so the chip's registers that exchange data
 with the block should be clocked at the same times.
 
 ========  =========  ========  ========  ========
 Clock     Port       SS ps     TT ps     FF ps
 ========  =========  ========  ========  ========
-clk_root  clk_root   545.1     398.3     313.0
-clk_half  clk_root   535.9     389.4     306.1
-clk_qtr   clk_root   567.1     414.4     328.6
-hclk      hclk       105.4     77.6      62.0
+clk_root  clk_root   543.8     392.6     306.3
+clk_half  clk_root   546.8     399.8     315.4
+clk_qtr   clk_root   535.4     392.1     311.9
+hclk      hclk       100.2     73.3      58.3
 ========  =========  ========  ========  ========
 
 In shift mode, where ``clk_root`` clocks every radio register, its mean
-arrival is 547.4, 400.1 and 314.6 ps at SS, TT and FF (s6). The
+arrival is 547.7, 395.8 and 309.0 ps at SS, TT and FF (s8). The
 specification's limits on insertion delay are 595 ps for ``clk_root`` and
 714 ps for the divided clocks. The following table gives the spread of
 the arrivals. A port register's offset is its distance from the mean of
@@ -214,19 +225,19 @@ its clock, which sign-off limits to 5% of the period.
 ===================================  =================  =================  ====
 Quantity                             SS                 FF                 Run
 ===================================  =================  =================  ====
-clk_root registers                   529.8 to 548.8 ps  298.6 to 317.1 ps  s6
-clk_half and clk_qtr registers       531.8 to 593.0 ps  298.8 to 342.6 ps  s6
-hclk registers                       104.7 to 108.2 ps  60.8 to 64.3 ps    s6
-Port register offset, clk_root       4.9 ps             5.7 ps             s6
-Port register offset, clk_half       0.4 ps             0.3 ps             s6
-Port register offset, clk_qtr        33.1 ps            26.6 ps            s6
-Port register offset, hclk           1.8 ps             1.8 ps             s6
-Port register offset, shift          63.6 ps            46.9 ps            s6
-Crossing pairs, worst (limit 80 ps)  45.2 ps            18.2 ps            s6
+clk_root registers                   528.1 to 553.5 ps  294.1 to 315.0 ps  s8
+clk_half and clk_qtr registers       512.5 to 553.4 ps  291.6 to 322.6 ps  s8
+hclk registers                       98.7 to 104.5 ps   57.4 to 61.1 ps    s8
+Port register offset, clk_root       4.7 ps             6.2 ps             s8
+Port register offset, clk_half       0.4 ps             0.6 ps             s8
+Port register offset, clk_qtr        27.1 ps            22.4 ps            s8
+Port register offset, hclk           3.1 ps             2.1 ps             s8
+Port register offset, shift          83.7 ps            49.0 ps            s8
+Crossing pairs, worst (limit 80 ps)  49.7 ps            21.6 ps            s8
 ===================================  =================  =================  ====
 
-The skew within a domain is therefore 18.9 ps on ``clk_root`` and 61.0 ps
-on the divided clocks at SS (s6), against the specification's 100 ps.
+The skew within a domain is therefore 25.4 ps on ``clk_root`` and 40.8 ps
+on the divided clocks at SS (s8), against the specification's 100 ps.
 
 4.2 Divider strobe
 ------------------
@@ -313,10 +324,10 @@ hclk      both  1,600   ``scan_in[54]``, ``scan_out[54]``, static in this
 In shift mode (``test_mode`` = 1, ``clk_root`` and ``hclk`` at 100 MHz)
 every port takes 4,000 ps, with a minimum of 0 ps. The AHB ports,
 ``hresetn``, ``scan_in[54]`` and ``scan_out[54]`` count on ``hclk`` and
-all others, ``scan_en`` included, on ``clk_root``. In s6 the worst output
-path of function mode had +141.6 ps of setup at SS and the worst output hold was +48.1 ps
-at FF, and the block's worst paths overall had +17.0 ps of setup and
-+10.3 ps of hold.
+all others, ``scan_en`` included, on ``clk_root``. In s8 the worst output
+path of function mode had +144.2 ps of setup at SS and the worst output
+hold was +51.3 ps at FF, and the block's worst paths overall had
++35.1 ps of setup and +9.9 ps of hold.
 
 6 Test
 ======
@@ -325,24 +336,28 @@ In the scan configuration ``test_mode`` is 1, the clock muxes replace
 ``clk_half`` and ``clk_qtr`` by ``clk_root``, and ``scan_en`` opens every
 clock gate. ``scan_en`` is 1 to shift and 0 to capture, and both are
 timed at 100 MHz. In function mode ``test_mode`` and ``scan_en`` must be
-held at 0. The block has 55 chains with 74,068 scan flops, each chain
+held at 0. The block has 55 chains with 74,356 scan flops, each chain
 from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 47 run through the
 lanes, lane k on chains 6k to 6k + 5, and 48 to 54 are the top's own. The
-following table gives the chains (s6).
+following table gives the chains (s8).
 
 ============  ========  ========  ==========================  ========
 Chains        Function  Shift     Flops                       Scan-out
               clock     clock                                 data
 ============  ========  ========  ==========================  ========
-6k to 6k + 3  clk_half  clk_root  1,950, 1,950, 1,950, 1,948  direct
-6k + 4        clk_qtr   clk_root  329                         inverted
-6k + 5        clk_root  clk_root  82                          direct
-48 to 50      clk_root  clk_root  1,870 each                  direct
-51            clk_root  clk_root  1,869                       inverted
-52            clk_half  clk_root  88                          direct
-53            clk_qtr   clk_root  584                         direct
-54            hclk      hclk      245                         inverted
+6k to 6k + 3  clk_half  clk_root  1,954 each                  direct
+6k + 4        clk_qtr   clk_root  330                         direct
+6k + 5        clk_root  clk_root  83                          inverted
+48 to 51      clk_root  clk_root  1,893 each                  inverted
+52            clk_half  clk_root  89                          inverted
+53            clk_qtr   clk_root  616                         direct
+54            hclk      hclk      247                         inverted
 ============  ========  ========  ==========================  ========
+
+Every chain holds more flops than in release 1.2, the spare flops among
+them, and chains 6k + 4, 6k + 5, 48 to 50 and 52
+return their data with the opposite polarity to release 1.2's. The
+pattern generator must be given the chains of release 1.3.
 
 The kit's scan flop has only an inverted output, so the data inverts at
 every flop, and a chain with an odd number of flops returns it inverted.
@@ -351,15 +366,15 @@ to one clock tree and needs no lockup latch. Paths between ``hclk`` and
 ``clk_root`` have no hold check in shift mode either, so captures across
 them must be masked. The divider's two counter flops are left out of
 scan. A shift through every chain at 100 MHz passed in simulation of the
-routed netlist (s6).
+routed netlist (s8).
 
 7 Hand-off Views
 ================
 
 ``make handoff`` builds the views in the following table from the routed
-databases of one build: release 1.1's with ``make handoff`` into
-``build/handoff``, and release 1.2's with ``make handoff ECO=1`` into
-``build/eco/handoff``.
+databases of one build: release 1.3's (and release 1.1's at its commit)
+with ``make handoff`` into ``build/handoff``, and release 1.2's with
+``make handoff ECO=1`` at commit f36540e into ``build/eco/handoff``.
 
 =======================================  ====================================
 File                                     Purpose
@@ -417,11 +432,11 @@ The following figures and checks are estimates or partial.
   cells, which the chip must replace, and the design rule and layout
   checks took them as their LEF pins.
 - The design rule check covered 166 of the top's 828 windows and 36 of
-  the lane's 78 (s6). The kit has no LVS deck, so the layout check traced
+  the lane's 78 (s8). The kit has no LVS deck, so the layout check traced
   the metal to the cells' pins and extracted no device, and it traced the
   lanes to their pins only.
 - One set of RC rules serves every corner, so the wire parasitics do not
-  change from SS to FF (s6).
+  change from SS to FF (s8).
 - The standalone SDC gives each port budget as a number against the
   clock at the port, with the routed clock arrival added: the late
   arrival at SS for maximum delays and the early arrival at FF for
@@ -436,6 +451,11 @@ The following figures and checks are estimates or partial.
   port on ``clk_root`` in function mode. Chain 54, whose flops run on
   ``hclk``, is constrained on ``hclk`` in the SDC, which meets that budget
   with room to spare.
-- The routed top was proved equal to its RTL except for 694 of 26,765
+- The routed top was proved equal to its RTL except for 692 of 26,950
   compare points in the pair units' multiplier products, which were
-  compared over 64 random runs of 20,000 cycles instead (s6).
+  compared over 64 random runs of 20,000 cycles instead (s8).
+- The top's electrical check failed in s8 at SS in both modes, with 21
+  scan enable pins of spare flops over the 0.32 ns slew limit (worst
+  0.360 ns). The same pins stay within the limit at TT and FF (worst
+  0.287 ns). The top is therefore not signed off at release 1.3, and its
+  figures from s8 stand only as measured.
