@@ -302,24 +302,55 @@ puts "scan stitch: [llength $sinks] scan enable sinks"
 
 # Sinks in the edge strips lie beyond a lane, where no buffer can stand,
 # so the first level groups them apart from the rest and their buffers
-# stand in the strips.
-set parts [list $sinks]
-if {[info exists strip_sinks]} {
-    set parts {}
-    foreach pattern [concat $strip_sinks *] {
-        set part {}
-        set rest {}
-        foreach sink $sinks {
-            if {[string match $pattern [[[lindex $sink 2] getInst] getName]]} {
-                lappend part $sink
-            } else {
-                lappend rest $sink
+# stand in the strips. A sink belongs to a strip by its name, or by the
+# region group that it joined, as the spare modules in a strip do: in
+# run s8 the strips' spare flops were grouped with the spine and their
+# enable pins saw 0.36 ns of slew at SS.
+proc strip_pattern {inst} {
+    global strip_sinks regions
+    foreach pattern $strip_sinks {
+        if {[string match $pattern [$inst getName]]} {
+            return $pattern
+        }
+    }
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [dict exists $regions [$group getName]]} {
+        foreach pattern [dict get $regions [$group getName]] {
+            if {$pattern in $strip_sinks} {
+                return $pattern
             }
         }
+    }
+    return *
+}
+
+# The buffers of a strip join the strip's region group, since the
+# legalizer would else carry them out of the strip and back over the lane.
+proc strip_group {pattern} {
+    global block regions
+    dict for {name patterns} $regions {
+        if {$pattern in $patterns} {
+            return [$block findGroup $name]
+        }
+    }
+    return NULL
+}
+
+set parts [list $sinks]
+set part_groups [list NULL]
+if {[info exists strip_sinks]} {
+    set parts {}
+    set part_groups {}
+    set by_pattern {}
+    foreach sink $sinks {
+        dict lappend by_pattern [strip_pattern [[lindex $sink 2] getInst]] $sink
+    }
+    foreach pattern [concat $strip_sinks *] {
+        set part [expr {[dict exists $by_pattern $pattern] ? [dict get $by_pattern $pattern] : {}}]
         if {[llength $part]} {
             lappend parts $part
+            lappend part_groups [strip_group $pattern]
         }
-        set sinks $rest
     }
 }
 
@@ -328,13 +359,24 @@ set buffers 0
 while {[llength [join $parts]] > 1} {
     set next {}
     set group_index 0
-    set groups [concat {*}[lmap part $parts { split_groups $part $scan_fanout }]]
+    set groups {}
+    set region_groups {}
+    foreach part $parts region_group $part_groups {
+        foreach group [split_groups $part $scan_fanout] {
+            lappend groups $group
+            lappend region_groups $region_group
+        }
+    }
     set parts {}
-    foreach group $groups {
+    set part_groups [list NULL]
+    foreach group $groups region_group $region_groups {
         set x [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 0 }]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]] / [llength $group]}]
         set name scan_enable_buffer_${level_index}_$group_index
         set buffer [new_cell $scan_enable_buffer $name $x $y]
+        if {$region_group ne "NULL"} {
+            $region_group addInst $buffer
+        }
         set net [odb::dbNet_create $block ${name}_net]
         [$buffer findITerm Y] connect $net
         foreach sink $group {
