@@ -27,11 +27,12 @@ report_clock_slack $build_dir/reports/groute_setup.txt max $slow
 report_clock_slack $build_dir/reports/groute_hold.txt min $fast
 
 set buffering [expr {[info exists route_repair_buffering] ? $route_repair_buffering : 1}]
+set margin [expr {[info exists route_setup_margin] ? $route_setup_margin : $setup_margin}]
 if {$buffering} {
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $margin
 } else {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning
+    repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

@@ -266,3 +266,8 @@ set route_adjustment 0.25
 # nets over the lanes that broke no limit, and the spine then overflowed
 # by 930 tracks.
 set route_repair_buffering 0
+
+# The repair on the first routes aims at this setup slack in ps. With the
+# placement's margin of zero it left the multiplier paths of the pair
+# units at +9.7 ps, below release 1.2's +17.0 ps at sign-off.
+set route_setup_margin 25
