@@ -251,9 +251,11 @@ set shift_hold_margin     25
 set scan_input_hold_margin 45
 
 # What hold the routes still miss in shift mode is repaired on the routed
-# database, on the extracted wires at FF
+# database, on the extracted wires at FF. Sign-off's extraction reads the
+# west sample ports' shift hold about 6 ps below the flow's, so the aim
+# stands that far above the 10 ps of release 1.2.
 set eco_hold_mode   shift
-set eco_hold_margin 10
+set eco_hold_margin 16
 set scan_hclk_chain       54
 
 # ----------------------------------------------------------------------
