@@ -3,9 +3,9 @@
 .. Record of the first passing whole sign-off of both levels
 .. ======================================================================
 
-==================================
+===================================
 Run s1: Whole Sign-Off, Both Levels
-==================================
+===================================
 
 1 Run
 =====
@@ -33,19 +33,19 @@ are not counted.
 
 The following table gives the main items of both runs.
 
-=================================  ==================  ==================  ==================
-Item                               bwdet_lane cf81b1a  bwdet_top e8f242e   bwdet_top 1667986
-=================================  ==================  ==================  ==================
-Verdict                            PASS, 26 checks     PASS, 29 checks     PASS, 29 checks
-Setup slack, worst mode and corner +151.1 ps           +15.9 ps            +17.0 ps
-Hold slack, worst mode and corner  +6.0 ps             +2.2 ps             +10.3 ps
-Mutants, all and control           29 of 30, 20 of 20  26 of 30, 15 of 20  28 of 30, 17 of 20
-Coverage, lines and branches       100%, 99.1%         99.6%, 98.8%        99.6%, 99.0%
-Static drop VDD (limit)            0.096% (1%)         1.43% (2%)          1.43% (2%)
-Power at TT on the workload        2.997 mW            136.1 mW            136.1 mW
-Synthesized cells (limit)          14,733 (72,000)     41,298 (48,000)     41,298 (48,000)
-DRC windows checked                36 of 78            166 of 828          166 of 828
-=================================  ==================  ==================  ==================
+==================================  ==================  ==================  ==================
+Item                                bwdet_lane cf81b1a  bwdet_top e8f242e   bwdet_top 1667986
+==================================  ==================  ==================  ==================
+Verdict                             PASS, 26 checks     PASS, 29 checks     PASS, 29 checks
+Setup slack, worst mode and corner  +151.1 ps           +15.9 ps            +17.0 ps
+Hold slack, worst mode and corner   +6.0 ps             +2.2 ps             +10.3 ps
+Mutants, all and control            29 of 30, 20 of 20  26 of 30, 15 of 20  28 of 30, 17 of 20
+Coverage, lines and branches        100%, 99.1%         99.6%, 98.8%        99.6%, 99.0%
+Static drop VDD (limit)             0.096% (1%)         1.43% (2%)          1.43% (2%)
+Power at TT on the workload         2.997 mW            136.1 mW            136.1 mW
+Synthesized cells (limit)           14,733 (72,000)     41,298 (48,000)     41,298 (48,000)
+DRC windows checked                 36 of 78            166 of 828          166 of 828
+==================================  ==================  ==================  ==================
 
 The verdict line and some items of the top's run at 1667986 follow.
 
