@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--lane-dir", required=True)
     parser.add_argument("--top-dir", required=True)
     parser.add_argument("--logs", required=True, help="folder of the make signoff step logs")
+    parser.add_argument("--eco", action="store_true", help="the folders hold a functional ECO")
     arguments = parser.parse_args()
 
     lane = report(arguments.lane_report)
@@ -55,9 +56,10 @@ def main():
             for line in text.splitlines():
                 if re.match(r"^(clk_|hclk|bwdet_)", line):
                     print(f"{level} clock targets {corner.upper()}: {line}")
-        print(f"{level} eco patch: " + "; ".join(
-            line for line in read(Path(folder) / "reports" / "eco_patch.txt").splitlines()
-            if not line.startswith(("added", "removed"))))
+        if arguments.eco:
+            print(f"{level} eco patch: " + "; ".join(
+                line for line in read(Path(folder) / "reports" / "eco_patch.txt").splitlines()
+                if not line.startswith(("added", "removed"))))
     for corner in ("ss", "ff"):
         trees = read(Path(arguments.top_dir) / "reports" / f"final_func_{corner}_trees.txt")
         match = re.search(r"mean latency at the crossing registers\n((?:\S+\s+[\d.]+\n)+)", trees)
