@@ -24,7 +24,7 @@ HANDOFF_SDCS    := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES
 HANDOFF_COPIES  := $(foreach level,$(LANE) $(TOP),$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).v \
                        $(HANDOFF)/$(level).ss.spef $(HANDOFF)/$(level).ff.spef) $(HANDOFF)/$(LANE).tt.spef
 
-.PHONY: handoff handoff-views handoff-sdc-bad handoff-pins-bad
+.PHONY: handoff handoff-views handoff-sdc-bad handoff-pins-bad handoff-context-bad
 
 # ----------------------------------------------------------------------
 # Target
@@ -42,14 +42,16 @@ handoff:
 	    THREADS=1 handoff-views || status=1; \
 	python3 scripts/handoff_steps.py manifest --handoff $(HANDOFF) || status=1; \
 	echo "handoff: wall time of each step"; sort -k1,1 -s $(HANDOFF_WORK)/times.txt | sed 's/^/    /'; \
-	grep -h '^PASS\|^FAIL' $(HANDOFF)/sdc_check.txt $(HANDOFF)/pin_order.txt 2>/dev/null | sed 's/^/    /'; \
+	grep -h '^PASS\|^FAIL' $(HANDOFF)/sdc_check.txt $(HANDOFF)/pin_order.txt $(HANDOFF)/$(TOP)_context_check.txt \
+	    2>/dev/null | sed 's/^/    /'; \
 	grep -h '^crossings:' $(HANDOFF)/$(TOP)_crossings.txt 2>/dev/null | sed 's/^/    /'; \
 	if [ $$status -eq 0 ]; then echo "handoff: PASS, views in $(HANDOFF)"; \
 	else echo "handoff: FAIL, see above and $(HANDOFF_WORK)/logs"; fi; \
 	exit $$status
 
 # The flat top's crossings and SDC reads take longest, so they start first.
-handoff-views: $(HANDOFF_WORK)/crossings.ok $(HANDOFF_WORK)/sdc_check.ok $(HANDOFF_COPIES) $(HANDOFF_LIBS) \
+handoff-views: $(HANDOFF_WORK)/crossings.ok $(HANDOFF_WORK)/sdc_check.ok $(HANDOFF_WORK)/context.ok \
+               $(HANDOFF_COPIES) $(HANDOFF_LIBS) \
                $(HANDOFF_SDCS) $(HANDOFF)/$(TOP).tt.spef \
                $(foreach level,$(LANE) $(TOP),$(HANDOFF)/$(level).lef $(HANDOFF)/$(level).pg.v) \
                $(HANDOFF_WORK)/pin_order.ok $(HANDOFF)/README.txt
@@ -218,11 +220,41 @@ $(HANDOFF_WORK)/crossings.ok: $(HANDOFF_WORK)/crossings/SS.done $(HANDOFF_WORK)/
 	@touch $@
 
 # ----------------------------------------------------------------------
+# Clock context of the top and its chip reading
+# ----------------------------------------------------------------------
+# The context gives a chip that times the block flat its divided clocks.
+# The check reads the handed-off netlists and SS parasitics in a chip
+# wrapper with the chip's own clocks and the context, and the same paths
+# through the SS timing model for the record.
+CHIP_CONTEXT_CHECK := scripts/chip_context_check.tcl tests/chip/bwdet_chip.v tests/chip/bwdet_chip.sdc
+CHIP_CONTEXT_FLAT  := $(HANDOFF)/$(TOP).v $(HANDOFF)/$(LANE).v $(HANDOFF)/$(TOP).ss.spef $(HANDOFF)/$(LANE).ss.spef
+
+$(HANDOFF)/$(TOP).context.sdc: constraints/$(TOP).func.sdc scripts/handoff_context.tcl $(HANDOFF)/$(TOP).v
+	tclsh scripts/handoff_context.tcl constraints/$(TOP).func.sdc $(HANDOFF)/$(TOP).v $@
+
+$(HANDOFF_WORK)/context/model.txt: $(HANDOFF)/$(TOP)_slow.lib $(CHIP_CONTEXT_CHECK)
+	@mkdir -p $(@D)
+	@$(HANDOFF_STEP) --name "chip context model" --log $(HANDOFF_WORK)/logs/chip_context_model.log -- \
+	    env READING=model HANDOFF=$(HANDOFF) REPORT=$@ $(TIMER_RUN) scripts/chip_context_check.tcl || true
+	@test -s $@
+
+$(HANDOFF_WORK)/context.ok: $(HANDOFF)/$(TOP).context.sdc $(HANDOFF_WORK)/context/model.txt \
+                            $(CHIP_CONTEXT_FLAT) $(CHIP_CONTEXT_CHECK)
+	@rm -f $(HANDOFF)/$(TOP)_context_check.txt
+	@$(HANDOFF_STEP) --name "chip context flat" --log $(HANDOFF_WORK)/logs/chip_context_flat.log -- \
+	    env READING=flat HANDOFF=$(HANDOFF) CONTEXT=$< MODEL_REPORT=$(HANDOFF_WORK)/context/model.txt \
+	    WRITTEN_SDC=$(HANDOFF_WORK)/context/written.sdc REPORT=$(HANDOFF)/$(TOP)_context_check.txt \
+	    $(TIMER_RUN) scripts/chip_context_check.tcl || true
+	@head -1 $(HANDOFF)/$(TOP)_context_check.txt
+	@grep -q '^PASS' $(HANDOFF)/$(TOP)_context_check.txt
+	@touch $@
+
+# ----------------------------------------------------------------------
 # Bad cases
 # ----------------------------------------------------------------------
 # Each must fail as a miss, with the miss in its report. The SDC case
 # misspells the lane's configuration ports, the pin case swaps clk_qtr
-# and clk_root.
+# and clk_root, and the context case leaves out the divided clocks.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 handoff-sdc-bad: $(HANDOFF_WORK)/arrivals/$(LANE).func.SS.txt $(HANDOFF_WORK)/arrivals/$(LANE).func.FF.txt
@@ -252,6 +284,22 @@ handoff-pins-bad: $(HANDOFF)/$(LANE).pins.txt
 	    || status=$$?; \
 	cat $(HANDOFF_BAD)/pins_check.txt; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL  pin order' $(HANDOFF_BAD)/pins_check.txt; then \
+	    echo "bad case caught"; \
+	else \
+	    echo "bad case not caught (exit $$status)"; exit 1; \
+	fi
+
+handoff-context-bad: $(HANDOFF)/$(TOP).context.sdc $(HANDOFF_WORK)/context/model.txt $(CHIP_CONTEXT_FLAT)
+	@mkdir -p $(HANDOFF_BAD) && rm -f $(HANDOFF_BAD)/context*
+	@sed '/^create_generated_clock/,/[^\\]$$/d; /^set_propagated_clock/d' $< > $(HANDOFF_BAD)/context.sdc
+	@! grep -q 'create_generated_clock\|set_propagated_clock' $(HANDOFF_BAD)/context.sdc
+	@status=0; READING=flat HANDOFF=$(HANDOFF) CONTEXT=$(HANDOFF_BAD)/context.sdc \
+	    MODEL_REPORT=$(HANDOFF_WORK)/context/model.txt WRITTEN_SDC=$(HANDOFF_BAD)/context_written.sdc \
+	    REPORT=$(HANDOFF_BAD)/context_check.txt $(TIMER_RUN) scripts/chip_context_check.tcl \
+	    > $(HANDOFF_BAD)/context_check.log 2>&1 || status=$$?; \
+	sed -n '1,/^$$/p' $(HANDOFF_BAD)/context_check.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL' $(HANDOFF_BAD)/context_check.txt \
+	    && grep -q 'no path found' $(HANDOFF_BAD)/context_check.txt; then \
 	    echo "bad case caught"; \
 	else \
 	    echo "bad case not caught (exit $$status)"; exit 1; \
