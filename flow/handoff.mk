@@ -24,7 +24,7 @@ HANDOFF_SDCS    := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES
 HANDOFF_COPIES  := $(foreach level,$(LANE) $(TOP),$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).v \
                        $(HANDOFF)/$(level).ss.spef $(HANDOFF)/$(level).ff.spef) $(HANDOFF)/$(LANE).tt.spef
 
-.PHONY: handoff handoff-views handoff-sdc-bad handoff-pins-bad handoff-context-bad
+.PHONY: handoff handoff-views handoff-sdc-bad handoff-pins-bad handoff-context-bad handoff-liberty-probe
 
 # ----------------------------------------------------------------------
 # Target
@@ -248,6 +248,14 @@ $(HANDOFF_WORK)/context.ok: $(HANDOFF)/$(TOP).context.sdc $(HANDOFF_WORK)/contex
 	@head -1 $(HANDOFF)/$(TOP)_context_check.txt
 	@grep -q '^PASS' $(HANDOFF)/$(TOP)_context_check.txt
 	@touch $@
+
+# A one-cell Liberty model with a generated_clock group shows whether the
+# timer takes a divide ratio from a model, which the notes rely on.
+handoff-liberty-probe:
+	@mkdir -p $(HANDOFF_WORK)/probe
+	@status=0; WORK_DIR=$(HANDOFF_WORK)/probe $(TIMER_RUN) scripts/liberty_clock_probe.tcl \
+	    > $(HANDOFF_WORK)/probe/probe.log 2>&1 || status=$$?; \
+	grep '^liberty probe' $(HANDOFF_WORK)/probe/probe.log; exit $$status
 
 # ----------------------------------------------------------------------
 # Bad cases
