@@ -19,8 +19,14 @@ HANDOFF_ENV_$(LANE) :=
 HANDOFF_ENV_$(TOP)  := BLOCK_LEF=$(LANE_FINAL)/$(LANE).lef BLOCK_VIEWS=$(LANE_FINAL)
 
 HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS TT FF
+LOWER_SS := ss
+LOWER_TT := tt
+LOWER_FF := ff
+
 HANDOFF_LIBS    := $(foreach level,$(LANE) $(TOP),$(foreach name,slow typical fast,$(HANDOFF)/$(level)_$(name).lib))
-HANDOFF_SDCS    := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level).$(mode).sdc))
+HANDOFF_SDCS    := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,\
+                       $(HANDOFF)/$(level).$(mode).$(corner).sdc)))
 HANDOFF_COPIES  := $(foreach level,$(LANE) $(TOP),$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).v \
                        $(HANDOFF)/$(level).ss.spef $(HANDOFF)/$(level).ff.spef) $(HANDOFF)/$(LANE).tt.spef
 
@@ -49,10 +55,10 @@ handoff:
 	else echo "handoff: FAIL, see above and $(HANDOFF_WORK)/logs"; fi; \
 	exit $$status
 
-# The flat top's crossings and SDC reads take longest, so they start first.
+# The flat top's crossings, SDC reads and chip reading take longest, so
+# they start first.
 handoff-views: $(HANDOFF_WORK)/crossings.ok $(HANDOFF_WORK)/sdc_check.ok $(HANDOFF_WORK)/context.ok \
-               $(HANDOFF_COPIES) $(HANDOFF_LIBS) \
-               $(HANDOFF_SDCS) $(HANDOFF)/$(TOP).tt.spef \
+               $(HANDOFF_COPIES) $(HANDOFF_LIBS) $(HANDOFF_SDCS) \
                $(foreach level,$(LANE) $(TOP),$(HANDOFF)/$(level).lef $(HANDOFF)/$(level).pg.v) \
                $(HANDOFF_WORK)/pin_order.ok $(HANDOFF)/README.txt
 
@@ -77,73 +83,93 @@ $(HANDOFF)/%.spef: $(HANDOFF_WORK)/inputs.txt
 	@mkdir -p $(@D)
 	cp $(DIR_$(basename $*))/$*.spef $@
 
+# The top's final timing runs extract SS and FF only, so its TT SPEF is
+# extracted here, ahead of every step that reads it.
+$(HANDOFF)/$(TOP).tt.spef: $(HANDOFF_WORK)/inputs.txt
+	@mkdir -p $(@D)
+	@$(HANDOFF_STEP) --name "extract $(TOP) TT" --log $(HANDOFF_WORK)/logs/extract_$(TOP)_TT.log -- \
+	    env LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) CORNER=TT SPEF=$@ $(HANDOFF_ENV_$(TOP)) \
+	    $(PNR_RUN) flow/handoff_extract.tcl
+	@test -s $@
+
+# Flat reads of a level at a corner, the top with every lane's SPEF under
+# its instance
+HANDOFF_SPEFS_$(LANE) = SPEF=$(HANDOFF)/$(LANE).$(1).spef
+HANDOFF_SPEFS_$(TOP)  = SPEF=$(HANDOFF)/$(TOP).$(1).spef \
+                        BLOCK_SPEFS="$(foreach instance,$(LANE_INSTANCES),$(instance) $(HANDOFF)/$(LANE).$(1).spef)"
+NETLISTS_$(LANE) = $(lane_NETLISTS)
+NETLISTS_$(TOP)  = $(top_NETLISTS)
+
 # ----------------------------------------------------------------------
 # Standalone SDC
 # ----------------------------------------------------------------------
 # The clock arrivals that the port budgets count from are read with the
-# level's own constraints at SS and FF, and both constraints' port slack
-# is read for the comparison in sdc_check.txt.
+# level's own constraints at each corner, and the port slack of both
+# constraints at that corner for the comparison in sdc_check.txt. Each
+# corner has a standalone SDC of its own.
 
 # $(call handoff_arrivals,LEVEL,MODE,CORNER)
 define handoff_arrivals
-$(HANDOFF_WORK)/arrivals/$(1).$(2).$(3).txt: $(HANDOFF_WORK)/inputs.txt
+$(HANDOFF_WORK)/arrivals/$(1).$(2).$(3).txt: $(HANDOFF_WORK)/inputs.txt $(HANDOFF)/$(1).$(LOWER_$(3)).spef
 	@mkdir -p $$(@D)
 	@$$(HANDOFF_STEP) --name "arrivals $(1) $(2) $(3)" --log $(HANDOFF_WORK)/logs/arrivals_$(1)_$(2)_$(3).log -- \
-	    env LEVEL=$(1) BUILD_DIR=$(DIR_$(1)) MODE=$(2) CORNER=$(3) OUTPUT=$$@ $(HANDOFF_ENV_$(1)) \
-	    $$(PNR_RUN) flow/handoff_arrivals.tcl
+	    env LEVEL=$(1) BUILD_DIR=$(DIR_$(1)) MODE=$(2) CORNER=$(3) SPEF=$(HANDOFF)/$(1).$(LOWER_$(3)).spef \
+	    OUTPUT=$$@ $(HANDOFF_ENV_$(1)) $$(PNR_RUN) flow/handoff_arrivals.tcl
 	@test -s $$@
 
-$(HANDOFF_WORK)/arrivals/$(1).$(2).$(3).standalone.txt: $(HANDOFF)/$(1).$(2).sdc
+$(HANDOFF_WORK)/arrivals/$(1).$(2).$(3).standalone.txt: $(HANDOFF)/$(1).$(2).$(LOWER_$(3)).sdc
 	@$$(HANDOFF_STEP) --name "standalone slack $(1) $(2) $(3)" \
 	    --log $(HANDOFF_WORK)/logs/standalone_$(1)_$(2)_$(3).log -- \
-	    env LEVEL=$(1) BUILD_DIR=$(DIR_$(1)) MODE=$(2) CORNER=$(3) SDC=$(HANDOFF)/$(1).$(2).sdc OUTPUT=$$@ \
-	    $(HANDOFF_ENV_$(1)) $$(PNR_RUN) flow/handoff_arrivals.tcl
+	    env LEVEL=$(1) BUILD_DIR=$(DIR_$(1)) MODE=$(2) CORNER=$(3) SPEF=$(HANDOFF)/$(1).$(LOWER_$(3)).spef \
+	    SDC=$(HANDOFF)/$(1).$(2).$(LOWER_$(3)).sdc OUTPUT=$$@ $(HANDOFF_ENV_$(1)) $$(PNR_RUN) flow/handoff_arrivals.tcl
 	@test -s $$@
 endef
 
-# $(call handoff_sdc,LEVEL,MODE)
+# $(call handoff_sdc,LEVEL,MODE,CORNER)
 define handoff_sdc
-$(HANDOFF)/$(1).$(2).sdc: constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl \
-                          $(HANDOFF_WORK)/arrivals/$(1).$(2).SS.txt $(HANDOFF_WORK)/arrivals/$(1).$(2).FF.txt
+$(HANDOFF)/$(1).$(2).$(LOWER_$(3)).sdc: constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl \
+                                        $(HANDOFF_WORK)/arrivals/$(1).$(2).$(3).txt
 	@mkdir -p $$(@D)
-	tclsh scripts/handoff_sdc.tcl $$(filter-out scripts/%,$$^) $$@
+	tclsh scripts/handoff_sdc.tcl constraints/$(1).$(2).sdc $(HANDOFF_WORK)/arrivals/$(1).$(2).$(3).txt $(3) $$@
 
-$(HANDOFF_WORK)/sdc/$(1).$(2).model.sdc: constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl \
-                                         $(HANDOFF_WORK)/arrivals/$(1).$(2).SS.txt $(HANDOFF_WORK)/arrivals/$(1).$(2).FF.txt
+$(HANDOFF_WORK)/sdc/$(1).$(2).$(LOWER_$(3)).model.sdc: constraints/$(1).$(2).sdc scripts/handoff_sdc.tcl \
+                                                       $(HANDOFF_WORK)/arrivals/$(1).$(2).$(3).txt
 	@mkdir -p $$(@D)
-	tclsh scripts/handoff_sdc.tcl $$(filter-out scripts/%,$$^) $$@ -no_driving_cell
+	tclsh scripts/handoff_sdc.tcl constraints/$(1).$(2).sdc $(HANDOFF_WORK)/arrivals/$(1).$(2).$(3).txt $(3) $$@ \
+	    -no_driving_cell
 endef
 
-$(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),\
-    $(eval $(call handoff_sdc,$(level),$(mode)))\
-    $(foreach corner,SS FF,$(eval $(call handoff_arrivals,$(level),$(mode),$(corner))))))
+# Each SDC is read once by the timer at its own corner with the final
+# netlist and that corner's SPEF, the top flat with its lanes. A step is
+# done once its report is written, pass or fail, and sdc_check.txt then
+# gives the verdict.
 
-# Each SDC is read once by the timer at SS with the final netlist and
-# SPEF, the top flat with its lanes. A step is done once its report is
-# written, pass or fail, and sdc_check.txt then gives the verdict.
-
-# $(call handoff_sdc_check,LEVEL,SHORT_NAME,MODE)
+# $(call handoff_sdc_check,LEVEL,MODE,CORNER)
 define handoff_sdc_check
-$(HANDOFF_WORK)/sdc_check/$(1).$(3).done: $(HANDOFF)/$(1).$(3).sdc
+$(HANDOFF_WORK)/sdc_check/$(1).$(2).$(LOWER_$(3)).done: $(HANDOFF)/$(1).$(2).$(LOWER_$(3)).sdc \
+                                                        $(HANDOFF)/$(1).$(LOWER_$(3)).spef $(HANDOFF)/$(LANE).$(LOWER_$(3)).spef
 	@mkdir -p $$(@D)
-	@rm -f $(HANDOFF_WORK)/sdc_check/$(1).$(3).txt
-	@$$(HANDOFF_STEP) --name "sdc check $(1) $(3)" --log $(HANDOFF_WORK)/logs/sdc_check_$(1)_$(3).log -- \
-	    env LEVEL=$(1) BUILD_DIR=$(DIR_$(1)) CORNER=SS MODE=$(3) NETLISTS="$$($(2)_NETLISTS)" \
-	    $$(call $(2)_SPEFS,ss) SDC=$(HANDOFF)/$(1).$(3).sdc REPORT=$(HANDOFF_WORK)/sdc_check/$(1).$(3).txt \
+	@rm -f $(HANDOFF_WORK)/sdc_check/$(1).$(2).$(LOWER_$(3)).txt
+	@$$(HANDOFF_STEP) --name "sdc check $(1) $(2) $(3)" --log $(HANDOFF_WORK)/logs/sdc_check_$(1)_$(2)_$(3).log -- \
+	    env LEVEL=$(1) BUILD_DIR=$(DIR_$(1)) CORNER=$(3) MODE=$(2) NETLISTS="$$(NETLISTS_$(1))" \
+	    $$(call HANDOFF_SPEFS_$(1),$(LOWER_$(3))) SDC=$(HANDOFF)/$(1).$(2).$(LOWER_$(3)).sdc \
+	    REPORT=$(HANDOFF_WORK)/sdc_check/$(1).$(2).$(LOWER_$(3)).txt \
 	    $$(TIMER_RUN) scripts/handoff_sdc_check.tcl || true
-	@grep -q '^PASS\|^FAIL' $(HANDOFF_WORK)/sdc_check/$(1).$(3).txt
+	@grep -q '^PASS\|^FAIL' $(HANDOFF_WORK)/sdc_check/$(1).$(2).$(LOWER_$(3)).txt
 	@touch $$@
 endef
 
-$(foreach mode,$(HANDOFF_MODES),\
-    $(eval $(call handoff_sdc_check,$(LANE),lane,$(mode)))\
-    $(eval $(call handoff_sdc_check,$(TOP),top,$(mode))))
+$(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call handoff_arrivals,$(level),$(mode),$(corner)))\
+    $(eval $(call handoff_sdc,$(level),$(mode),$(corner)))\
+    $(eval $(call handoff_sdc_check,$(level),$(mode),$(corner))))))
 
-HANDOFF_SLACKS := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,\
-                      $(HANDOFF_WORK)/arrivals/$(level).$(mode).$(corner).standalone.txt)))
+HANDOFF_SDC_CHECKS := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss tt ff,\
+                          $(HANDOFF_WORK)/sdc_check/$(level).$(mode).$(corner).done)))
+HANDOFF_SLACKS     := $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                          $(HANDOFF_WORK)/arrivals/$(level).$(mode).$(corner).standalone.txt)))
 
-$(HANDOFF_WORK)/sdc_check.ok: $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),\
-                                  $(HANDOFF_WORK)/sdc_check/$(level).$(mode).done)) $(HANDOFF_SLACKS)
+$(HANDOFF_WORK)/sdc_check.ok: $(HANDOFF_SDC_CHECKS) $(HANDOFF_SLACKS)
 	python3 scripts/handoff_steps.py sdc --checks $(HANDOFF_WORK)/sdc_check --arrivals $(HANDOFF_WORK)/arrivals \
 	    --output $(HANDOFF)/sdc_check.txt
 	@touch $@
@@ -151,30 +177,24 @@ $(HANDOFF_WORK)/sdc_check.ok: $(foreach level,$(LANE) $(TOP),$(foreach mode,$(HA
 # ----------------------------------------------------------------------
 # Timing models, abstracts and netlists with supplies
 # ----------------------------------------------------------------------
-# One corner a run, from the functional constraints without driving
-# cells. The SS run also writes the abstract, the netlist with supplies
-# and the lane's pin list. The top's TT corner has no SPEF of the final
-# timing, so its run extracts one.
+# One corner a run, from the functional constraints of that corner
+# without driving cells. The SS run also writes the abstract, the netlist
+# with supplies and the lane's pin list.
 
-# $(call handoff_views,LEVEL,CORNER,NAME,SPEF,EXTRA_ENVIRONMENT)
+# $(call handoff_views,LEVEL,CORNER,NAME)
 define handoff_views
-$(HANDOFF)/$(1)_$(3).lib: $(HANDOFF_WORK)/sdc/$(1).func.model.sdc $(HANDOFF_WORK)/inputs.txt
+$(HANDOFF)/$(1)_$(3).lib: $(HANDOFF_WORK)/sdc/$(1).func.$(LOWER_$(2)).model.sdc $(HANDOFF)/$(1).$(LOWER_$(2)).spef
 	@mkdir -p $$(@D)
 	@$$(HANDOFF_STEP) --name "views $(1) $(2)" --log $(HANDOFF_WORK)/logs/views_$(1)_$(2).log -- \
-	    env LEVEL=$(1) BUILD_DIR=$(DIR_$(1)) CORNER=$(2) VIEWS_DIR=$(HANDOFF) SPEF=$(4) \
-	    SDC=$(HANDOFF_WORK)/sdc/$(1).func.model.sdc $(HANDOFF_ENV_$(1)) $(5) $$(PNR_RUN) flow/handoff_views.tcl
+	    env LEVEL=$(1) BUILD_DIR=$(DIR_$(1)) CORNER=$(2) VIEWS_DIR=$(HANDOFF) SPEF=$(HANDOFF)/$(1).$(LOWER_$(2)).spef \
+	    SDC=$(HANDOFF_WORK)/sdc/$(1).func.$(LOWER_$(2)).model.sdc $(HANDOFF_ENV_$(1)) $$(PNR_RUN) flow/handoff_views.tcl
 	@test -s $$@
 endef
 
-$(eval $(call handoff_views,$(LANE),SS,slow,$(LANE_DIR)/$(LANE).ss.spef))
-$(eval $(call handoff_views,$(LANE),TT,typical,$(LANE_DIR)/$(LANE).tt.spef))
-$(eval $(call handoff_views,$(LANE),FF,fast,$(LANE_DIR)/$(LANE).ff.spef))
-$(eval $(call handoff_views,$(TOP),SS,slow,$(TOP_DIR)/$(TOP).ss.spef))
-$(eval $(call handoff_views,$(TOP),TT,typical,$(HANDOFF)/$(TOP).tt.spef,EXTRACT=1))
-$(eval $(call handoff_views,$(TOP),FF,fast,$(TOP_DIR)/$(TOP).ff.spef))
-
-$(HANDOFF)/$(TOP).tt.spef: $(HANDOFF)/$(TOP)_typical.lib
-	@test -s $@
+$(foreach level,$(LANE) $(TOP),\
+    $(eval $(call handoff_views,$(level),SS,slow))\
+    $(eval $(call handoff_views,$(level),TT,typical))\
+    $(eval $(call handoff_views,$(level),FF,fast)))
 
 $(foreach level,$(LANE) $(TOP),$(eval $(HANDOFF)/$(level).lef $(HANDOFF)/$(level).pg.v: $(HANDOFF)/$(level)_slow.lib ; @test -s $$@))
 
@@ -186,8 +206,8 @@ $(HANDOFF_WORK)/pin_order.ok: $(HANDOFF)/$(LANE).pins.txt scripts/handoff_pin_or
 	python3 scripts/handoff_pin_order.py $< > $(HANDOFF)/pin_order.txt || { cat $(HANDOFF)/pin_order.txt; exit 1; }
 	@touch $@
 
-$(HANDOFF)/README.txt: $(HANDOFF_LIBS) $(HANDOFF_SDCS) scripts/handoff_steps.py
-	python3 scripts/handoff_steps.py readme --handoff $(HANDOFF) --arrivals $(HANDOFF_WORK)/arrivals --output $@
+$(HANDOFF)/README.txt: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF)/$(TOP).context.sdc scripts/handoff_steps.py
+	python3 scripts/handoff_steps.py readme --handoff $(HANDOFF) --output $@
 
 # ----------------------------------------------------------------------
 # Crossings of the flat top
@@ -265,13 +285,14 @@ handoff-liberty-probe:
 # and clk_root, and the context case leaves out the divided clocks.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
-handoff-sdc-bad: $(HANDOFF_WORK)/arrivals/$(LANE).func.SS.txt $(HANDOFF_WORK)/arrivals/$(LANE).func.FF.txt
+handoff-sdc-bad: $(HANDOFF_WORK)/arrivals/$(LANE).func.SS.txt
 	@mkdir -p $(HANDOFF_BAD) && rm -f $(HANDOFF_BAD)/sdc*
 	@sed 's/west_\* cfg_\*/west_* config_*/' constraints/$(LANE).func.sdc > $(HANDOFF_BAD)/sdc_input.sdc
 	@grep -q 'config_\*' $(HANDOFF_BAD)/sdc_input.sdc
-	@tclsh scripts/handoff_sdc.tcl $(HANDOFF_BAD)/sdc_input.sdc $^ $(HANDOFF_BAD)/sdc_$(LANE).func.sdc
+	@tclsh scripts/handoff_sdc.tcl $(HANDOFF_BAD)/sdc_input.sdc $< SS $(HANDOFF_BAD)/sdc_$(LANE).func.ss.sdc
 	@status=0; LEVEL=$(LANE) BUILD_DIR=$(LANE_DIR) CORNER=SS MODE=func NETLISTS="$(lane_NETLISTS)" \
-	    $(call lane_SPEFS,ss) SDC=$(HANDOFF_BAD)/sdc_$(LANE).func.sdc REPORT=$(HANDOFF_BAD)/sdc_check.txt \
+	    $(call HANDOFF_SPEFS_$(LANE),ss) SDC=$(HANDOFF_BAD)/sdc_$(LANE).func.ss.sdc \
+	    REPORT=$(HANDOFF_BAD)/sdc_check.txt \
 	    $(TIMER_RUN) scripts/handoff_sdc_check.tcl > $(HANDOFF_BAD)/sdc_check.log 2>&1 || status=$$?; \
 	cat $(HANDOFF_BAD)/sdc_check.txt; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL' $(HANDOFF_BAD)/sdc_check.txt \

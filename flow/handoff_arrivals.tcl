@@ -12,7 +12,7 @@ set mode   $::env(MODE)
 set output $::env(OUTPUT)
 set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : ""}]
 
-set spef_file $build_dir/$level.[string tolower $corner].spef
+set spef_file $::env(SPEF)
 if {![file readable $spef_file] || [file size $spef_file] == 0} {
     error "arrivals: $spef_file is missing or empty"
 }

@@ -15,12 +15,6 @@ set name [dict get {SS slow FF fast TT typical} $corner]
 
 open_stage 10_route $corner
 set_wire_values
-
-# A corner without a SPEF of the final timing is extracted here.
-if {[info exists ::env(EXTRACT)]} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef_file
-}
 if {![file readable $spef_file] || [file size $spef_file] == 0} {
     error "views: $spef_file is missing or empty"
 }

@@ -7,11 +7,15 @@
 # command is recorded instead of applied and then written back as it ran.
 
 if {[llength $argv] ni {4 5} || ([llength $argv] == 5 && [lindex $argv 4] ne "-no_driving_cell")} {
-    puts stderr "usage: handoff_sdc.tcl CONSTRAINTS SLOW_ARRIVALS FAST_ARRIVALS OUTPUT ?-no_driving_cell?"
+    puts stderr "usage: handoff_sdc.tcl CONSTRAINTS ARRIVALS CORNER OUTPUT ?-no_driving_cell?"
     exit 2
 }
-lassign $argv constraints slow_file fast_file output option
+lassign $argv constraints arrivals_file corner output option
 set driving_cells [expr {$option ne "-no_driving_cell"}]
+if {$corner ni {SS TT FF}} {
+    puts stderr "handoff sdc: corner $corner is not SS, TT or FF"
+    exit 2
+}
 
 proc fail {message} {
     puts stderr "handoff sdc: $message"
@@ -21,7 +25,7 @@ proc fail {message} {
 # ----------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------
-# {clock {early late source_early source_late}} of one corner in ps, the
+# {clock {early late source_early source_late}} of the corner in ps, the
 # source times being those of a generated clock up to its source pin
 proc read_arrivals {file} {
     if {![file readable $file] || [file size $file] == 0} {
@@ -46,8 +50,7 @@ proc read_arrivals {file} {
     return $found
 }
 
-set slow [read_arrivals $slow_file]
-set fast [read_arrivals $fast_file]
+set arrivals [read_arrivals $arrivals_file]
 
 # ----------------------------------------------------------------------
 # Recording interpreter
@@ -222,13 +225,13 @@ proc command_text {command arguments} {
 # ----------------------------------------------------------------------
 # A budget against the mean arrival becomes a delay against the clock:
 # the arrival is added to an input delay and taken off an output delay.
-# Maximum delays take the SS arrival and minimum delays the FF one, the
-# late arrival where the port launches and the early one where it
-# captures, so that setup is exact at SS and hold at FF. A generated
+# Every delay takes the arrival of the one corner that the file is for,
+# the late arrival where the port launches and the early one where it
+# captures, so that setup and hold are exact at that corner. A generated
 # clock's delay up to its source pin is counted by the timer, so it is
 # left out of the arrival.
 proc port_delays {command arguments} {
-    global slow fast
+    global arrivals
     set index [lsearch -exact $arguments -reference_pin]
     if {$index < 0} {
         return [list [list $command $arguments]]
@@ -237,7 +240,7 @@ proc port_delays {command arguments} {
     if {![regexp {^@mean\((.+)\)$} $marker -> clock]} {
         fail "$command names a reference pin of its own: $marker"
     }
-    if {![dict exists $slow $clock] || ![dict exists $fast $clock]} {
+    if {![dict exists $arrivals $clock]} {
         fail "no arrival of $clock"
     }
     set arguments [lreplace $arguments $index $index+1]
@@ -269,19 +272,18 @@ proc port_delays {command arguments} {
     set budget [lindex $plain $value_index]
     set result {}
     foreach side $sides {
-        lassign [dict get $slow $clock] slow_early slow_late source_early source_late
-        set slow_early [expr {$slow_early - $source_early}]
-        set slow_late  [expr {$slow_late - $source_late}]
+        lassign [dict get $arrivals $clock] early late source_early source_late
+        set setup_early [expr {$early - $source_early}]
+        set setup_late  [expr {$late - $source_late}]
         # On hold the timer also credits an input the spread of the path up
         # to the source, which the launching side does not share, so the
         # late source time comes off the early arrival there.
-        lassign [dict get $fast $clock] fast_early fast_late source_early source_late
-        set fast_early [expr {$fast_early - $source_late}]
-        set fast_late  [expr {$fast_late - $source_late}]
+        set hold_early [expr {$early - $source_late}]
+        set hold_late  [expr {$late - $source_late}]
         if {$command eq "set_input_delay"} {
-            set delay [expr {$side eq "-max" ? $budget + $slow_late : $budget + $fast_early}]
+            set delay [expr {$side eq "-max" ? $budget + $setup_late : $budget + $hold_early}]
         } else {
-            set delay [expr {$side eq "-max" ? $budget - $slow_early : $budget - $fast_late}]
+            set delay [expr {$side eq "-max" ? $budget - $setup_early : $budget - $hold_late}]
         }
         set delay [format %.1f $delay]
         set new [lreplace $plain $value_index $value_index $delay]
@@ -349,7 +351,7 @@ set rule [string repeat - 70]
 set out [open $output w]
 puts $out "# [string repeat = 70]"
 puts $out "# $name"
-puts $out "# Standalone [expr {$driving_cells ? {} : {model }}]constraints from [file tail $constraints]"
+puts $out "# Standalone [expr {$driving_cells ? {} : {model }}]constraints from [file tail $constraints] at $corner"
 puts $out "# [string repeat = 70]"
 puts $out "# Generated by scripts/handoff_sdc.tcl from $constraints"
 
@@ -403,21 +405,18 @@ foreach record $records {
         puts $out ""
         puts $out "# The clocks are propagated through the routed trees. Port budgets count"
         puts $out "# from the mean arrival of their clock at the port registers, which is"
-        puts $out "# added to each budget below: the late arrival at SS to maximum delays"
-        puts $out "# and the early arrival at FF to minimum delays, from the routed layout."
-        puts $out "# The timer counts a divided clock's delay up to the divider output"
-        puts $out "# itself, so that part (source, early and late) is left out."
+        puts $out "# added to each budget below as the routed layout's arrival at $corner:"
+        puts $out "# the late arrival to maximum input and minimum output delays, and the"
+        puts $out "# early arrival to minimum input and maximum output delays. The numbers"
+        puts $out "# therefore hold at $corner only. The timer counts a divided clock's delay"
+        puts $out "# up to the divider output itself, so that part (source, early and"
+        puts $out "# late) is left out."
         puts $out "#"
-        puts $out [format "# %-10s %8s %8s %13s %8s %8s %13s" clock "SS early" "SS late" "SS source" \
-                       "FF early" "FF late" "FF source"]
-        dict for {clock times} $slow {
-            if {![dict exists $fast $clock]} continue
-            set row [list $clock]
-            foreach corner [list $times [dict get $fast $clock]] {
-                lassign $corner early late source_early source_late
-                lappend row [format %.1f $early] [format %.1f $late] [format %.1f/%.1f $source_early $source_late]
-            }
-            puts $out [format "# %-10s %8s %8s %13s %8s %8s %13s" {*}$row]
+        puts $out [format "# %-10s %8s %8s %13s" clock "early" "late" "source"]
+        dict for {clock times} $arrivals {
+            lassign $times early late source_early source_late
+            puts $out [format "# %-10s %8.1f %8.1f %13s" $clock $early $late \
+                           [format %.1f/%.1f $source_early $source_late]]
         }
         puts $out "set_propagated_clock \[all_clocks\]"
         continue

@@ -178,46 +178,46 @@ def sdc_check(args):
     out = []
     out.append("Standalone SDC check of the hand-off")
     out.append("")
-    out.append("Each SDC is read once by the timer with the final netlist and SPEF at SS,")
-    out.append("the top flat with the lane netlist and SPEF under every lane instance. A")
-    out.append("warning while the SDC is read, such as an object that matches nothing,")
-    out.append("fails the check.")
+    out.extend(wrap("Each SDC is read once by the timer at its own corner with the final netlist "
+                    "and that corner's SPEF, the top flat with the lane netlist and SPEF under "
+                    "every lane instance. A warning while the SDC is read, such as an object that "
+                    "matches nothing, fails the check."))
     out.append("")
     for level in LEVELS:
         for mode in MODES:
-            path = checks / f"{level}.{mode}.txt"
-            if not path.is_file() or path.stat().st_size == 0:
-                out.append(f"FAIL  {level}.{mode}.sdc: no result ({path})")
-                failed += 1
-                continue
-            text = path.read_text().rstrip()
-            if not text.startswith("PASS"):
-                failed += 1
-            out.append(text)
+            for corner in CORNERS:
+                name = f"{level}.{mode}.{corner.lower()}"
+                path = checks / f"{name}.txt"
+                if not path.is_file() or path.stat().st_size == 0:
+                    out.append(f"FAIL  {name}.sdc {corner}: no result ({path})")
+                    failed += 1
+                    continue
+                text = path.read_text().rstrip()
+                if not text.startswith("PASS"):
+                    failed += 1
+                out.append(text)
     out.append("")
 
-    out.append("Worst port slack in ps, by the clock at the path's end, with the level's")
-    out.append("own constraints and with the standalone SDC, both in the layout tool on")
-    out.append("the routed database. Setup at SS and hold at FF are the corners that the")
-    out.append("numbers are made for.")
+    out.extend(wrap("Worst port slack in ps, by the clock at the path's end, with the level's own "
+                    "constraints and with the standalone SDC of the same corner, both in the layout "
+                    "tool on the routed database with that corner's SPEF."))
     out.append("")
     out.append(f"{'level':<11} {'mode':<6} {'corner':<6} {'ports':<5} {'clock':<9} {'check':<6} "
                f"{'own':>9} {'standalone':>10} {'change':>7}")
     worst_output = 0.0
     for level in LEVELS:
         for mode in MODES:
-            for corner, check in (("SS", "setup"), ("FF", "hold")):
+            for corner in CORNERS:
                 own = port_slacks(arrivals / f"{level}.{mode}.{corner}.txt")
                 standalone = port_slacks(arrivals / f"{level}.{mode}.{corner}.standalone.txt")
-                for key in sorted(own):
-                    side, clock, kind = key
-                    if kind != check:
-                        continue
+                for key in sorted(own, key=lambda key: (key[2] != "setup", key[0], key[1])):
+                    side, clock, check = key
                     if key not in standalone:
                         raise CannotRun(f"no standalone slack for {level} {mode} {corner} {key}")
                     change = standalone[key] - own[key]
                     if side == "from" and abs(change) > 0.15:
-                        out.append(f"      input slack of {level} {mode} {clock} {check} changed by {change:.1f} ps")
+                        out.append(f"      input slack of {level} {mode} {corner} {clock} {check} "
+                                   f"changed by {change:.1f} ps")
                         failed += 1
                     if side == "to":
                         worst_output = min(worst_output, change)
@@ -293,23 +293,6 @@ def wrap(text, width=74):
     return lines
 
 
-def latency_change(arrivals, level):
-    """Largest fall of a clock's mean arrival from SS to FF, in ps."""
-    means = {}
-    for corner in ("SS", "FF"):
-        path = Path(arrivals) / f"{level}.func.{corner}.txt"
-        if not path.is_file():
-            raise CannotRun(f"no {path}")
-        for line in path.read_text().splitlines():
-            words = line.split()
-            if words[:1] == ["clock"]:
-                means.setdefault(words[1], {})[corner] = (float(words[3]) + float(words[5])) / 2
-    changes = [times["SS"] - times["FF"] for times in means.values() if len(times) == 2]
-    if not changes:
-        raise CannotRun(f"no clock arrivals of {level}")
-    return max(changes)
-
-
 def readme(args):
     handoff = Path(args.handoff)
     out = []
@@ -337,22 +320,24 @@ def readme(args):
         ("bwdet_*.v", "final netlist, without the tap cells"),
         ("bwdet_*.pg.v", "final netlist with VDD and VSS and every physical cell"),
         ("bwdet_*.{ss,tt,ff}.spef", "extracted parasitics of each corner"),
-        ("bwdet_*.{func,shift}.sdc", "standalone constraints of each mode"),
+        ("bwdet_*.{func,shift}.{ss,tt,ff}.sdc", "standalone constraints of each mode and corner"),
         ("sdc_check.txt", "the timer's read of each SDC and the slack comparison"),
+        ("bwdet_top.context.sdc", "divided clocks of the top for flat chip timing"),
+        ("bwdet_top_context_check.txt", "chip reading of the divided clock ports"),
         ("bwdet_lane.pins.txt", "lane pins in their order along the east edge"),
         ("pin_order.txt", "check of that order against the implementation document"),
         ("bwdet_top_crossings.txt", "clock arrival difference of the radio clock crossings"),
     ]
     for name, text in rows:
-        out.append(f"  {name:<34} {text}")
+        out.append(f"  {name:<36} {text}")
     out.append("")
 
     out.append("2 Timing Models")
     out.append("---------------")
     out.append("")
     paragraph("Each corner's model is written in a layout tool run of its own, from the "
-              "functional standalone SDC without its set_driving_cell line, so that no driving "
-              "cell is counted into the arcs. The chip supplies its own drivers.")
+              "functional standalone SDC of that corner without its set_driving_cell line, so "
+              "that no driving cell is counted into the arcs. The chip supplies its own drivers.")
     for level in LEVELS:
         pins, timed, related = liberty_ports(handoff / f"{level}_slow.lib")
         untimed = [pin for pin in pins if pin not in timed and pin not in ("VDD", "VSS")]
@@ -363,10 +348,11 @@ def readme(args):
     notes = [
         "The top divides clk_half and clk_qtr from clk_root inside the block, so its model "
         "gives every port of a divided clock against clk_root, with the delay through the "
-        "divider counted in. A model holds no divide ratio: the sample and tag ports "
-        "(west_*, east_*, tag_*) are captured or launched on every fourth clk_root edge, "
-        "which chip timing must give a multicycle of 4 from the divider phase that div_sync "
-        "marks.",
+        "divider counted in. The timer reads no divide ratio from a Liberty model, so chip "
+        "timing with the models must give the sample and tag ports (west_*, east_*, tag_*), "
+        "which are captured or launched on every fourth clk_root edge, a multicycle of 4 from "
+        "the divider phase that div_sync marks. A flat reading with bwdet_top.context.sdc "
+        "needs no exception (section 3).",
         "Arcs between the radio clocks inside the block (the clk_root, clk_half and clk_qtr "
         "crossings) are internal and are not in the model; bwdet_top_crossings.txt shows "
         "their clock arrival differences.",
@@ -390,14 +376,22 @@ def readme(args):
     paragraph("The SDC files are generated from constraints/ by scripts/handoff_sdc.tcl and "
               "source no other file. The level's own constraints count port budgets from the "
               "mean clock arrival at the port registers. Here each budget is a number against "
-              "the clock at its port, with the arrival from the routed layout added: the late "
-              "arrival at SS for maximum delays and the early arrival at FF for minimum delays. "
-              "Setup is therefore exact at SS and hold at FF. At the other corners the "
-              "numbers are off by the change of clock latency from SS to FF (up to "
-              f"{latency_change(args.arrivals, TOP):.0f} ps at the top and "
-              f"{latency_change(args.arrivals, LANE):.0f} ps at the lane in this run), so these "
-              "files must not be used for hold at SS or TT, nor for setup at FF or TT. A divided clock's delay up to the divider output is counted by the "
-              "timer and left out of the numbers. Every exception keeps its comment.")
+              "the clock at its port, with the clock arrival of one corner from the routed "
+              "layout added, so each file holds for setup and hold at its own corner and must "
+              "be read at that corner only (bwdet_top.func.tt.sdc at TT). A divided clock's "
+              "delay up to the divider output is counted by the timer and left out of the "
+              "numbers. Every exception keeps its comment.")
+    paragraph("bwdet_top.context.sdc is generated from the top's functional constraints and "
+              "final netlist by scripts/handoff_context.tcl. A chip that reads the netlists and "
+              "SPEF flat sets bwdet_instance to the path of its bwdet_top instance and sources "
+              "the file after its own clocks. The file makes clk_half and clk_qtr generated "
+              "clocks on the divider drivers, from the clock at the instance's clk_root pin, so "
+              "the divided clock ports are timed against the chip's own divide-by-4 clocks with "
+              "no exception. The timer then takes both to rise on the same clk_root edges, which "
+              "holds when div_sync is sampled high on the clk_root edge just before a rising edge "
+              "of the chip's clk_qtr. bwdet_top_context_check.txt gives such a reading in a "
+              "small chip wrapper at SS, and the same paths through the SS model, which span one "
+              "clk_root period.")
 
     out.append("4 Parasitics and Layout")
     out.append("-----------------------")
@@ -417,12 +411,13 @@ def readme(args):
 # manifest
 # ----------------------------------------------------------------------
 def expected_views():
-    names = ["README.txt", "sdc_check.txt", "pin_order.txt", f"{LANE}.pins.txt", f"{TOP}_crossings.txt"]
+    names = ["README.txt", "sdc_check.txt", "pin_order.txt", f"{LANE}.pins.txt", f"{TOP}_crossings.txt",
+             f"{TOP}.context.sdc", f"{TOP}_context_check.txt"]
     for level in LEVELS:
         names += [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.pg.v"]
         names += [f"{level}_{name}.lib" for name in CORNERS.values()]
         names += [f"{level}.{corner.lower()}.spef" for corner in CORNERS]
-        names += [f"{level}.{mode}.sdc" for mode in MODES]
+        names += [f"{level}.{mode}.{corner.lower()}.sdc" for mode in MODES for corner in CORNERS]
     return names
 
 
@@ -475,7 +470,6 @@ def main():
     step.add_argument("--output", required=True)
     step = steps.add_parser("readme")
     step.add_argument("--handoff", required=True)
-    step.add_argument("--arrivals", required=True)
     step.add_argument("--output", required=True)
     step = steps.add_parser("manifest")
     step.add_argument("--handoff", required=True)
