@@ -400,13 +400,21 @@ File                                     Purpose
 ``bwdet_{top,lane}.{ss,tt,ff}.spef``     extracted parasitics of each level
                                          at each corner, for flat timing of
                                          the block in the chip
-``bwdet_{top,lane}.{func,shift}.sdc``    standalone constraints of both
-                                         levels in both modes, with the port
-                                         delays of section 5 as numbers
+``bwdet_*.{func,shift}.{ss,tt,ff}.sdc``  standalone constraints of both
+                                         levels in both modes at each corner,
+                                         with the port delays of section 5
+                                         as numbers from that corner's clock
+                                         arrivals
 ``sdc_check.txt``                        the timer's read of each standalone
-                                         SDC with the final netlist and
+                                         SDC at its own corner with the final
+                                         netlist and that corner's
                                          parasitics, with no object left
                                          unmatched
+``bwdet_top.context.sdc``                divided clocks of the top for a chip
+                                         that reads the block flat
+``bwdet_top_context_check.txt``          the divided clock ports read in a
+                                         chip wrapper, flat with the context
+                                         and through the SS timing model
 ``bwdet_lane.pins.txt``                  lane pin order read from the routed
                                          lane
 ``bwdet_top_crossings.txt``              clock-arrival difference of every
@@ -417,6 +425,28 @@ File                                     Purpose
 ``MANIFEST.txt``                         size, checksum and commit of every
                                          file
 =======================================  ====================================
+
+A chip that reads the top's netlists and SPEF files flat sets the Tcl
+variable ``bwdet_instance`` to the instance path of ``bwdet_top`` and
+sources ``bwdet_top.context.sdc`` after its own clock definitions. The
+file creates ``clk_half`` and ``clk_qtr`` as generated clocks on the
+divider's driver pins, divided by 2 and 4 from the clock at the
+instance's ``clk_root`` pin and named with the prefix ``bwdet_`` (or the
+value of ``bwdet_clock_prefix``). The ports of ``clk_qtr`` are then timed
+against the chip's own divide-by-4 clocks with no multicycle path or
+other exception. The timer starts every divided clock on the same
+``clk_root`` edge, which matches the block only when ``div_sync`` sets
+the phase of section 4.2. The clocks carry no uncertainty, which the chip
+sets as for its own clocks.
+
+``make handoff`` checks the context in a small chip wrapper, which has a
+divide-by-4 of its own and reads the final netlists and SS parasitics
+flat with the chip's clocks, the context and no exception. The check
+passes only if the setup paths through a ``west_*``, an ``east_*`` and a
+``tag_*`` port each span exactly four ``clk_root`` periods (3,764 ps)
+from launch edge to capture edge. Its report also gives the same paths
+through the SS timing model, for the record. ``make handoff-context-bad``
+leaves the generated clocks out of the context and must fail.
 
 8 Estimates and Limits
 ======================
@@ -437,16 +467,21 @@ The following figures and checks are estimates or partial.
   lanes to their pins only.
 - One set of RC rules serves every corner, so the wire parasitics do not
   change from SS to FF (s8).
-- The standalone SDC gives each port budget as a number against the
-  clock at the port, with the routed clock arrival added: the late
-  arrival at SS for maximum delays and the early arrival at FF for
-  minimum delays. Setup is exact at SS and hold at FF, and the files must
-  not be used for hold at SS or TT, nor for setup at FF or TT.
+- Each standalone SDC gives the port budgets as numbers against the
+  clock at the port, with the routed clock arrivals of its own corner
+  added. A file holds for setup and hold at that corner only, so the
+  chip must read the file of the corner that it times.
 - The top's timing models give the ports of the divided clocks (``west_*``,
   ``east_*``, ``tag_*``) against ``clk_root`` with the divider's delay
-  counted in, but hold no divide ratio. Chip timing must give them a
-  multicycle of 4 from the phase that ``div_sync`` marks. The models are
-  written in function mode, so ``scan_en`` and ``test_mode`` have no arc.
+  counted in, and hold no divide ratio. The timer of this flow takes no
+  ratio from a Liberty model either. A probe model with a
+  ``generated_clock`` group dividing by 4 made no clock, and its arc
+  related to the internal clock pin went untimed
+  (``make handoff-liberty-probe``). A chip timed with the models must
+  therefore give these ports a multicycle of 4 from the phase that
+  ``div_sync`` marks (section 4.2), whereas a flat reading with the
+  context of section 7 needs no exception. The models are written in
+  function mode, so ``scan_en`` and ``test_mode`` have no arc.
 - The sign-off configuration budgets every ``scan_in`` and ``scan_out``
   port on ``clk_root`` in function mode. Chain 54, whose flops run on
   ``hclk``, is constrained on ``hclk`` in the SDC, which meets that budget
