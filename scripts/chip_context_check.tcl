@@ -3,10 +3,9 @@
 # Divided clock ports of the top timed in a chip
 # ======================================================================
 
-# READING=flat reads the handed-off netlists and SS parasitics in the
-# chip wrapper with the chip's clocks and the clock context, and passes
-# only if each port path spans exactly four root periods. READING=model
-# reads the SS timing model in the same wrapper, for the record only.
+# The flat reading and the timing model run in separate timer runs,
+# because the netlist and the model both define bwdet_top. The model's
+# report is written first and copied into the flat one.
 source flow/settings/common.tcl
 
 set reading $::env(READING)
@@ -20,7 +19,7 @@ set problems {}
 set out [open $report w]
 
 proc finish {verdict summary} {
-    global out report problems
+    global out problems
     puts $out "$verdict  $summary"
     foreach problem $problems {
         puts $out "      $problem"

@@ -3,15 +3,18 @@
 # Whether the timer takes a divided clock from Liberty
 # ======================================================================
 
-# A one-cell model defines a divide-by-4 clock on an internal pin with a
-# generated_clock group. The arc of sample is related to that pin and the
-# arc of control to the root clock pin. A chip register on the chip's own
-# divide-by-4 clock drives both. The probe exits 1 if the timer times
-# sample, because the hand-off notes then no longer hold.
+# The probe exits 1 if the timer times sample, because the notes on the
+# hand-off's timing models then no longer hold.
 set work $::env(WORK_DIR)
 file mkdir $work
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# ----------------------------------------------------------------------
+# Model and chip
+# ----------------------------------------------------------------------
+# The model's divide-by-4 clock sits on an internal pin, as a model of
+# the top would need it. sample is related to that pin and control to
+# the root pin, and a register on the chip's own divide-by-4 drives both.
 set channel [open $work/divided_block.lib w]
 puts $channel {library (divided_block) {
   delay_model : table_lookup;
