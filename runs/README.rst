@@ -338,12 +338,53 @@ level's own cells, from the placement log.
      - --
      - 8,410 own cells
 
+   * - s8
+     - 8a1ef46
+     - lane
+     - release 1.3, first make signoff --release, SIGNOFF PASS
+     - +140.4 (SS)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 4,271
+   * - s8
+     - 8a1ef46
+     - top
+     - release 1.3, first make signoff --release, SIGNOFF FAIL (electrical, spare flop SE slew)
+     - +35.1 (SS)
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0
+     - 8,410 own cells
+   * - s9
+     - a1fe1a3
+     - lane
+     - release 1.3, one clean pass of make signoff --release, SIGNOFF PASS
+     - +140.4 (SS)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 4,271
+   * - s9
+     - a1fe1a3
+     - top
+     - release 1.3, one clean pass of make signoff --release, SIGNOFF PASS
+     - +37.9 (SS)
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 8,488 own cells
+
 Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
 ``r1_lane_route.rst``, ``t1_pair_engine_pipeline.rst``,
 ``r2_top_route.rst``, ``r3_top_closure.rst``, ``s1_whole_signoff.rst``,
 ``s2_clean_rebuild.rst``, ``s3_release.rst``, ``s4_release.rst``,
 ``e1_four_antenna_cause.rst``, ``e2_functional_eco.rst``,
 ``s5_release_1_2.rst``, ``s6_release_1_2.rst``, ``c1_spare_closure.rst``,
-``s8_release_1_3.rst``. The figures that
+``s9_release_1_3.rst`` (with run s8). The figures that
 the sign-off command compares with its own are in ``signoff.csv``, written
 by ``signoff run --record``.
