@@ -447,7 +447,11 @@ inputs, which lost up to 38 ps from placement to the extracted routes),
 which inserted 5,663 hold buffers in run s2. What shift mode still misses
 after detailed routing is repaired by an ECO on the routed database at FF
 with a margin of 10 ps. In run s2 no end missed (worst +13.0 ps), and the
-ECO added 272 hold buffers for margin and routed 536 nets again.
+ECO added 272 hold buffers for margin and routed 536 nets again. Release
+1.3 raises that margin to 16 ps, because the sign-off command's extraction
+read the west sample ports' shift hold about 6 ps below the flow's, and
+its top aims the repair on the first routes at +25 ps of setup instead of
+zero (run s9, section 2).
 
 6 Scan
 ======
@@ -483,6 +487,9 @@ counter drives no clock there. ``scan_en`` drives a buffer tree with at
 most 24 sinks a net (547 buffers for 8,217 sinks in the lane, 579 for
 8,405 in the top). In the top the first level groups the sinks in the edge
 strips apart from the rest, so that their buffers stand in the strips. A
+sink belongs to a strip by its name or by the strip's region group, which
+the spare modules there join, and each strip buffer joins that group, so
+that legalization keeps it in the strip. A
 shift through the 6 lane chains and the 55 top chains passed in
 simulation of the routed netlists (run s2).
 
