@@ -18,36 +18,39 @@ the tag are specified in the Detector Interface, and the floorplan, grid
 and clock trees in the Detector Physical Implementation. This note gives
 what the chip must provide and what it receives.
 
-Every figure names the run that made it, as in the table of runs. Run s8
-is the whole sign-off of release 1.3 in one clean build at commit
-8a1ef46, with the flow's own reports and checks of the same layouts. The
-lane passed it. The top did not sign off in s8, because its electrical
-check failed at SS in both modes: 21 scan enable pins of spare flops
-exceed the 0.32 ns slew limit, the worst ``spare_024_flop_0/SE`` at
-0.360 ns. Every other check of the top and every own script passed. The
-hand-off views of release 1.3 were not built from s8. Figures
-marked as estimates rest on the SRAM's typical-only timing view or on its
-black-box layout and power (section 8).
+Every figure names the run that made it, as in the table of runs. Run s9
+is the whole sign-off of release 1.3 in one clean build, with the flow's
+own reports and checks of the same layouts. Release 1.3 is signed off in
+run s9 at commit a1fe1a3, where both levels passed their whole sign-off
+in release mode and every own script passed. Run s8 had failed its
+electrical check at SS on 21 spare flop scan enable pins, which was fixed
+in the scan enable tree. The hand-off views of release 1.3 were built
+with ``make handoff`` from the routed databases of s9, at commit 6b2626a,
+which differs from a1fe1a3 only in hand-off steps, scripts and documents.
+Figures marked as estimates rest on the SRAM's typical-only timing view
+or on its black-box layout and power (section 8).
 
 Release 1.3 replaces release 1.2 as a new base, built again from RTL
 with release 1.2's function, so the function and the reset values of
-every register are those of release 1.2. The top's ports, pin shapes, pin
-order and outline were compared by the sign-off frozen item with a start
-cut from release 1.2's routed top, and none had changed (s8). The top's
-abstract of release 1.3 was not written in s8, so its pin layers and
-supply pins were not compared with release 1.2's. The lane's abstract of
-release 1.3 is identical to release 1.2's in every pin name, layer and
-rectangle, so the lane's pins did not move. The port budgets of section 5
-are unchanged. The GDS, the netlists, the SPEF and the Liberty views of
-both levels are new and must replace release 1.2's together. Both levels
-contain spare cells, whose instance names begin with ``spare_``, and a
-later metal-only ECO can use them, so such an ECO changes only the metal
-and via layers. The scan chains are longer and some return their data
-with the other polarity (section 6).
+every register are those of release 1.2. The top's ports, pin shapes,
+pin order and outline were compared by the sign-off frozen item with a
+start cut from release 1.2's routed top, and none had changed (s9). The
+top's abstract of release 1.3 has the same 718 pins as release 1.2's,
+the ``VDD`` and ``VSS`` pins included, each with the same layers and
+rectangles (s9). The lane's abstract of release 1.3 is identical to
+release 1.2's in every pin name, layer and rectangle (s9), so the lane's
+pins did not move. The port budgets of section 5 are unchanged. The GDS,
+the netlists, the SPEF and the Liberty views of both levels are new and
+must replace release 1.2's together. Both levels contain spare cells, in
+44 modules in the top's spine and strips and 10 in each lane, whose
+instance names begin with ``spare_``. A later metal-only ECO can use
+them, so such an ECO changes only the metal and via layers. The scan
+chains are longer and some return their data with the other polarity
+(section 6).
 
 The following table gives the corners of the kit at which the block is
 timed. Setup and hold are signed off at all three, and power, IR drop and
-clock slew at the typical corner (s8).
+clock slew at the typical corner (s9).
 
 =========  ========  ===========
 Corner     Supply    Temperature
@@ -142,21 +145,21 @@ The Detector Physical Implementation, section 4, gives the whole grid.
 The following table gives the layers that each level routes on.
 
 =====  ==========  ==========  ====================================
-Level  Signals     Clocks      Highest layer with wire (s8)
+Level  Signals     Clocks      Highest layer with wire (s9)
 =====  ==========  ==========  ====================================
-Top    M2 to M7    M4 to M7    M7 (61.8 mm of the 680.4 mm total)
+Top    M2 to M7    M4 to M7    M7 (60.5 mm of the 678.1 mm total)
 Lane   M2 to M5    M4 to M5    M5
 =====  ==========  ==========  ====================================
 
 The lane's abstract blocks M1 to M5 over its whole area, so the top
 crosses the lanes on M6 and M7 alone. No wire of the block lies above M7
-(s8), which leaves M8 and M9 to the chip.
+(s9), which leaves M8 and M9 to the chip.
 
 3.3 Power and static IR drop
 ----------------------------
 
 The following table gives the power at the typical corner on the
-workload test of the top's testbench (s8). The SRAMs are counted at
+workload test of the top's testbench (s9). The SRAMs are counted at
 about 6.0 mW each: 3.0 mW from their Liberty view on the workload and
 the sign-off configuration's 3 mW per SRAM on top of it. Their share and
 the total are estimates.
@@ -164,15 +167,15 @@ the total are estimates.
 =================  ==========  ======================================
 Part               Power mW    Note
 =================  ==========  ======================================
-Own cells          16.1        s8
-8 lanes            24.3        3.042 mW each, from the lane's own s8
+Own cells          16.1        s9
+8 lanes            24.3        3.042 mW each, from the lane's own s9
 16 SRAMs           96.0        estimate
-Total              136.5       estimate
+Total              136.4       estimate
 =================  ==========  ======================================
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The following table gives the static IR drop of each rail
-(s8).
+(s9).
 
 =====  ====  ================  =====  =================================
 Level  Net   Drop              Limit  Worst point
@@ -202,21 +205,21 @@ clock at up to 250 MHz with no phase relation. The block builds its own
 trees from these two ports and makes ``clk_half`` and ``clk_qtr`` from
 ``clk_root`` in its divider. The following table gives the mean clock
 arrival at the block's registers, counted from the clock port, as
-sign-off measured it in function mode (s8). The port budgets of section 5
+sign-off measured it in function mode (s9). The port budgets of section 5
 count from these arrivals, so the chip's registers that exchange data
 with the block should be clocked at the same times.
 
 ========  =========  ========  ========  ========
 Clock     Port       SS ps     TT ps     FF ps
 ========  =========  ========  ========  ========
-clk_root  clk_root   543.8     392.6     306.3
-clk_half  clk_root   546.8     399.8     315.4
-clk_qtr   clk_root   535.4     392.1     311.9
-hclk      hclk       100.2     73.3      58.3
+clk_root  clk_root   556.9     404.9     318.0
+clk_half  clk_root   558.6     407.9     321.8
+clk_qtr   clk_root   542.6     395.2     312.2
+hclk      hclk       101.8     74.8      59.7
 ========  =========  ========  ========  ========
 
 In shift mode, where ``clk_root`` clocks every radio register, its mean
-arrival is 547.7, 395.8 and 309.0 ps at SS, TT and FF (s8). The
+arrival is 560.9, 407.7 and 320.1 ps at SS, TT and FF (s9). The
 specification's limits on insertion delay are 595 ps for ``clk_root`` and
 714 ps for the divided clocks. The following table gives the spread of
 the arrivals. A port register's offset is its distance from the mean of
@@ -225,19 +228,19 @@ its clock, which sign-off limits to 5% of the period.
 ===================================  =================  =================  ====
 Quantity                             SS                 FF                 Run
 ===================================  =================  =================  ====
-clk_root registers                   528.1 to 553.5 ps  294.1 to 315.0 ps  s8
-clk_half and clk_qtr registers       512.5 to 553.4 ps  291.6 to 322.6 ps  s8
-hclk registers                       98.7 to 104.5 ps   57.4 to 61.1 ps    s8
-Port register offset, clk_root       4.7 ps             6.2 ps             s8
-Port register offset, clk_half       0.4 ps             0.6 ps             s8
-Port register offset, clk_qtr        27.1 ps            22.4 ps            s8
-Port register offset, hclk           3.1 ps             2.1 ps             s8
-Port register offset, shift          83.7 ps            49.0 ps            s8
-Crossing pairs, worst (limit 80 ps)  49.7 ps            21.6 ps            s8
+clk_root registers                   546.1 to 566.6 ps  305.9 to 326.9 ps  s9
+clk_half and clk_qtr registers       516.8 to 561.0 ps  293.5 to 330.3 ps  s9
+hclk registers                       99.9 to 104.8 ps   57.8 to 61.9 ps    s9
+Port register offset, clk_root       7.2 ps             4.9 ps             s9
+Port register offset, clk_half       0.6 ps             1.0 ps             s9
+Port register offset, clk_qtr        31.4 ps            29.4 ps            s9
+Port register offset, hclk           2.7 ps             2.3 ps             s9
+Port register offset, shift          73.7 ps            52.2 ps            s9
+Crossing pairs, worst (limit 80 ps)  34.9 ps            24.1 ps            s9
 ===================================  =================  =================  ====
 
-The skew within a domain is therefore 25.4 ps on ``clk_root`` and 40.8 ps
-on the divided clocks at SS (s8), against the specification's 100 ps.
+The skew within a domain is therefore 20.5 ps on ``clk_root`` and 44.2 ps
+on the divided clocks at SS (s9), against the specification's 100 ps.
 
 4.2 Divider strobe
 ------------------
@@ -324,10 +327,10 @@ hclk      both  1,600   ``scan_in[54]``, ``scan_out[54]``, static in this
 In shift mode (``test_mode`` = 1, ``clk_root`` and ``hclk`` at 100 MHz)
 every port takes 4,000 ps, with a minimum of 0 ps. The AHB ports,
 ``hresetn``, ``scan_in[54]`` and ``scan_out[54]`` count on ``hclk`` and
-all others, ``scan_en`` included, on ``clk_root``. In s8 the worst output
-path of function mode had +144.2 ps of setup at SS and the worst output
-hold was +51.3 ps at FF, and the block's worst paths overall had
-+35.1 ps of setup and +9.9 ps of hold.
+all others, ``scan_en`` included, on ``clk_root``. In s9 the worst output
+path of function mode had +146.6 ps of setup at SS and the worst output
+hold was +50.8 ps at FF, and the block's worst paths overall had
++37.9 ps of setup and +14.4 ps of hold.
 
 6 Test
 ======
@@ -339,7 +342,7 @@ timed at 100 MHz. In function mode ``test_mode`` and ``scan_en`` must be
 held at 0. The block has 55 chains with 74,356 scan flops, each chain
 from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 47 run through the
 lanes, lane k on chains 6k to 6k + 5, and 48 to 54 are the top's own. The
-following table gives the chains (s8).
+following table gives the chains (s9).
 
 ============  ========  ========  ==========================  ========
 Chains        Function  Shift     Flops                       Scan-out
@@ -366,7 +369,7 @@ to one clock tree and needs no lockup latch. Paths between ``hclk`` and
 ``clk_root`` have no hold check in shift mode either, so captures across
 them must be masked. The divider's two counter flops are left out of
 scan. A shift through every chain at 100 MHz passed in simulation of the
-routed netlist (s8).
+routed netlist (s9).
 
 7 Hand-off Views
 ================
@@ -462,11 +465,11 @@ The following figures and checks are estimates or partial.
   cells, which the chip must replace, and the design rule and layout
   checks took them as their LEF pins.
 - The design rule check covered 166 of the top's 828 windows and 36 of
-  the lane's 78 (s8). The kit has no LVS deck, so the layout check traced
+  the lane's 78 (s9). The kit has no LVS deck, so the layout check traced
   the metal to the cells' pins and extracted no device, and it traced the
   lanes to their pins only.
 - One set of RC rules serves every corner, so the wire parasitics do not
-  change from SS to FF (s8).
+  change from SS to FF (s9).
 - Each standalone SDC gives the port budgets as numbers against the
   clock at the port, with the routed clock arrivals of its own corner
   added. A file holds for setup and hold at that corner only, so the
@@ -486,11 +489,6 @@ The following figures and checks are estimates or partial.
   port on ``clk_root`` in function mode. Chain 54, whose flops run on
   ``hclk``, is constrained on ``hclk`` in the SDC, which meets that budget
   with room to spare.
-- The routed top was proved equal to its RTL except for 692 of 26,950
+- The routed top was proved equal to its RTL except for 680 of 26,950
   compare points in the pair units' multiplier products, which were
-  compared over 64 random runs of 20,000 cycles instead (s8).
-- The top's electrical check failed in s8 at SS in both modes, with 21
-  scan enable pins of spare flops over the 0.32 ns slew limit (worst
-  0.360 ns). The same pins stay within the limit at TT and FF (worst
-  0.287 ns). The top is therefore not signed off at release 1.3, and its
-  figures from s8 stand only as measured.
+  compared over 64 random runs of 20,000 cycles instead (s9).
