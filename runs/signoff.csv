@@ -37,20 +37,20 @@ bwdet_top,bench_four_antenna_detected,31
 bwdet_top,bench_passthrough_qtr_cycles,4
 bwdet_top,bench_search_cycles,2171
 bwdet_top,bench_tag_latency_ns,3248.3
-bwdet_top,cell_area_um2,8410.04
+bwdet_top,cell_area_um2,8488.13
 bwdet_top,core_area_um2,75960.6
 bwdet_top,die_area_um2,78428.7
 bwdet_top,excepted_endpoints,1042
 bwdet_top,exceptions,19
-bwdet_top,hold_slack_ns,0.009904
+bwdet_top,hold_slack_ns,0.014393
 bwdet_top,max_delays_ns,14.705
 bwdet_top,passthrough_latency_spread,0
 bwdet_top,period_ns,0.941
-bwdet_top,power_mw,136.472
-bwdet_top,setup_slack_ns,0.035051
+bwdet_top,power_mw,136.389
+bwdet_top,setup_slack_ns,0.037917
 bwdet_top,synth_cells,41299
 bwdet_top,timed_endpoints,45587
-bwdet_top,wire_length_um,680370
+bwdet_top,wire_length_um,678108
 bwdet_top_eco,bench_four_antenna_detected,31
 bwdet_top_eco,bench_passthrough_qtr_cycles,4
 bwdet_top_eco,bench_search_cycles,2171
