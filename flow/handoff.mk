@@ -48,8 +48,11 @@ handoff:
 	    THREADS=1 handoff-views || status=1; \
 	python3 scripts/handoff_steps.py manifest --handoff $(HANDOFF) || status=1; \
 	echo "handoff: wall time of each step"; sort -k1,1 -s $(HANDOFF_WORK)/times.txt | sed 's/^/    /'; \
-	grep -h '^PASS\|^FAIL' $(HANDOFF)/sdc_check.txt $(HANDOFF)/pin_order.txt $(HANDOFF)/$(TOP)_context_check.txt \
-	    2>/dev/null | sed 's/^/    /'; \
+	grep -h '^PASS\|^FAIL' $(HANDOFF)/sdc_check.txt $(HANDOFF)/pin_order.txt 2>/dev/null | sed 's/^/    /'; \
+	for report in $(CONTEXT_REPORT_SS) $(CONTEXT_REPORT_FF); do \
+	    head -1 $$report 2>/dev/null | sed 's/^/    /'; \
+	    grep -h '^PASS  model\|^FAIL  model' $$report 2>/dev/null | sed 's/^/    /'; \
+	done; \
 	grep -h '^crossings:' $(HANDOFF)/$(TOP)_crossings.txt 2>/dev/null | sed 's/^/    /'; \
 	if [ $$status -eq 0 ]; then echo "handoff: PASS, views in $(HANDOFF)"; \
 	else echo "handoff: FAIL, see above and $(HANDOFF_WORK)/logs"; fi; \
@@ -206,7 +209,8 @@ $(HANDOFF_WORK)/pin_order.ok: $(HANDOFF)/$(LANE).pins.txt scripts/handoff_pin_or
 	python3 scripts/handoff_pin_order.py $< > $(HANDOFF)/pin_order.txt || { cat $(HANDOFF)/pin_order.txt; exit 1; }
 	@touch $@
 
-$(HANDOFF)/README.txt: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF)/$(TOP).context.sdc scripts/handoff_steps.py
+$(HANDOFF)/README.txt: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF)/$(TOP).context.sdc \
+                       $(HANDOFF)/$(TOP).model_context.sdc scripts/handoff_steps.py
 	python3 scripts/handoff_steps.py readme --handoff $(HANDOFF) --output $@
 
 # ----------------------------------------------------------------------
@@ -243,30 +247,53 @@ $(HANDOFF_WORK)/crossings.ok: $(HANDOFF_WORK)/crossings/SS.done $(HANDOFF_WORK)/
 # Clock context of the top and its chip reading
 # ----------------------------------------------------------------------
 # The context gives a chip that times the block flat its divided clocks.
-# The check reads the handed-off netlists and SS parasitics in a chip
-# wrapper with the chip's own clocks and the context, and the same paths
-# through the SS timing model for the record.
+# The check reads the handed-off netlists and parasitics in a chip
+# wrapper with the chip's own clocks and the context: setup at SS, where
+# each port path must span four root periods, and hold at FF, where each
+# must be checked at its launch edge. It reads the same paths through
+# that corner's timing model with the exceptions that the integration
+# notes give for a chip that times the block by its models, which must
+# give the same spans, and with the chip's clocks alone for the record.
 CHIP_CONTEXT_CHECK := scripts/chip_context_check.tcl tests/chip/bwdet_chip.v tests/chip/bwdet_chip.sdc
-CHIP_CONTEXT_FLAT  := $(HANDOFF)/$(TOP).v $(HANDOFF)/$(LANE).v $(HANDOFF)/$(TOP).ss.spef $(HANDOFF)/$(LANE).ss.spef
+CONTEXT_CORNERS    := SS FF
+CONTEXT_MODEL_SS   := slow
+CONTEXT_MODEL_FF   := fast
+CONTEXT_REPORT_SS  := $(HANDOFF)/$(TOP)_context_check.txt
+CONTEXT_REPORT_FF  := $(HANDOFF)/$(TOP)_context_hold.txt
+CHIP_CONTEXT_FLAT   = $(HANDOFF)/$(TOP).v $(HANDOFF)/$(LANE).v $(HANDOFF)/$(TOP).$(1).spef $(HANDOFF)/$(LANE).$(1).spef
+
+$(HANDOFF)/$(TOP).model_context.sdc: constraints/$(TOP).model_context.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(HANDOFF)/$(TOP).context.sdc: constraints/$(TOP).func.sdc scripts/handoff_context.tcl $(HANDOFF)/$(TOP).v
 	tclsh scripts/handoff_context.tcl constraints/$(TOP).func.sdc $(HANDOFF)/$(TOP).v $@
 
-$(HANDOFF_WORK)/context/model.txt: $(HANDOFF)/$(TOP)_slow.lib $(CHIP_CONTEXT_CHECK)
-	@mkdir -p $(@D)
-	@$(HANDOFF_STEP) --name "chip context model" --log $(HANDOFF_WORK)/logs/chip_context_model.log -- \
-	    env READING=model HANDOFF=$(HANDOFF) REPORT=$@ $(TIMER_RUN) scripts/chip_context_check.tcl || true
-	@test -s $@
+# $(call handoff_context,CORNER)
+define handoff_context
+$(HANDOFF_WORK)/context/model.$(1).txt: $(HANDOFF)/$(TOP)_$(CONTEXT_MODEL_$(1)).lib \
+                                         $(HANDOFF)/$(TOP).model_context.sdc $(CHIP_CONTEXT_CHECK)
+	@mkdir -p $$(@D)
+	@$$(HANDOFF_STEP) --name "chip context model $(1)" --log $(HANDOFF_WORK)/logs/chip_context_model_$(1).log -- \
+	    env READING=model CORNER=$(1) HANDOFF=$(HANDOFF) MODEL_CONTEXT=$(HANDOFF)/$(TOP).model_context.sdc \
+	    REPORT=$$@ $$(TIMER_RUN) scripts/chip_context_check.tcl || true
+	@grep -q '^PASS  model \|^FAIL  model ' $$@
 
-$(HANDOFF_WORK)/context.ok: $(HANDOFF)/$(TOP).context.sdc $(HANDOFF_WORK)/context/model.txt \
-                            $(CHIP_CONTEXT_FLAT) $(CHIP_CONTEXT_CHECK)
-	@rm -f $(HANDOFF)/$(TOP)_context_check.txt
-	@$(HANDOFF_STEP) --name "chip context flat" --log $(HANDOFF_WORK)/logs/chip_context_flat.log -- \
-	    env READING=flat HANDOFF=$(HANDOFF) CONTEXT=$< MODEL_REPORT=$(HANDOFF_WORK)/context/model.txt \
-	    WRITTEN_SDC=$(HANDOFF_WORK)/context/written.sdc REPORT=$(HANDOFF)/$(TOP)_context_check.txt \
-	    $(TIMER_RUN) scripts/chip_context_check.tcl || true
-	@head -1 $(HANDOFF)/$(TOP)_context_check.txt
-	@grep -q '^PASS' $(HANDOFF)/$(TOP)_context_check.txt
+$(HANDOFF_WORK)/context.$(1).ok: $(HANDOFF)/$(TOP).context.sdc $(HANDOFF_WORK)/context/model.$(1).txt \
+                                 $(call CHIP_CONTEXT_FLAT,$(LOWER_$(1))) $(CHIP_CONTEXT_CHECK)
+	@rm -f $(CONTEXT_REPORT_$(1))
+	@$$(HANDOFF_STEP) --name "chip context flat $(1)" --log $(HANDOFF_WORK)/logs/chip_context_flat_$(1).log -- \
+	    env READING=flat CORNER=$(1) HANDOFF=$(HANDOFF) CONTEXT=$$< MODEL_REPORT=$(HANDOFF_WORK)/context/model.$(1).txt \
+	    WRITTEN_SDC=$(HANDOFF_WORK)/context/written.$(1).sdc REPORT=$(CONTEXT_REPORT_$(1)) \
+	    $$(TIMER_RUN) scripts/chip_context_check.tcl || true
+	@head -1 $(CONTEXT_REPORT_$(1))
+	@head -1 $(CONTEXT_REPORT_$(1)) | grep -q '^PASS  flat '
+	@touch $$@
+endef
+
+$(foreach corner,$(CONTEXT_CORNERS),$(eval $(call handoff_context,$(corner))))
+
+$(HANDOFF_WORK)/context.ok: $(foreach corner,$(CONTEXT_CORNERS),$(HANDOFF_WORK)/context.$(corner).ok)
 	@touch $@
 
 # A one-cell Liberty model with a generated_clock group shows whether the
@@ -282,7 +309,10 @@ handoff-liberty-probe:
 # ----------------------------------------------------------------------
 # Each must fail as a miss, with the miss in its report. The SDC case
 # misspells the lane's configuration ports, the pin case swaps clk_qtr
-# and clk_root, and the context case leaves out the divided clocks.
+# and clk_root, and the context case leaves out the divided clocks at SS
+# and FF, then reads the models with the model context's hold lines left
+# out at FF, its setup lines left out at SS, and its inputs named with
+# -through as its outputs are, which the timer merges, at SS.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 handoff-sdc-bad: $(HANDOFF_WORK)/arrivals/$(LANE).func.SS.txt
@@ -318,20 +348,44 @@ handoff-pins-bad: $(HANDOFF)/$(LANE).pins.txt
 	    echo "bad case not caught (exit $$status)"; exit 1; \
 	fi
 
-handoff-context-bad: $(HANDOFF)/$(TOP).context.sdc $(HANDOFF_WORK)/context/model.txt $(CHIP_CONTEXT_FLAT)
+handoff-context-bad: $(HANDOFF)/$(TOP).context.sdc \
+                     $(foreach corner,$(CONTEXT_CORNERS),$(HANDOFF_WORK)/context/model.$(corner).txt \
+                         $(call CHIP_CONTEXT_FLAT,$(LOWER_$(corner))))
 	@mkdir -p $(HANDOFF_BAD) && rm -f $(HANDOFF_BAD)/context*
 	@sed '/^create_generated_clock/,/[^\\]$$/d; /^set_propagated_clock/d' $< > $(HANDOFF_BAD)/context.sdc
 	@! grep -q 'create_generated_clock\|set_propagated_clock' $(HANDOFF_BAD)/context.sdc
-	@status=0; READING=flat HANDOFF=$(HANDOFF) CONTEXT=$(HANDOFF_BAD)/context.sdc \
-	    MODEL_REPORT=$(HANDOFF_WORK)/context/model.txt WRITTEN_SDC=$(HANDOFF_BAD)/context_written.sdc \
-	    REPORT=$(HANDOFF_BAD)/context_check.txt $(TIMER_RUN) scripts/chip_context_check.tcl \
-	    > $(HANDOFF_BAD)/context_check.log 2>&1 || status=$$?; \
-	sed -n '1,/^$$/p' $(HANDOFF_BAD)/context_check.txt; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL' $(HANDOFF_BAD)/context_check.txt \
-	    && grep -q 'no path found' $(HANDOFF_BAD)/context_check.txt; then \
-	    echo "bad case caught"; \
-	else \
-	    echo "bad case not caught (exit $$status)"; exit 1; \
-	fi
+	@for corner in $(CONTEXT_CORNERS); do \
+	    status=0; READING=flat CORNER=$$corner HANDOFF=$(HANDOFF) CONTEXT=$(HANDOFF_BAD)/context.sdc \
+	        MODEL_REPORT=$(HANDOFF_WORK)/context/model.$$corner.txt \
+	        WRITTEN_SDC=$(HANDOFF_BAD)/context_written.$$corner.sdc \
+	        REPORT=$(HANDOFF_BAD)/context_check.$$corner.txt $(TIMER_RUN) scripts/chip_context_check.tcl \
+	        > $(HANDOFF_BAD)/context_check.$$corner.log 2>&1 || status=$$?; \
+	    sed -n '1,/^$$/p' $(HANDOFF_BAD)/context_check.$$corner.txt; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL' $(HANDOFF_BAD)/context_check.$$corner.txt \
+	        && grep -q 'no path found' $(HANDOFF_BAD)/context_check.$$corner.txt; then \
+	        echo "bad case caught at $$corner"; \
+	    else \
+	        echo "bad case not caught at $$corner (exit $$status)"; exit 1; \
+	    fi; \
+	done
+	@sed '/-hold/d' $(HANDOFF)/$(TOP).model_context.sdc > $(HANDOFF_BAD)/context_model_ff.sdc
+	@sed '/-setup/d' $(HANDOFF)/$(TOP).model_context.sdc > $(HANDOFF_BAD)/context_model_ss.sdc
+	@sed 's/-to  *\$$bwdet_qtr_inputs/-through $$bwdet_qtr_inputs/' $(HANDOFF)/$(TOP).model_context.sdc \
+	    > $(HANDOFF_BAD)/context_model_merged.sdc
+	@grep -q 'through $$bwdet_qtr_inputs' $(HANDOFF_BAD)/context_model_merged.sdc
+	@for case in SS:ss FF:ff SS:merged; do \
+	    corner=$${case%%:*}; lower=$${case#*:}; \
+	    status=0; READING=model CORNER=$$corner HANDOFF=$(HANDOFF) \
+	        MODEL_CONTEXT=$(HANDOFF_BAD)/context_model_$$lower.sdc REPORT=$(HANDOFF_BAD)/context_model.$$lower.txt \
+	        $(TIMER_RUN) scripts/chip_context_check.tcl > $(HANDOFF_BAD)/context_model.$$lower.log 2>&1 \
+	        || status=$$?; \
+	    sed -n '1,/^$$/p' $(HANDOFF_BAD)/context_model.$$lower.txt; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL  model' $(HANDOFF_BAD)/context_model.$$lower.txt \
+	        && grep -q 'capture edge minus launch edge' $(HANDOFF_BAD)/context_model.$$lower.txt; then \
+	        echo "bad model exceptions ($$lower) caught at $$corner"; \
+	    else \
+	        echo "bad model exceptions ($$lower) not caught at $$corner (exit $$status)"; exit 1; \
+	    fi; \
+	done
 
 endif

@@ -323,7 +323,9 @@ def readme(args):
         ("bwdet_*.{func,shift}.{ss,tt,ff}.sdc", "standalone constraints of each mode and corner"),
         ("sdc_check.txt", "the timer's read of each SDC and the slack comparison"),
         ("bwdet_top.context.sdc", "divided clocks of the top for flat chip timing"),
-        ("bwdet_top_context_check.txt", "chip reading of the divided clock ports"),
+        ("bwdet_top.model_context.sdc", "exceptions of the top for chip timing by its models"),
+        ("bwdet_top_context_check.txt", "chip reading of the divided clock ports, setup at SS"),
+        ("bwdet_top_context_hold.txt", "chip reading of the divided clock ports, hold at FF"),
         ("bwdet_lane.pins.txt", "lane pins in their order along the east edge"),
         ("pin_order.txt", "check of that order against the implementation document"),
         ("bwdet_top_crossings.txt", "clock arrival difference of the radio clock crossings"),
@@ -350,9 +352,10 @@ def readme(args):
         "gives every port of a divided clock against clk_root, with the delay through the "
         "divider counted in. The timer reads no divide ratio from a Liberty model, so chip "
         "timing with the models must give the sample and tag ports (west_*, east_*, tag_*), "
-        "which are captured or launched on every fourth clk_root edge, a multicycle of 4 from "
-        "the divider phase that div_sync marks. A flat reading with bwdet_top.context.sdc "
-        "needs no exception (section 3).",
+        "which are captured or launched on every fourth clk_root edge, a multicycle of 4 for "
+        "setup and 3 for hold from the divider phase that div_sync marks: "
+        "bwdet_top.model_context.sdc holds these exceptions. A flat reading with "
+        "bwdet_top.context.sdc needs no exception (section 3).",
         "Arcs between the radio clocks inside the block (the clk_root, clk_half and clk_qtr "
         "crossings) are internal and are not in the model; bwdet_top_crossings.txt shows "
         "their clock arrival differences.",
@@ -390,8 +393,17 @@ def readme(args):
               "no exception. The timer then takes both to rise on the same clk_root edges, which "
               "holds when div_sync is sampled high on the clk_root edge just before a rising edge "
               "of the chip's clk_qtr. bwdet_top_context_check.txt gives such a reading in a "
-              "small chip wrapper at SS, and the same paths through the SS model, which span one "
-              "clk_root period.")
+              "small chip wrapper for setup at SS, where each port path spans four clk_root "
+              "periods, and bwdet_top_context_hold.txt for hold at FF, where each is checked at "
+              "its launch edge. Each report also gives the same paths through that corner's "
+              "model, with the chip's clocks alone (one clk_root period for setup) and with "
+              "bwdet_top.model_context.sdc (the spans of the flat reading).")
+    paragraph("bwdet_top.model_context.sdc is for a chip that reads the timing models. With "
+              "bwdet_instance set as above and the file sourced after the chip's clocks, it gives "
+              "the west_* inputs a multicycle of 4 for setup and 3 for hold counted in periods of "
+              "the model's clk_root at the capture end, and the east_* and tag_* outputs the same "
+              "counted at the launch end. It assumes that the chip's own registers on these ports "
+              "run on a divide-by-4 clock in the phase that div_sync marks.")
 
     out.append("4 Parasitics and Layout")
     out.append("-----------------------")
@@ -412,7 +424,8 @@ def readme(args):
 # ----------------------------------------------------------------------
 def expected_views():
     names = ["README.txt", "sdc_check.txt", "pin_order.txt", f"{LANE}.pins.txt", f"{TOP}_crossings.txt",
-             f"{TOP}.context.sdc", f"{TOP}_context_check.txt"]
+             f"{TOP}.context.sdc", f"{TOP}.model_context.sdc", f"{TOP}_context_check.txt",
+             f"{TOP}_context_hold.txt"]
     for level in LEVELS:
         names += [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}.pg.v"]
         names += [f"{level}_{name}.lib" for name in CORNERS.values()]
