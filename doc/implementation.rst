@@ -650,10 +650,12 @@ and above, down to M2 and M3 at the leaves.
 of one build: GDS, abstracts with supply pins, Liberty at SS, TT and FF,
 netlists with and without supplies, the SPEF of each corner, standalone
 SDC of both modes at each corner, the top's clock context for flat chip
-timing, the lane's pin list and a crossing report of the flat top, with
-a manifest. It checks each SDC by a read of the timer at its own corner
-with nothing left unmatched, the context by a flat reading of the top in
-a chip wrapper, and the lane's pins against the table of section 2.2.
+timing and its multicycle paths for chip timing by the models, the
+lane's pin list and a crossing report of the flat top, with a manifest.
+It checks each SDC by a read of the timer at its own corner with nothing
+left unmatched, the context and the multicycle paths by readings of the
+top in a chip wrapper, for setup at SS and hold at FF, and the lane's
+pins against the table of section 2.2.
 The Detector Integration Notes, section 7, list the files.
 
 The placed levels look as follows.

@@ -415,9 +415,15 @@ File                                     Purpose
                                          unmatched
 ``bwdet_top.context.sdc``                divided clocks of the top for a chip
                                          that reads the block flat
-``bwdet_top_context_check.txt``          the divided clock ports read in a
-                                         chip wrapper, flat with the context
-                                         and through the SS timing model
+``bwdet_top.model_context.sdc``          multicycle paths of the divided
+                                         clock ports for a chip that reads
+                                         the top's timing models
+``bwdet_top_context_check.txt``          the divided clock ports read for
+                                         setup at SS in a chip wrapper, flat
+                                         with the context and through the SS
+                                         timing model
+``bwdet_top_context_hold.txt``           the same for hold at FF, through
+                                         the FF timing model
 ``bwdet_lane.pins.txt``                  lane pin order read from the routed
                                          lane
 ``bwdet_top_crossings.txt``              clock-arrival difference of every
@@ -442,14 +448,41 @@ other exception. The timer starts every divided clock on the same
 the phase of section 4.2. The clocks carry no uncertainty, which the chip
 sets as for its own clocks.
 
-``make handoff`` checks the context in a small chip wrapper, which has a
-divide-by-4 of its own and reads the final netlists and SS parasitics
-flat with the chip's clocks, the context and no exception. The check
-passes only if the setup paths through a ``west_*``, an ``east_*`` and a
-``tag_*`` port each span exactly four ``clk_root`` periods (3,764 ps)
-from launch edge to capture edge. Its report also gives the same paths
-through the SS timing model, for the record. ``make handoff-context-bad``
-leaves the generated clocks out of the context and must fail.
+A chip that times the block by its timing models instead sets
+``bwdet_instance`` in the same way and sources
+``bwdet_top.model_context.sdc`` after its own clocks. The models relate
+the ``west_*``, ``east_*`` and ``tag_*`` ports to ``clk_root``, and the
+file gives them a multicycle of 4 for setup and 3 for hold: on the
+inputs counted in periods of the capture clock (``-end``, the model's
+``clk_root``), on the outputs in periods of the launch clock
+(``-start``). Without the hold lines, the hold check would stand three
+``clk_root`` periods after the launch edge and show hold misses of
+nearly that size that are not there. The file names the inputs with ``-to``
+and the outputs with ``-through``: with ``-through`` on both, the timer
+of this flow merged the two setup multicycles into one with the first
+one's ``-end``, which timed the outputs over 13 ``clk_root`` periods. A
+chip that copies the exceptions into its own constraints keeps the two
+forms apart in the same way. The file assumes that the chip's registers
+on these ports run on a divide-by-4 clock, or on ``clk_root`` with an
+enable, in the phase that ``div_sync`` marks.
+
+``make handoff`` checks both readings in a small chip wrapper, which has
+a divide-by-4 of its own. At SS it reads setup, and the check passes
+only if the paths through a ``west_*``, an ``east_*`` and a ``tag_*``
+port each span exactly four ``clk_root`` periods (3,764 ps) from launch
+edge to capture edge: flat, from the final netlists and SS parasitics
+with the chip's clocks, the context and no exception in force, and
+through the SS timing model with the model context. At FF it reads hold
+in the same two ways from the FF parasitics and the FF model, and the
+check passes only if each path is checked at its launch edge (a span of
+0). Hold slack in the wrapper is only reported, because the wrapper's
+flops are not balanced with the block's clock tree. Each report also
+gives the paths through the model with the chip's clocks alone, which
+span one ``clk_root`` period for setup, for the record. ``make
+handoff-context-bad`` must fail five times: with the generated clocks
+left out of the context at SS and at FF, and through the models with
+the model context's hold lines left out at FF, its setup lines left out
+at SS, and its inputs named with ``-through`` at SS.
 
 8 Estimates and Limits
 ======================
@@ -481,9 +514,10 @@ The following figures and checks are estimates or partial.
   ``generated_clock`` group dividing by 4 made no clock, and its arc
   related to the internal clock pin went untimed
   (``make handoff-liberty-probe``). A chip timed with the models must
-  therefore give these ports a multicycle of 4 from the phase that
-  ``div_sync`` marks (section 4.2), whereas a flat reading with the
-  context of section 7 needs no exception. The models are written in
+  therefore give these ports a multicycle of 4 for setup and 3 for hold
+  from the phase that ``div_sync`` marks (section 4.2), which
+  ``bwdet_top.model_context.sdc`` holds (section 7), whereas a flat
+  reading with the context of section 7 needs no exception. The models are written in
   function mode, so ``scan_en`` and ``test_mode`` have no arc.
 - The sign-off configuration budgets every ``scan_in`` and ``scan_out``
   port on ``clk_root`` in function mode. Chain 54, whose flops run on
