@@ -19,14 +19,17 @@ and clock trees in the Detector Physical Implementation. This note gives
 what the chip must provide and what it receives.
 
 Every figure names the run that made it, as in the table of runs. Run s9
-is the whole sign-off of release 1.3 in one clean build, with the flow's
-own reports and checks of the same layouts. Release 1.3 is signed off in
-run s9 at commit a1fe1a3, where both levels passed their whole sign-off
-in release mode and every own script passed. Run s8 had failed its
-electrical check at SS on 21 spare flop scan enable pins, which was fixed
-in the scan enable tree. The hand-off views of release 1.3 were built
-with ``make handoff`` from the routed databases of s9, at commit 6b2626a,
-which differs from a1fe1a3 only in hand-off steps, scripts and documents.
+is the whole sign-off of release 1.3 in one clean build at commit
+a1fe1a3, with the flow's own reports and checks of the same layouts,
+where both levels passed their whole sign-off in release mode and every
+own script passed. Run s8 had failed its electrical check at SS on 21
+spare flop scan enable pins, which was fixed in the scan enable tree.
+Release 1.3 is commit 9b06f98, which adds to a1fe1a3 only hand-off
+steps, scripts and documents. Run s10 signed it off and built its
+hand-off views at that commit, from a clean build whose routed layouts,
+netlists and parasitics are byte-identical to those of s9 and whose
+sign-off figures are equal to s9's, so the figures that this note
+quotes from s9 hold for the views of s10.
 Figures marked as estimates rest on the SRAM's typical-only timing view
 or on its black-box layout and power (section 8).
 

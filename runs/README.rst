@@ -379,12 +379,33 @@ level's own cells, from the placement log.
      - 0
      - 8,488 own cells
 
+   * - s10
+     - 9b06f98
+     - lane
+     - release 1.3 at one commit, make signoff --release and make handoff, SIGNOFF PASS, layouts as s9
+     - +140.4 (SS)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 4,271
+   * - s10
+     - 9b06f98
+     - top
+     - release 1.3 at one commit, make signoff --release and make handoff, SIGNOFF PASS, layouts as s9
+     - +37.9 (SS)
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 8,488 own cells
+
 Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
 ``r1_lane_route.rst``, ``t1_pair_engine_pipeline.rst``,
 ``r2_top_route.rst``, ``r3_top_closure.rst``, ``s1_whole_signoff.rst``,
 ``s2_clean_rebuild.rst``, ``s3_release.rst``, ``s4_release.rst``,
 ``e1_four_antenna_cause.rst``, ``e2_functional_eco.rst``,
 ``s5_release_1_2.rst``, ``s6_release_1_2.rst``, ``c1_spare_closure.rst``,
-``s9_release_1_3.rst`` (with run s8). The figures that
+``s9_release_1_3.rst`` (with run s8), ``s10_release_1_3.rst``. The figures that
 the sign-off command compares with its own are in ``signoff.csv``, written
 by ``signoff run --record``.
