@@ -16,7 +16,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-COPIED = ("rtl", "model", "tb", "tests", "designs")
+COPIED = ("rtl", "model", "tb", "tests", "designs", "doc")
 CASES_PLUSARG = "+cases_root="
 
 
