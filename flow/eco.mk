@@ -13,7 +13,7 @@
 
 ECO_SRC     := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED  := $(shell find rtl model tb tests designs -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+ECO_COPIED  := $(shell find rtl model tb tests designs doc -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
 
 # Cell views that the patch reads for pin directions and functions
 KIT_LEFS    := $(shell printf 'source flow/settings/common.tcl\nputs [join [kit_lefs] " "]\n' | tclsh)
@@ -51,12 +51,20 @@ build/eco/$(1)/synth/$(1).v: build/eco/$(1)/stamps/synth.sum
 	    2>&1 | tee build/eco/$(1)/logs/synth.log > /dev/null
 	@test -s $$@
 
-build/eco/$(1)/stamps/patch.sum: flow/eco_patch.py build/$(1)/synth/$(1).v build/eco/$(1)/synth/$(1).v $(4) FORCE
+# A level with a netlist patch in eco/ takes it as written, else the
+# patch is found from the two syntheses.
+build/eco/$(1)/stamps/patch.sum: flow/eco_patch.py build/$(1)/synth/$(1).v build/eco/$(1)/synth/$(1).v $(4) \
+                                 $(wildcard eco/$(1).netlist.tcl) FORCE
 	$$(stamp)
 
 build/eco/$(1)/patch.tcl: build/eco/$(1)/stamps/patch.sum
-	python3 flow/eco_patch.py build/$(1)/synth/$(1).v build/eco/$(1)/synth/$(1).v \
-	    --lef $(KIT_LEFS) $(4) --lib $(KIT_SS_LIBS) --out $$@ 2>&1 | tee build/eco/$(1)/logs/patch.log
+	@mkdir -p build/eco/$(1)/logs
+	if [ -f eco/$(1).netlist.tcl ]; then \
+	    cp eco/$(1).netlist.tcl $$@ && echo "eco patch: eco/$(1).netlist.tcl" | tee build/eco/$(1)/logs/patch.log; \
+	else \
+	    python3 flow/eco_patch.py build/$(1)/synth/$(1).v build/eco/$(1)/synth/$(1).v \
+	        --lef $(KIT_LEFS) $(4) --lib $(KIT_SS_LIBS) --out $$@ 2>&1 | tee build/eco/$(1)/logs/patch.log; \
+	fi
 	@test -s $$@
 endef
 
@@ -66,10 +74,12 @@ $(eval $(call eco_level,$(LANE),lane.f,,))
 $(eval $(call eco_level,$(TOP),top.f,$(LANE_BLOCK_VIEWS)/$(LANE)_slow.lib,$(ECO_TOP_PATCH_VIEWS)))
 
 # ----------------------------------------------------------------------
-# Patch and repair on the routed databases
+# Metal-only patch and timing on the routed databases
 # ----------------------------------------------------------------------
-# The top's stages read the ECO lane's views, so that its repair sees
-# the lane that is handed off with it.
+# The patch is built from the release's spare cells, so no cell is added,
+# removed, moved or resized, and the timing stages only read FF hold and
+# SS setup. The top's stages read the ECO lane's views, so that its timing
+# sees the lane that is handed off with it.
 ECO_LANE_VIEWS := build/eco/$(LANE)/final/$(LANE)_slow.lib build/eco/$(LANE)/final/$(LANE)_fast.lib \
                   build/eco/$(LANE)/final/$(LANE)_typical.lib build/eco/$(LANE)/final/$(LANE).lef
 ECO_ENV_$(LANE) :=
@@ -77,33 +87,33 @@ ECO_ENV_$(TOP)  := BLOCK_LEF=build/eco/$(LANE)/final/$(LANE).lef BLOCK_VIEWS=bui
 
 # $(call eco_stages,LEVEL,VIEWS)
 define eco_stages
-build/eco/$(1)/stamps/11_patch.sum: flow/eco.tcl flow/settings/eco.tcl $(SETTINGS) flow/settings/$(1).tcl \
-                                    build/$(1)/10_route.odb build/eco/$(1)/patch.tcl $(2) FORCE
+build/eco/$(1)/stamps/11_patch.sum: flow/eco_spare.tcl flow/spare_map.tcl flow/settings/eco.tcl $(SETTINGS) \
+                                    flow/settings/$(1).tcl build/$(1)/10_route.odb build/eco/$(1)/patch.tcl $(2) FORCE
 	$$(stamp)
 
 build/eco/$(1)/11_patch.odb: build/eco/$(1)/stamps/11_patch.sum
 	@mkdir -p build/eco/$(1)/logs build/eco/$(1)/reports
 	LEVEL=$(1) BUILD_DIR=build/eco/$(1) RELEASE_DIR=build/$(1) PATCH=build/eco/$(1)/patch.tcl \
-	    $(ECO_ENV_$(1)) $$(PNR_RUN) flow/eco.tcl 2>&1 | tee build/eco/$(1)/logs/11_patch.log > /dev/null
+	    $(ECO_ENV_$(1)) $$(PNR_RUN) flow/eco_spare.tcl 2>&1 | tee build/eco/$(1)/logs/11_patch.log > /dev/null
 	cp build/$(1)/reports/scan_chains.txt build/eco/$(1)/reports/scan_chains.txt
 	@test -s $$@
 
-build/eco/$(1)/stamps/12_hold.sum: flow/eco_repair.tcl flow/report.tcl flow/settings/eco.tcl $(SETTINGS) \
-                                   flow/settings/$(1).tcl build/eco/$(1)/11_patch.odb $($(1)_ECO_SDC) FORCE
+build/eco/$(1)/stamps/12_hold.sum: flow/eco_timing.tcl flow/report.tcl $(SETTINGS) flow/settings/$(1).tcl \
+                                   build/eco/$(1)/11_patch.odb $($(1)_ECO_SDC) FORCE
 	$$(stamp)
 
 build/eco/$(1)/12_hold.odb: build/eco/$(1)/stamps/12_hold.sum
 	LEVEL=$(1) BUILD_DIR=build/eco/$(1) CORNER=FF STAGE_IN=11_patch STAGE_OUT=12_hold \
-	    $(ECO_ENV_$(1)) $$(PNR_RUN) flow/eco_repair.tcl 2>&1 | tee build/eco/$(1)/logs/12_hold.log > /dev/null
+	    $(ECO_ENV_$(1)) $$(PNR_RUN) flow/eco_timing.tcl 2>&1 | tee build/eco/$(1)/logs/12_hold.log > /dev/null
 	@test -s $$@
 
-build/eco/$(1)/stamps/10_route.sum: flow/eco_repair.tcl flow/report.tcl flow/settings/eco.tcl $(SETTINGS) \
-                                    flow/settings/$(1).tcl build/eco/$(1)/12_hold.odb $($(1)_ECO_SDC) FORCE
+build/eco/$(1)/stamps/10_route.sum: flow/eco_timing.tcl flow/report.tcl $(SETTINGS) flow/settings/$(1).tcl \
+                                    build/eco/$(1)/12_hold.odb $($(1)_ECO_SDC) FORCE
 	$$(stamp)
 
 build/eco/$(1)/10_route.odb: build/eco/$(1)/stamps/10_route.sum
 	LEVEL=$(1) BUILD_DIR=build/eco/$(1) CORNER=SS STAGE_IN=12_hold STAGE_OUT=10_route \
-	    $(ECO_ENV_$(1)) $$(PNR_RUN) flow/eco_repair.tcl 2>&1 | tee build/eco/$(1)/logs/10_route.log > /dev/null
+	    $(ECO_ENV_$(1)) $$(PNR_RUN) flow/eco_timing.tcl 2>&1 | tee build/eco/$(1)/logs/10_route.log > /dev/null
 	@test -s $$@
 endef
 
@@ -121,3 +131,22 @@ ifeq ($(ECO),1)
 $(LANE_FINAL)/$(LANE)_fast.lib $(LANE_FINAL)/$(LANE)_typical.lib $(LANE_FINAL)/$(LANE).lef: $(LANE_FINAL)/$(LANE)_slow.lib
 	@test -s $@
 endif
+
+# ----------------------------------------------------------------------
+# Masks against the release
+# ----------------------------------------------------------------------
+# Each level's ECO GDS is compared with the release's layer by layer. A
+# metal-only ECO may change metal and via layers alone, M1 and V0 up.
+MASK_PYTHON := $(or $(PYTHON_EXE),python3)
+MASK_LAYERS := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+MASK_ALLOW  := (M[1-9]|V[0-9]) .*
+
+.PHONY: lane-mask-compare top-mask-compare
+lane-mask-compare: build/$(LANE)/final/$(LANE).gds build/eco/$(LANE)/final/$(LANE).gds
+top-mask-compare: build/$(TOP)/final/$(TOP).gds build/eco/$(TOP)/final/$(TOP).gds
+
+lane-mask-compare top-mask-compare: %-mask-compare:
+	@mkdir -p build/eco/$($*_LEVEL)/reports
+	$(MASK_PYTHON) scripts/mask_compare.py build/$($*_LEVEL)/final/$($*_LEVEL).gds \
+	    build/eco/$($*_LEVEL)/final/$($*_LEVEL).gds --layers $(MASK_LAYERS) \
+	    --allow '$(MASK_ALLOW)' --report build/eco/$($*_LEVEL)/reports/masks.txt

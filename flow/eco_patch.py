@@ -282,10 +282,12 @@ def build_patch(old, new, outputs, functions, seed=1):
                      if is_state(master, functions)}
     new_registers = {register_name(name): name for name, (master, _) in new.cells.items()
                      if is_state(master, functions)}
-    if set(old_registers) != set(new_registers):
-        added = sorted(set(new_registers) - set(old_registers))
-        dropped = sorted(set(old_registers) - set(new_registers))
-        raise ValueError(f"register sets differ: added {added[:8]}, dropped {dropped[:8]}")
+    # A new register becomes an added cell through the nets that read it.
+    # A dropped one would leave a flop in the scan chains, so it stops the
+    # patch.
+    dropped = sorted(set(old_registers) - set(new_registers))
+    if dropped:
+        raise ValueError(f"the new netlist drops registers {dropped[:8]}")
 
     # Every old net, with the first driver found for each set of values
     for name, (master, pins) in old.cells.items():
@@ -312,6 +314,8 @@ def build_patch(old, new, outputs, functions, seed=1):
     needed = []
     reconnect = []
     for base, new_name in sorted(new_registers.items()):
+        if base not in old_registers:
+            continue
         old_name = old_registers[base]
         new_master, new_pins = new.cells[new_name]
         old_master, old_pins = old.cells[old_name]

@@ -15,11 +15,28 @@ SPARE_PATCHES := runs/e2_patches
 # share. The top reads the views of the lane that it was routed with.
 .PHONY: lane-spare-check top-spare-check spare-check-bad spare-recipes-bad
 
+# PATCH_NETLIST=same checks the ECO's own patch of eco/ on the release's
+# routed level, and also reports the spare that each added cell takes.
+PATCH_NETLIST ?= earlier
+ifeq ($(PATCH_NETLIST),same)
+SPARE_PATCH = build/eco/$(1)/patch.tcl
+SPARE_LEVEL = build/$(1)
+SPARE_ENV_$(LANE) :=
+SPARE_ENV_$(TOP)  := BLOCK_LEF=$(LANE_BLOCK_VIEWS)/$(LANE).lef BLOCK_VIEWS=$(LANE_BLOCK_VIEWS)
+lane-spare-check: build/eco/$(LANE)/patch.tcl
+top-spare-check: build/eco/$(TOP)/patch.tcl
+else
+SPARE_PATCH = $(SPARE_PATCHES)/$(1).tcl
+SPARE_LEVEL = $($(2)_DIR)
+SPARE_ENV_$(LANE) := $(FINAL_ENV_$(LANE))
+SPARE_ENV_$(TOP)  := $(FINAL_ENV_$(TOP))
+endif
+
 lane-spare-check top-spare-check: %-spare-check:
 	@mkdir -p $(SPARE_DIR)
 	@rm -f $(SPARE_DIR)/$($*_LEVEL).txt
-	@status=0; LEVEL=$($*_LEVEL) BUILD_DIR=$($*_DIR) $(FINAL_ENV_$($*_LEVEL)) \
-	    PATCH=$(SPARE_PATCHES)/$($*_LEVEL).tcl PATCH_NETLIST=earlier REPORT=$(SPARE_DIR)/$($*_LEVEL).txt \
+	@status=0; LEVEL=$($*_LEVEL) BUILD_DIR=$(call SPARE_LEVEL,$($*_LEVEL),$*) $(SPARE_ENV_$($*_LEVEL)) \
+	    PATCH=$(call SPARE_PATCH,$($*_LEVEL)) PATCH_NETLIST=$(PATCH_NETLIST) REPORT=$(SPARE_DIR)/$($*_LEVEL).txt \
 	    $(PNR_RUN) flow/spare_check.tcl > $(SPARE_DIR)/$($*_LEVEL).log 2>&1 || status=1; \
 	grep -h '^self test:\|^Error' $(SPARE_DIR)/$($*_LEVEL).log; \
 	cat $(SPARE_DIR)/$($*_LEVEL).txt 2>/dev/null; \

@@ -5,9 +5,10 @@
 # ----------------------------------------------------------------------
 # Stops at the first failing step unless KEEP_GOING=1, and then fails at
 # the end. SIGNOFF_FLAGS passes --release or --record to both runs.
-# ECO=1 signs off the functional ECO of eco/: the release databases are
-# rebuilt, the ECO is applied to them, and the sign-off and own scripts
-# run on the ECO's configurations and layouts.
+# ECO=1 signs off the metal-only ECO of eco/: the release databases are
+# rebuilt, the ECO is built from their spare cells, and the sign-off and
+# own scripts run on the ECO's configurations and layouts, followed by
+# the spare mapping and the mask comparison with the release.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -118,6 +119,11 @@ step top_clocks        make THREADS="$threads" "${eco_flag[@]}" top-clock-target
 step lane_scan_shift   make THREADS="$threads" "${eco_flag[@]}" lane-scan-shift
 step top_scan_shift    make THREADS="$threads" "${eco_flag[@]}" top-scan-shift
 step four_state        make "${eco_flag[@]}" xcheck
+if [ "$eco" = 1 ]; then
+    step lane_spare_map    make THREADS="$threads" ECO=1 PATCH_NETLIST=same lane-spare-check
+    step lane_masks        make THREADS="$threads" ECO=1 lane-mask-compare
+    step top_masks         make THREADS="$threads" ECO=1 top-mask-compare
+fi
 
 # The survivor run's line stands in the summary, and its verdict in the
 # summary decides

@@ -1,10 +1,9 @@
 # ======================================================================
 # eco.tcl
-# Settings of the functional ECO stages
+# Settings of the metal-only ECO and its spare mapping
 # ======================================================================
 
-# The patched database is repaired only where a path fails, so that the
-# release's cells stay as they were. A hold margin just under zero keeps
-# the repair from padding endpoints that already meet hold.
-set eco_repair_setup_margin 0
-set eco_repair_hold_margin  -0.01
+# Farthest distance from a patch's pin to the centre of a spare that it
+# uses, short enough that a spare's wires cost little more than a placed
+# gate's
+set spare_reach 30.0
