@@ -123,6 +123,7 @@ if [ "$eco" = 1 ]; then
     step lane_spare_map    make THREADS="$threads" ECO=1 PATCH_NETLIST=same lane-spare-check
     step lane_masks        make THREADS="$threads" ECO=1 lane-mask-compare
     step top_masks         make THREADS="$threads" ECO=1 top-mask-compare
+    step top_layout        make THREADS="$threads" ECO=1 top-eco-layout
 fi
 
 # The survivor run's line stands in the summary, and its verdict in the
