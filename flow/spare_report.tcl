@@ -4,6 +4,7 @@
 # ======================================================================
 
 source flow/common.tcl
+source flow/spare_map.tcl
 open_stage 10_route
 read_constraints func
 
@@ -100,6 +101,13 @@ foreach register $registers {
     set farthest [expr {max($farthest, $nearest)}]
 }
 
+# Spares that a metal-only ECO used, by role
+set role_use {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_[0-9]+_(.+)_[0-9]+$} [$inst getName] -> role] || $role eq "tie"} continue
+    dict lappend role_use $role [expr {[unused $inst] ? "left" : "used"}]
+}
+
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set free_area [expr {$core_area - $macro_area}]
@@ -124,5 +132,18 @@ dict for {clock count} $spare_clocks {
 foreach master [lsort [dict keys $by_master]] {
     puts $report [format "  %-26s %5d" $master [dict get $by_master $master]]
 }
+puts $report ""
+puts $report [format "  %-12s %5s %5s" role used left]
+set used_total 0
+set left_total 0
+foreach {role master count} $spare_cells {
+    set states [expr {[dict exists $role_use $role] ? [dict get $role_use $role] : {}}]
+    set used [llength [lsearch -all $states used]]
+    set left [llength [lsearch -all $states left]]
+    incr used_total $used
+    incr left_total $left
+    puts $report [format "  %-12s %5d %5d" $role $used $left]
+}
+puts $report [format "  %-12s %5d %5d" total $used_total $left_total]
 close $report
 puts "spare report: $build_dir/reports/spares.txt"

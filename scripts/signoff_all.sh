@@ -124,6 +124,8 @@ if [ "$eco" = 1 ]; then
     step lane_masks        make THREADS="$threads" ECO=1 lane-mask-compare
     step top_masks         make THREADS="$threads" ECO=1 top-mask-compare
     step top_layout        make THREADS="$threads" ECO=1 top-eco-layout
+    step lane_spares       make THREADS="$threads" ECO=1 lane-spare-report
+    step top_spares        make THREADS="$threads" ECO=1 top-spare-report
 fi
 
 # The survivor run's line stands in the summary, and its verdict in the
