@@ -247,3 +247,108 @@ specified rules. The following table lists the findings.
      - Restated with the index at which the timer is read (``t + 4``) and
        the measured time of the last hit (specification 3.7).
      - run e1
+
+4 Release 1.4 Review
+====================
+
+The arming rule of release 1.4's metal-only ECO (run e3) was reviewed
+twice by a reader who had no part in it and who had only the
+specification, the interface and the rule. The first review took the
+first proposal, a reload of a running timer on any plateau sample, and
+worked resets of each clock domain alone and in the middle of a plateau,
+``cfg_enable``, ``stf_ratio`` and ``stf_min_len`` changes, back-to-back
+PPDUs, noise and long data through a model of the specified rules. Its
+row E7 led to the rule as released, a reload on a run of 24 within 65
+samples of the last load, which the second review took through the same
+cases and rows. The following table lists the findings and their state
+in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E7
+     - With a reload on any plateau sample, noise and data pass the
+       plateau test often enough at ``stf_ratio`` 2 to 4 to keep
+       reloading timers after the L-STF, and PPDUs are lost.
+     - major
+     - The reload needs a run of 24 and a load less than 66 samples
+       before. ``stf_ratio`` must be 3 or more (specification 3.7,
+       interface 4.1). At 2 the loss stays and is stated.
+     - run e3 (ratio table), lane case ``lane_arm_reload``
+   * - E8
+     - A chain of reloads can keep a timer alive into the data after a
+       missed L-LTF.
+     - moderate
+     - Bounded by the run of 24: the second review found no chain in
+       noise or data from ``stf_ratio`` 6 up, 15 samples at most at 4.
+       The timer's lifetime of 320 samples after its last load is
+       stated (specification 3.7).
+     - run e3 (armed share in noise 0.00%)
+   * - E9
+     - The place of the last load that arms the second symbol and not
+       the first was not stated, and a late reload refuses the event.
+     - moderate
+     - Stated: 2 samples before to 43 after the end of the L-STF, with
+       the measured range of run e3 (specification 3.7).
+     - run e3 (last load -4 to +25)
+   * - E10
+     - A weak L-STF can be armed by a timer that an earlier PPDU left
+       running.
+     - minor
+     - Stated: its runs of 24 reload only a timer loaded up to 65
+       samples before (specification 3.7).
+     - not tested
+   * - E11
+     - The interface said that detection is off while ``enable`` is 0,
+       but the timers keep running.
+     - minor
+     - Stated: ``enable`` gates only the raising of events
+       (interface 4.1).
+     - not tested
+   * - E12
+     - The roles and useful ranges of ``stf_min_len`` and ``stf_ratio``
+       were not stated for the reload.
+     - minor
+     - Stated: ``stf_min_len`` at 24 or less turns the reload off
+       (interface 4.1). No upper limit of ``stf_ratio`` is stated.
+     - not tested
+   * - E13
+     - The alignment and reset of the new registers and the moment a new
+       ``stf_*`` setting applies were not stated.
+     - minor
+     - The long-run bit is a combiner term over the same chains and
+       index as the hit, and needs no reset because chain 0 starts it
+       and a zero timer masks it. The moment of a new setting is that
+       of the configuration transfer (interface 4.2).
+     - four-state start-up (``make xcheck``)
+   * - E14
+     - The reach of the reload was written as 64 samples, but a timer
+       read before its update is at least 256 for 65 samples after a
+       load.
+     - moderate
+     - Restated as 65 samples, with the timer read before the update
+       (specification 3.7).
+     - lane case ``lane_arm_reload`` (timer 256 and 255)
+   * - E15
+     - At ``stf_ratio`` 3, runs of 24 in noise and data are rare but can
+       reload a timer after the L-STF, so about 1% of one-antenna PPDUs
+       below 0 dB SNR can be lost (the reviewer's model).
+     - minor
+     - Stated as a limit (specification 3.7). The model of run e3 lost
+       no PPDU at ratio 3 in run e1's conditions.
+     - run e3 (ratio 3 row)
+   * - E16
+     - The timer follows the end of the plateau only through runs of 24
+       that reach 24 within 65 samples of the last load. A last hit 40
+       samples early followed by a final run of 21 still loses the event,
+       and a last load 7 to 20 samples early arms neither symbol.
+     - minor
+     - Stated (specification 3.7). The four PPDUs of run e3 that never
+       arm stay listed.
+     - run e3 (4 arming misses at 6 dB)

@@ -669,44 +669,12 @@ The placed levels look as follows.
 
 A functional ECO changes the logic of the routed databases of a release,
 whose RTL, constraints and flow stay as they are. Release 1.2 was made so
-on release 1.1's databases (run e2), and its patches became the mainline
-sources at release 1.3, so ``eco/`` now holds none. ``make signoff-eco``
-rebuilds the release in ``build/LEVEL`` and then takes each level through
-the following steps in ``build/eco/LEVEL``.
-
-1. The patches in ``eco/`` (RTL, model, testbenches) are applied in order
-   to a copy of the sources in ``build/eco/src``, and every test case is
-   generated again from the patched model.
-2. The patched RTL is synthesized with the release's script. The top is
-   synthesized against the release lane's slow view, as the release was.
-3. ``flow/eco_patch.py`` simulates the release's and the patched netlist
-   on the same 16,384 random values of the ports and register outputs. A
-   net of the patched netlist is taken from a release net with the same
-   values, but only when it and its whole cone were exercised, so that a
-   rare condition (a register write that needs a full address) cannot
-   hide behind equal values. The cells left over are the patch, with the
-   register inputs that change.
-4. ``flow/eco.tcl`` adds the patch's cells to the routed database, each at
-   the centre of the pins that it joins and then legalized into a free
-   site while every release cell stays locked, reconnects the changed
-   register inputs, removes the logic that drives nothing any more, and
-   routes again only the nets whose pins changed.
-5. ``flow/eco_repair.tcl`` repairs hold at FF and then setup at SS, each
-   on the wires extracted at its corner, with a hold margin just under
-   zero so that only failing paths change.
-6. The final timing, views, GDS and own checks are those of the release
-   flow, run with ``ECO=1``. The top reads the ECO lane's views, each
-   corner written in a run of its own.
-
-Release 1.2's patch added no register, so the scan chains and the clock
-trees stayed as routed. The sign-off configurations
-``signoff/bwdet_lane_eco.toml`` and ``signoff/bwdet_top_eco.toml`` hold
-the same limits files, the patched RTL and its synthesis, and a frozen
-table that keeps the release's ports, pins, pin order, outline and clock
-tree. Run e2 of the run records gives the cells that release 1.2's patch
-added, removed and moved and the nets routed again. On release 1.3 a
-patch can be built from the spare cells by metal alone (sections 11 and
-12); that flow is not part of this release.
+on release 1.1's databases (run e2): its patch added 40 cells to the lane
+and 30 to the top, each legalized into a free site beside its pins, and
+the ECO repaired hold at FF and setup at SS. Its patches became the
+mainline sources at release 1.3, and its cell-adding stages stand at
+commit f36540e. Release 1.3 placed spare modules (section 11), so later
+ECOs are made in the metal layers alone (section 13).
 
 11 Spare Cells
 ==============
@@ -794,10 +762,10 @@ band, and the shift takes that many more cycles.
 ==========================
 
 ``flow/spare_check.tcl`` reads a routed database and a functional patch
-in the form that ``flow/eco.tcl`` applies, and decides whether the unused
+in the form that the ECO stage applies, and decides whether the unused
 spare cells near the patch can build every cell that it adds. Release
-1.2's patches are checked on the new base in this way, and the patches of
-a later metal-only ECO come in the same form.
+1.2's patches are checked on the new base in this way, and the patch of
+the metal-only ECO (section 13) comes in the same form.
 
 A spare is unused while each of its inputs sits on a spare tie-low net
 (``spare_NNN_low_K``) and its output drives nothing. A spare flop counts
@@ -842,8 +810,9 @@ change from one synthesis to the next, and a port by its name. Release
 no counterpart in a new synthesis, so they are read with
 ``PATCH_NETLIST=earlier`` and their gates are counted as not found. A
 patch made against the database's own netlist is read with
-``PATCH_NETLIST=same``, which also finds gates by name. A check without
-any anchor fails.
+``PATCH_NETLIST=same``, which also finds gates by name and maps each
+added cell onto spare instances as the ECO stage does (section 13.2). A
+check without any anchor fails.
 
 A spare is in reach when its cell centre lies within 30 um of an anchor
 pin. The spare placement keeps every register within 25 um of a module's
@@ -872,7 +841,9 @@ The following table lists the targets, whose reports are written to
 =======================  ======================================================
 Target                   Result
 =======================  ======================================================
-``lane-spare-check``     release 1.2's lane patch on the routed lane
+``lane-spare-check``     release 1.2's lane patch on the routed lane, or with
+                         ``PATCH_NETLIST=same`` the ECO's lane patch on the
+                         release's routed lane
 ``top-spare-check``      release 1.2's top patch on the routed top, which is
                          read with the routed lane's views
 ``spare-check-bad``      the lane patch with every added cell four times,
@@ -897,3 +868,113 @@ gates. Both patches pass with little margin. In the lane, ten of the 19
 roles are used up in reach, and each of the two OA331 cells is built from
 seven gates. The lane patch with every cell four times is short by 152
 cells in ten roles.
+
+13 Metal-Only ECO
+=================
+
+Release 1.4 changes the lane's arming in the metal and via layers alone,
+on release 1.3's routed databases (run e3). Every cell of the release
+keeps its master, place and orientation, fill included, so the base
+masks stay. ``make signoff-eco`` rebuilds release 1.3 in ``build/LEVEL``
+and takes each level through the following steps in ``build/eco/LEVEL``.
+
+1. The patches in ``eco/`` are applied in order to a copy of the sources
+   in ``build/eco/src``, and every case is generated again from the
+   patched model.
+2. The patched RTL is synthesized with the release's script, for the
+   sign-off's equivalence check and for the top's patch.
+3. A level's netlist patch is taken from ``eco/LEVEL.netlist.tcl`` where
+   there is one, and is otherwise found from both syntheses by
+   ``flow/eco_patch.py``. The top's RTL is unchanged and its patch is
+   empty.
+4. ``flow/eco_spare.tcl`` builds each added cell from unused spares,
+   moves the patch's pins and routes the changed nets (section 13.2).
+5. ``flow/eco_timing.tcl`` reads hold at FF and setup at SS on the wires
+   extracted at the corner, with the slews and loads of the changed
+   nets. A metal-only repair would need spare buffers or new wiring, so a
+   failing path stops the flow rather than being repaired.
+6. The final timing, views, GDS and own checks are those of the release
+   flow, run with ``ECO=1``. The top reads the ECO lane's views and GDS,
+   each corner's view written in a run of its own.
+7. Each level's GDS is compared with the release's layer by layer, and
+   the top's routed DEF with the release's (section 13.4).
+
+13.1 Lane Patch
+---------------
+
+The patch that ``flow/eco_patch.py`` finds from the two syntheses adds 51
+cells and removes 19, because synthesis builds the whole timer anew, and
+12 of its cells find no spare in reach. The lane's patch is therefore
+written by hand against release 1.3's gate names, which the release
+rebuild reproduces, and the equivalence check proves the patched lane
+equal to the synthesized patched RTL. The following table lists its
+cells.
+
+====================  ==========  ==============================================
+Cell                  Type        Function
+====================  ==========  ==============================================
+``eco_run_short``     NOR3        bits 5 to 7 of the next plateau run all low
+``eco_run_low``       NAND2       not both of bits 3 and 4
+``eco_run_long``      NAND2       next run of at least 24
+``eco_stf_long``      flop        long-run bit, beside the hit bit
+``eco_sum_long``      flop        long-run bit summed over the chains
+``eco_sum_long_inv``  INV         sum, true polarity
+``eco_long_or``       OAI21       sum of the earlier chains or the new bit
+``eco_long_hold``     AO22        hold or load of the sum, low in reset
+``eco_reload_n``      AOI21       not (hit, or long run and timer bit 8)
+``eco_reload``        INV         reload
+====================  ==========  ==============================================
+
+The reload replaces the hit at the four pins of the timer's next-state
+logic that read it, and the hit's own sum keeps its nets. Bit 8 of the
+selected timer is set from 256 up, so it stands for the rule's bound.
+
+13.2 Spare Mapping
+------------------
+
+``flow/spare_map.tcl`` holds the recipes (section 12.1) and the mapping,
+which the ECO stage and the sufficiency check share. Each added cell is
+anchored at the mean place of the database pins that it joins, clock
+pins aside, and a cell on patch nets alone at the mean anchor of its
+neighbours. In patch order a cell takes the first of its recipes for
+which every gate finds an unused spare within 30 um of the anchor, the
+nearest of its own role first and of a substitute role next. A flop
+takes only a spare flop whose clock pin is reached from the clock port
+of the patch's flop.
+
+The ECO stage then moves each spare's inputs from the tie-low net to the
+patch's nets and drives the patch net from its output. A used spare
+flop keeps its clock, scan enable and scan input, and its output net
+keeps the chain's next scan input, so the chains and trees stay as
+routed. A cell that the patch drops stays placed with its inputs on the
+nearest module's tie-low net. Spares and tie nets carry a do-not-touch
+mark against repairs, which the stage lifts for each moved pin. Only the
+nets whose pins changed are routed again, by incremental global routing
+and detailed routing. The stage stops if a patch net has other than one
+driver or if any cell's master, place or orientation changed.
+
+13.3 Sign-off Configurations
+----------------------------
+
+``signoff/bwdet_lane_eco.toml`` freezes the release lane's ports, pins,
+pin order, outline, clock tree and base layers against release 1.3's
+routed DEF, and bounds the cells added, removed, resized and moved at 0.
+``signoff/bwdet_top_eco.toml`` signs off the release's top with the ECO
+lane's views and GDS. The sign-off command refuses a start equal to the
+final layout, and the top's DEF is the release's byte for byte, so its
+frozen table keeps the ports, netlist, clock tree and logic of release
+1.3's routed netlist, with the cells added, removed and resized bounded
+at 0, and ``make top-eco-layout`` compares the DEF, placement and wires
+included. The top's goals hold ``four_antenna_detected`` at 31 or more
+and ``four_antenna_6db_detected`` at the patched model's count.
+
+13.4 Masks
+----------
+
+``scripts/mask_compare.py`` flattens each layer of both GDS files,
+hierarchically, and measures the XOR of the release's and the ECO's
+shapes. ``make lane-mask-compare`` and ``make top-mask-compare`` allow
+changes on metal and via layers only (M1 and V0 up), and fail on any
+other layer. The top's GDS holds the lanes, so its changed layers are
+those of the lane.
+
