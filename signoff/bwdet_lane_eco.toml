@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # bwdet_lane_eco.toml
-# Sign-off of the lane's functional ECO
+# Sign-off of the lane's metal-only ECO
 # ----------------------------------------------------------------------
 
 include = "signoff/bwdet_lane.limits.toml"
@@ -23,21 +23,35 @@ gds   = "build/eco/bwdet_lane/final/bwdet_lane.gds"
 # ----------------------------------------------------------------------
 # Frozen release
 # ----------------------------------------------------------------------
-# The ECO changes logic inside the lane only, so the lane keeps every
-# port, pin, pin order, outline and clock tree of the release.
+# A metal-only ECO builds its logic from the placed spare cells, so every
+# cell of the release keeps its master and place, fill included, and only
+# metal and via layers change. Ports, pins, pin order, outline and clock
+# tree stay for the top and the chip, which place the release's abstract.
 [frozen]
 start  = "build/bwdet_lane/10_route.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the top and the chip place the release's abstract of the lane, and an ECO adds no register"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "a metal-only ECO reuses the release's base masks, and the top and the chip place the release's abstract of the lane"
 
 # Size of the patch on the routed database
 [[goal]]
 figure = "cells_added"
-max    = 100
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 400
+max    = 60
 
 # ----------------------------------------------------------------------
 # Modes

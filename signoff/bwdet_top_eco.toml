@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # bwdet_top_eco.toml
-# Sign-off of the top's functional ECO
+# Sign-off of the top with the metal-only lane
 # ----------------------------------------------------------------------
 
 include = "signoff/bwdet_top.limits.toml"
@@ -14,7 +14,8 @@ related_clocks = [["clk_root", "clk_half", "clk_qtr"]]
 # ----------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------
-# The patched RTL's synthesis, and the release's routed top after the ECO
+# The patched RTL's synthesis, and the release's routed top, unchanged,
+# with the ECO lane's views and GDS
 [files]
 synth = "build/eco/bwdet_top/synth/bwdet_top.v"
 def   = "build/eco/bwdet_top/10_route.def"
@@ -23,27 +24,39 @@ gds   = "build/eco/bwdet_top/final/bwdet_top.gds"
 # ----------------------------------------------------------------------
 # Frozen release
 # ----------------------------------------------------------------------
-# A functional ECO changes the top's netlist and placement, and through
-# the lanes' views their timing. Ports, pins, pin order, outline and clock
-# tree stay.
+# The lane's metal-only ECO leaves the top's own cells, connections and
+# wires as they are, and only the lane's views and GDS change.
+# The command refuses a start equal to the final layout, and the top's DEF
+# is the release's byte for byte, so the release's netlist is the start.
+# make top-eco-layout compares the DEF, placement and wires included.
 [frozen]
-start  = "build/bwdet_top/10_route.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the chip places the release's abstract of the top, and an ECO adds no register"
+start  = "build/bwdet_top/10_route.v"
+keep   = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the top's cells, connections and clock tree are those of release 1.3, and only the lanes inside it carry the metal-only ECO"
 
 # Detection of four-antenna PPDUs at the reset values, at least 95% of 32
 [[goal]]
 figure = "bench_four_antenna_detected"
 min    = 31
 
-# Size of the patch on the routed database
+# Detection of four-antenna PPDUs at 6 dB SNR, the patched model's count
+# of the case's 96 PPDUs (release 1.3 finds 89)
+[[goal]]
+figure = "bench_four_antenna_6db_detected"
+min    = 94
+
+# The top takes no patch of its own
 [[goal]]
 figure = "cells_added"
-max    = 200
+max    = 0
 
 [[goal]]
-figure = "nets_rerouted"
-max    = 1000
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
 
 # ----------------------------------------------------------------------
 # Modes
