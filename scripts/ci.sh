@@ -6,8 +6,9 @@
 # Three groups run side by side on 15 cores: the top's function sign-off
 # on 8, the lane's function sign-off and the short tests on 3, and the
 # flow through placement on 4, with the lane routed for the spare check.
-# Routing of the top and the own checks of routed results belong to make
-# signoff.
+# The short tests end with the benches of the metal-only ECO's patched
+# copy at both levels. Routing of the top and the own checks of routed
+# results belong to make signoff.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -49,6 +50,10 @@ short_tests() {
     step scan_shift_bad       make THREADS=3 scan-shift-bad
     step link_ratio_bad       make THREADS=3 link-ratio-bad
     step eco_source           make THREADS=3 eco-source
+    step eco_lane_bench       signoff run signoff/bwdet_lane_eco.toml \
+        --only design,bench -j 3 --out build/ci/signoff_lane_eco
+    step eco_top_bench        signoff run signoff/bwdet_top_eco.toml \
+        --only design,bench -j 3 --out build/ci/signoff_top_eco
 }
 
 # Flow through placement of the lane and the top, and its checks. The
@@ -77,7 +82,7 @@ placement &
 wait
 
 # A group that stops early leaves steps without a line, which fails too.
-expected=25
+expected=27
 passed=$(grep -c '^PASS' "$results")
 failed=$(grep -c '^FAIL' "$results")
 echo "${passed} passed, ${failed} failed of ${expected} in $((SECONDS - started)) s"
