@@ -13,7 +13,7 @@
 
 ECO_SRC     := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED  := $(shell find rtl model tb tests designs doc -type f -not -path '*/__pycache__/*' 2>/dev/null | sort)
+ECO_COPIED  := $(shell find rtl model tb tests designs doc -type f -not -path '*/__pycache__/*' -not -path 'doc/images/*' 2>/dev/null | sort)
 
 # Cell views that the patch reads for pin directions and functions
 KIT_LEFS    := $(shell printf 'source flow/settings/common.tcl\nputs [join [kit_lefs] " "]\n' | tclsh)
