@@ -33,6 +33,27 @@ quotes from s9 hold for the views of s10.
 Figures marked as estimates rest on the SRAM's typical-only timing view
 or on its black-box layout and power (section 8).
 
+Release 1.4 is a metal-only ECO of release 1.3's lane (run s11). It
+changes the arming of the lane's event window (Detector Specification,
+section 3.7) and is built from the spare cells that release 1.3 placed,
+so no cell was added, removed, moved or resized at either level and the
+base layers of both GDS files are those of release 1.3. The masks that
+changed are M2, M3, M4 and M5 and the vias V1, V2, V3 and V4, in the
+lane and so in every lane of the top; wells, fin, gate, active, the local
+interconnect, V0, M1 and the top's M6 and up are unchanged (layer by
+layer comparison, s11). The lane's and the top's abstracts are
+byte-identical to release 1.3's, so the pins, pin order, outline and
+blockages that the chip places did not change, and the top's own cells,
+connections and wires are those of release 1.3. The GDS, the lane's
+netlists and SPEF and the Liberty views of both levels are new and must
+replace release 1.3's together. The lane uses 11 of its 250 spare gates
+and flops (2 flops, 2 ``inv_small``, 2 ``nand2`` and one each of
+``nor2``, ``or2``, ``oai21``, ``aoi21`` and ``ao22``), and 239 remain.
+The top uses none of its spares. The port budgets, clocks, resets and
+the scan chains are unchanged; the two used spare flops shift in their
+chains as before and now capture logic. ``stf_ratio`` must now be 3 or
+more (Detector Interface, section 4.1).
+
 Release 1.3 replaces release 1.2 as a new base, built again from RTL
 with release 1.2's function, so the function and the reset values of
 every register are those of release 1.2. The top's ports, pin shapes,
@@ -378,9 +399,10 @@ routed netlist (s9).
 ================
 
 ``make handoff`` builds the views in the following table from the routed
-databases of one build: release 1.3's (and release 1.1's at its commit)
+databases of one build: release 1.4's with ``make handoff ECO=1`` into
+``build/eco/handoff``, release 1.3's (and release 1.1's at its commit)
 with ``make handoff`` into ``build/handoff``, and release 1.2's with
-``make handoff ECO=1`` at commit f36540e into ``build/eco/handoff``.
+``make handoff ECO=1`` at commit f36540e.
 
 =======================================  ====================================
 File                                     Purpose

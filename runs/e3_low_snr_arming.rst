@@ -87,8 +87,9 @@ Candidate                    Rule                                      6 dB, 4  
                              running timer                             to 24),
                                                                        197 (32),
                                                                        195 (40)
-``reload_run_24+within_64``  a run of 24 reloads a timer loaded in     199        0.00%
-                             the last 64 samples
+``reload_run_24+within_64``  a run of 24 reloads a timer that reads    199        0.00%
+                             at least 256, up to 65 samples after its
+                             load
 ===========================  ========================================  =========  ===========
 
 ``reload_any`` reaches 202 but starts timers on noise (2.22% of noise
@@ -130,8 +131,8 @@ so the specification now asks for ``stf_ratio`` 3 or more.
 
 Release 1.4 takes ``reload_run_24+within_64`` (Detector Specification,
 section 3.7): a plateau run of 24 on any chain of the subchannel reloads
-the arm timer to 320 when the timer is at least 256, that is when it was
-loaded less than 64 samples before. The following table compares both
+the arm timer to 320 when the timer before the update is at least 256,
+that is up to 65 samples after its last load. The following table compares both
 releases on every condition of run e1.
 
 =================================  ===========  ===========  ================================
@@ -182,7 +183,40 @@ restructures the whole timer. The same check fails on it, short by one
 ``and2`` and 11 ``ao32``, with 12 cells finding no spare in reach, so it
 was not used.
 
-7 Not Covered
+7 Failing Case
+==============
+
+The top case ``four_antenna_6db`` sends 96 lone 20 MHz PPDUs from four
+antennas at 6 dB at the reset values, drawn with fixed seeds (1311 and
+1312 for the scene, 13110 + n for PPDU n). Its size was first set to 48
+PPDUs from the expected rate of run e1 (2.5 arming misses expected), and
+release 1.3 missed none of them by arming. It was then set to 96 (5.1
+expected) before any further run, with the first 48 PPDUs kept and the
+next 48 drawn by the same rule, and the case says so. The noise of the
+scene is drawn for the whole case, so it differs under the first 48
+PPDUs from the smaller draw. The top testbench prints
+``FIGURE four_antenna_6db_detected``. On release 1.3's RTL the case
+gives 89 tags, with the following five arming misses that the patched
+RTL detects (the model's trace of release 1.3).
+
+=====  ==========  ===================  ==================
+PPDU   Subchannel  Last hit to L-STF    Timer at 2nd symbol
+                   end
+=====  ==========  ===================  ==================
+3      1           -15                  141
+44     15          -36                  120
+73     9           -9                   147
+75     14          -17                  139
+80     5           -29                  127
+=====  ==========  ===================  ==================
+
+PPDUs 8 and 84 are threshold misses under both rules, so the patched RTL
+gives 94 tags, which the top's ECO configuration takes as its goal. The
+lane case ``lane_arm_reload`` fails on release 1.3's RTL (8 of 10
+events) and on copies of the patched RTL with a run of 23 or a timer
+floor of 255, and the patched RTL passes every lane and top run.
+
+8 Not Covered
 =============
 
 The figures come from the model only. The sweep sends one data symbol a
