@@ -400,12 +400,55 @@ level's own cells, from the placement log.
      - 0
      - 8,488 own cells
 
+   * - e3
+     - 59c3ba0
+     - lane model
+     - low-SNR arming misses, 13 candidate rules, reload on a run of 24 chosen (6 dB: 199 of 208)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - e4
+     - 6d50516
+     - lane
+     - metal-only ECO on s10's databases, 10 cells on 11 spares, 29 nets rerouted, masks M2 to M5 and V1 to V4
+     - +140.4 (SS)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 4,271
+   * - s11
+     - 33a6414
+     - lane
+     - release 1.4, make signoff-eco --release and make handoff ECO=1, SIGNOFF PASS
+     - +140.4 (SS)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 4,271
+   * - s11
+     - 33a6414
+     - top
+     - release 1.4, make signoff-eco --release and make handoff ECO=1, SIGNOFF PASS, top layout as s10
+     - +37.9 (SS)
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 8,488 own cells
+
 Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
 ``r1_lane_route.rst``, ``t1_pair_engine_pipeline.rst``,
 ``r2_top_route.rst``, ``r3_top_closure.rst``, ``s1_whole_signoff.rst``,
 ``s2_clean_rebuild.rst``, ``s3_release.rst``, ``s4_release.rst``,
 ``e1_four_antenna_cause.rst``, ``e2_functional_eco.rst``,
 ``s5_release_1_2.rst``, ``s6_release_1_2.rst``, ``c1_spare_closure.rst``,
-``s9_release_1_3.rst`` (with run s8), ``s10_release_1_3.rst``. The figures that
+``s9_release_1_3.rst`` (with run s8), ``s10_release_1_3.rst``,
+``e3_low_snr_arming.rst``, ``e4_metal_eco.rst``, ``s11_release_1_4.rst``.
+The figures that
 the sign-off command compares with its own are in ``signoff.csv``, written
 by ``signoff run --record``.
