@@ -16,20 +16,20 @@ patched model.
 
 The following table lists the files.
 
-=========================  ==================================================
-File                       Contents
-=========================  ==================================================
-``model.patch``            the arm timer's reload on a long plateau run in
-                           the lane model and the sweep's trace
-``rtl.patch``              the same rule in the L-STF correlator and the
-                           chain combiner
-``spec.patch``             Detector Specification, section 3.7, and Detector
-                           Interface, section 4.1
-``tests.patch``            lane cases of the reload and its margins, and the
-                           top case ``four_antenna_6db``
-``bwdet_lane.netlist.tcl`` the lane's netlist patch against release 1.3's
-                           netlist, in the form that the ECO stage reads
-=========================  ==================================================
+==========================  ==================================================
+File                        Contents
+==========================  ==================================================
+``model.patch``             the arm timer's reload on a long plateau run in
+                            the lane model and the sweep's trace
+``rtl.patch``               the same rule in the L-STF correlator and the
+                            chain combiner
+``spec.patch``              Detector Specification, section 3.7, and Detector
+                            Interface, section 4.1
+``tests.patch``             lane cases of the reload and its margins, and the
+                            top case ``four_antenna_6db``
+``bwdet_lane.netlist.tcl``  the lane's netlist patch against release 1.3's
+                            netlist, in the form that the ECO stage reads
+==========================  ==================================================
 
 ``make ECO=1 ...`` synthesizes the copy for the sign-off's equivalence
 check, takes a level's netlist patch from this folder where there is

@@ -38,22 +38,21 @@ The following table gives the trace of the 11 arming misses of release
 1.3. Offsets count instants from the last L-STF sample, and a timer of 0
 means that no hit armed the subchannel.
 
-=====  ===  =======  ====  ========  ============  =========  =========  ============
-Scene  Sub  L-LTF    Hits  Last hit  Last plateau  Timer 1st  Timer 2nd  Longest run
-           end
-=====  ===  =======  ====  ========  ============  =========  =========  ============
-0      10   2839     9     -11       14            209        145        53
-1      8    859      0     --        -16           0          0          46
-2      14   1519     47    -24       2             196        132        94
-2      15   3169     52    -22       17            198        134        99
-2      2    4159     23    -52       2             168        104        70
-3      2    859      14    -60       0             160        96         61
-4      2    5149     14    -9        4             211        147        56
-6      3    3499     0     --        8             0          0          45
-6      5    3829     0     --        2             0          0          42
-7      13   859      0     --        7             0          0          23
-10     13   5479     33    -41       10            179        115        80
-=====  ===  =======  ====  ========  ============  =========  =========  ============
+=====  ===  =========  ====  ========  ============  =========  =========  ============
+Scene  Sub  L-LTF end  Hits  Last hit  Last plateau  Timer 1st  Timer 2nd  Longest run
+=====  ===  =========  ====  ========  ============  =========  =========  ============
+0      10   2839       9     -11       14            209        145        53
+1      8    859        0     --        -16           0          0          46
+2      14   1519       47    -24       2             196        132        94
+2      15   3169       52    -22       17            198        134        99
+2      2    4159       23    -52       2             168        104        70
+3      2    859        14    -60       0             160        96         61
+4      2    5149       14    -9        4             211        147        56
+6      3    3499       0     --        8             0          0          45
+6      5    3829       0     --        2             0          0          42
+7      13   859        0     --        7             0          0          23
+10     13   5479       33    -41       10            179        115        80
+=====  ===  =========  ====  ========  ============  =========  =========  ============
 
 Two causes stand out. In seven PPDUs the plateau breaks up near the end
 of the L-STF, so the last run that reaches ``stf_min_len`` ends 9 to 60

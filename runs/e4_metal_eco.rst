@@ -28,20 +28,20 @@ the lane's netlist patch on release 1.3's routed lane. Its report gives
 the following spares of each added cell, all within reach, and the
 verdict PASS.
 
-====================  ==========  =====================================  ========
-Cell                  Type        Spares                                 Farthest
-====================  ==========  =====================================  ========
-``eco_run_short``     NOR3        ``spare_009_or2_0``, ``spare_009_nor2_0``  9.3 um
-``eco_run_low``       NAND2       ``spare_009_nand2_0``                  7.8 um
-``eco_run_long``      NAND2       ``spare_009_nand2_1``                  7.9 um
-``eco_stf_long``      flop        ``spare_009_flop_0``                   8.3 um
-``eco_sum_long``      flop        ``spare_004_flop_0``                   11.3 um
-``eco_sum_long_inv``  INV         ``spare_004_inv_small_0``              9.3 um
-``eco_long_or``       OAI21       ``spare_004_oai21_0``                  10.1 um
-``eco_long_hold``     AO22        ``spare_004_ao22_0``                   7.9 um
-``eco_reload_n``      AOI21       ``spare_004_aoi21_0``                  9.0 um
-``eco_reload``        INV         ``spare_004_inv_small_1``              9.5 um
-====================  ==========  =====================================  ========
+====================  ==========  ===========================================  ========
+Cell                  Type        Spares                                       Farthest
+====================  ==========  ===========================================  ========
+``eco_run_short``     NOR3        ``spare_009_or2_0``, ``spare_009_nor2_0``    9.3 um
+``eco_run_low``       NAND2       ``spare_009_nand2_0``                        7.8 um
+``eco_run_long``      NAND2       ``spare_009_nand2_1``                        7.9 um
+``eco_stf_long``      flop        ``spare_009_flop_0``                         8.3 um
+``eco_sum_long``      flop        ``spare_004_flop_0``                         11.3 um
+``eco_sum_long_inv``  INV         ``spare_004_inv_small_0``                    9.3 um
+``eco_long_or``       OAI21       ``spare_004_oai21_0``                        10.1 um
+``eco_long_hold``     AO22        ``spare_004_ao22_0``                         7.9 um
+``eco_reload_n``      AOI21       ``spare_004_aoi21_0``                        9.0 um
+``eco_reload``        INV         ``spare_004_inv_small_1``                    9.5 um
+====================  ==========  ===========================================  ========
 
 By role the patch takes 2 ``flop``, 2 ``inv_small``, 2 ``nand2`` and one
 each of ``nor2``, ``or2``, ``oai21``, ``aoi21`` and ``ao22``: 11 of the
@@ -68,15 +68,15 @@ routed DEF equals release 1.3's byte for byte (``make top-eco-layout``).
 The ECO's timing stages read hold at FF and setup at SS on extracted
 wires. The following table compares them with release 1.3's.
 
-=====  ==========================  ===========  ===========
-Level  Item                        Release 1.3  Run e4
-=====  ==========================  ===========  ===========
-Lane   worst hold, FF (flow)       7.1 ps       7.0 ps
-Lane   worst setup, SS (flow)      137.5 ps     137.5 ps
-Lane   setup / hold (sign-off)     +140.4 / +7.1 ps  +140.4 / +7.1 ps
-Top    worst hold, FF (flow)       20.0 ps      20.0 ps
-Top    worst setup, SS (flow)      30.3 ps      30.3 ps
-=====  ==========================  ===========  ===========
+=====  ==========================  =================  =================
+Level  Item                        Release 1.3        Run e4
+=====  ==========================  =================  =================
+Lane   worst hold, FF (flow)       7.1 ps             7.0 ps
+Lane   worst setup, SS (flow)      137.5 ps           137.5 ps
+Lane   setup / hold (sign-off)     +140.4 / +7.1 ps   +140.4 / +7.1 ps
+Top    worst hold, FF (flow)       20.0 ps            20.0 ps
+Top    worst setup, SS (flow)      30.3 ps            30.3 ps
+=====  ==========================  =================  =================
 
 The lane's abstract is byte-identical to release 1.3's, so the top and
 the chip place the same pins. The lane's sign-off items frozen (ports,
