@@ -128,3 +128,122 @@ diff -ruN a/rtl/lane/stf_correlator.sv b/rtl/lane/stf_correlator.sv
      stf_power  <= plateau_power;
    end
  
+diff -ruN a/rtl/top/bwdet_top.sv b/rtl/top/bwdet_top.sv
+--- a/rtl/top/bwdet_top.sv
++++ b/rtl/top/bwdet_top.sv
+@@ -172,6 +172,7 @@
+   logic [6:0]        cfg_track_depth;
+   logic [5:0]        cfg_track_margin;
+ 
++  logic              radio_running;
+   logic              status_cfg_loaded;
+   logic              status_sync_mismatch;
+   logic              status_search_busy;
+@@ -803,6 +804,7 @@
+     .reg_mf_floor       (reg_mf_floor),
+     .reg_track_depth    (reg_track_depth),
+     .reg_track_margin   (reg_track_margin),
++    .radio_running      (radio_running),
+     .cfg_loaded         (cfg_loaded),
+     .cfg_detect         (cfg_detect),
+     .cfg_stf_ratio      (cfg_stf_ratio),
+@@ -820,7 +822,7 @@
+     .clk_root             (clk_root),
+     .radio_rst_n          (radio_rst_n),
+     .hclk                 (hclk),
+-    .hresetn              (hresetn),
++    .radio_running        (radio_running),
+     .sync_mismatch        (sync_mismatch),
+     .cfg_loaded           (cfg_loaded),
+     .search_busy          (search_busy),
+diff -ruN a/rtl/top/config_transfer.sv b/rtl/top/config_transfer.sv
+--- a/rtl/top/config_transfer.sv
++++ b/rtl/top/config_transfer.sv
+@@ -21,6 +21,8 @@
+   input  logic [6:0] reg_track_depth,
+   input  logic [5:0] reg_track_margin,
+ 
++  output logic       radio_running,
++
+   output logic       cfg_loaded,
+   output logic       cfg_detect,
+   output logic [3:0] cfg_stf_ratio,
+@@ -88,6 +90,7 @@
+     .q   (request_sync)
+   );
+ 
++  assign radio_running = request_sync;
+   assign transfer_idle = (send_toggle == ack_sync);
+   assign send          = send_pending & transfer_idle;
+   assign request_edge  = request_sync & ~request_seen;
+diff -ruN a/rtl/top/primary_tracker.sv b/rtl/top/primary_tracker.sv
+--- a/rtl/top/primary_tracker.sv
++++ b/rtl/top/primary_tracker.sv
+@@ -62,6 +62,7 @@
+   logic [2:0]        held_bandwidth;
+   logic              held_legal;
+   logic [7:0]        held_time;
++  logic [5:0]        held_margin;
+   logic              window_full;
+   logic [15:0]       oldest;
+ 
+@@ -192,6 +193,15 @@
+     end
+   end
+ 
++  // The margin is taken with the result, so that a set arriving before the
++  // decision does not act on an entry of the old history. It is read only
++  // after a take and needs no reset.
++  always_ff @(posedge clk_root) begin
++    if (take) begin
++      held_margin <= cfg_track_margin;
++    end
++  end
++
+   always_ff @(posedge clk_root) begin
+     if (!radio_rst_n) begin
+       depth_seen   <= DEPTH_RESET;
+@@ -307,7 +317,7 @@
+ 
+   // Rules 2 and 3 both move to the highest count. A count equal to fill
+   // is the highest, and if any count beats the margin the highest does.
+-  assign primary_bound = {1'b0, primary_count} + {2'b00, cfg_track_margin};
++  assign primary_bound = {1'b0, primary_count} + {2'b00, held_margin};
+   assign move          = ~primary_valid
+                        | ((primary_count < fill) & (top_count == fill))
+                        | ({1'b0, top_count} > primary_bound);
+diff -ruN a/rtl/top/status_transfer.sv b/rtl/top/status_transfer.sv
+--- a/rtl/top/status_transfer.sv
++++ b/rtl/top/status_transfer.sv
+@@ -7,7 +7,7 @@
+   input  logic        clk_root,
+   input  logic        radio_rst_n,
+   input  logic        hclk,
+-  input  logic        hresetn,
++  input  logic        radio_running,
+ 
+   input  logic        sync_mismatch,
+   input  logic        cfg_loaded,
+@@ -98,9 +98,11 @@
+   assign snapshot_arrived = ack_sync ^ ack_seen;
+ 
+   // A new request follows each acknowledge, and the copy is renewed every
+-  // three or four hclk cycles
++  // three or four hclk cycles. hresetn leaves the handshake and the copy
++  // running, so the first reads after it return a recent snapshot. They are
++  // cleared while the radio side is in reset, whose values are zero too.
+   always_ff @(posedge hclk) begin
+-    if (!hresetn) begin
++    if (!radio_running) begin
+       snapshot_request <= 1'b0;
+       ack_seen         <= 1'b0;
+     end
+@@ -113,7 +115,7 @@
+   end
+ 
+   always_ff @(posedge hclk) begin
+-    if (!hresetn) begin
++    if (!radio_running) begin
+       status_cfg_loaded    <= 1'b0;
+       status_sync_mismatch <= 1'b0;
+       status_search_busy   <= 1'b0;
