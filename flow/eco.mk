@@ -150,22 +150,3 @@ lane-mask-compare top-mask-compare: %-mask-compare:
 	$(MASK_PYTHON) scripts/mask_compare.py build/$($*_LEVEL)/final/$($*_LEVEL).gds \
 	    build/eco/$($*_LEVEL)/final/$($*_LEVEL).gds --layers $(MASK_LAYERS) \
 	    --allow '$(MASK_ALLOW)' --report build/eco/$($*_LEVEL)/reports/masks.txt
-
-# ----------------------------------------------------------------------
-# Top layout against the release
-# ----------------------------------------------------------------------
-# The top takes no patch, so its routed DEF must be the release's byte
-# for byte. The sign-off's frozen check refuses a start equal to the final
-# layout, so it freezes the top's netlist and clock tree from the release's
-# netlist, and this check covers the placement and the wires. The bad case
-# compares the release's DEF with the one before its routed hold repair.
-.PHONY: top-eco-layout top-eco-layout-bad
-LAYOUT_SAME = if cmp -s $(1) $(2); then echo "top-eco-layout: PASS, $(2) equals $(1)"; \
-              else echo "top-eco-layout: FAIL, $(2) differs from $(1)"; exit 1; fi
-
-top-eco-layout: build/eco/$(TOP)/10_route.odb
-	@$(call LAYOUT_SAME,build/$(TOP)/10_route.def,build/eco/$(TOP)/10_route.def)
-
-top-eco-layout-bad: build/$(TOP)/10_route.odb
-	@status=0; ( $(call LAYOUT_SAME,build/$(TOP)/10_route.def,build/$(TOP)/10_detail.def) ) || status=$$?; \
-	if [ $$status -eq 1 ]; then echo "bad case caught"; else echo "bad case not caught (exit $$status)"; exit 1; fi

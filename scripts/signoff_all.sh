@@ -121,9 +121,9 @@ step top_scan_shift    make THREADS="$threads" "${eco_flag[@]}" top-scan-shift
 step four_state        make "${eco_flag[@]}" xcheck
 if [ "$eco" = 1 ]; then
     step lane_spare_map    make THREADS="$threads" ECO=1 PATCH_NETLIST=same lane-spare-check
+    step top_spare_map     make THREADS="$threads" ECO=1 PATCH_NETLIST=same top-spare-check
     step lane_masks        make THREADS="$threads" ECO=1 lane-mask-compare
     step top_masks         make THREADS="$threads" ECO=1 top-mask-compare
-    step top_layout        make THREADS="$threads" ECO=1 top-eco-layout
     step lane_spares       make THREADS="$threads" ECO=1 lane-spare-report
     step top_spares        make THREADS="$threads" ECO=1 top-spare-report
 fi

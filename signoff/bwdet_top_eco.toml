@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # bwdet_top_eco.toml
-# Sign-off of the top with the metal-only lane
+# Sign-off of the top's metal-only ECO
 # ----------------------------------------------------------------------
 
 include = "signoff/bwdet_top.limits.toml"
@@ -14,7 +14,7 @@ related_clocks = [["clk_root", "clk_half", "clk_qtr"]]
 # ----------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------
-# The patched RTL's synthesis, and the release's routed top, unchanged,
+# The patched RTL's synthesis, and the release's routed top after the ECO,
 # with the ECO lane's views and GDS
 [files]
 synth = "build/eco/bwdet_top/synth/bwdet_top.v"
@@ -24,15 +24,14 @@ gds   = "build/eco/bwdet_top/final/bwdet_top.gds"
 # ----------------------------------------------------------------------
 # Frozen release
 # ----------------------------------------------------------------------
-# The lane's metal-only ECO leaves the top's own cells, connections and
-# wires as they are, and only the lane's views and GDS change.
-# The command refuses a start equal to the final layout, and the top's DEF
-# is the release's byte for byte, so the release's netlist is the start.
-# make top-eco-layout compares the DEF, placement and wires included.
+# A metal-only ECO builds its logic from the placed spare cells, so every
+# cell of the release keeps its master and place, fill included, and only
+# metal and via layers change. Ports, pins, pin order, outline and clock
+# tree stay for the chip, which places the release's abstract.
 [frozen]
-start  = "build/bwdet_top/10_route.v"
-keep   = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the top's cells, connections and clock tree are those of release 1.3, and only the lanes inside it carry the metal-only ECO"
+start  = "build/bwdet_top/10_route.def"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+reason = "a metal-only ECO reuses the release's base masks, and the chip places the release's abstract of the top"
 
 # Detection of four-antenna PPDUs at the reset values, at least 95% of 32
 [[goal]]
@@ -45,7 +44,7 @@ min    = 31
 figure = "bench_four_antenna_6db_detected"
 min    = 94
 
-# The top takes no patch of its own
+# Size of the patch on the routed database
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -57,6 +56,14 @@ max    = 0
 [[goal]]
 figure = "cells_resized"
 max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 100
 
 # ----------------------------------------------------------------------
 # Modes
