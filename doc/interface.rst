@@ -60,10 +60,13 @@ west_l<k>_iq[23:0]      in    I in bits 23:12, Q in bits 11:0, both two's
 
 The channelizer drives all eight west ports in lockstep, with the same valid
 pattern and stream order. The eight streams of one sample instant arrive in
-the order 0 to 7, and the next instant starts again with stream 0. A sample
-may arrive in every ``clk_qtr`` cycle, with no limit on the length of a
-burst. The average load is 160 Msps per port, 60.2% of the ``clk_qtr``
-cycles. There is no backpressure.
+the order 0 to 7, and the next instant starts again with stream 0. Every
+sample instant arrives within one ``clk_qtr`` cycle after its time on a
+steady 20 Msps schedule, and a sample may arrive in every ``clk_qtr`` cycle
+within that bound. An instant arrives with its stream 7 sample. The bound
+is derived in the Detector Specification, sections 5.2 and 5.3. The
+average load is 160 Msps per port, 60.2% of the ``clk_qtr`` cycles. There
+is no backpressure.
 
 1.3 East ports
 --------------

@@ -616,8 +616,12 @@ inside the budget of the first table.
 A tag must leave within 5.0 us (5,312 root cycles) of the last L-LTF sample
 at the west port. The worst case is a trigger that waits behind a running
 search and then reports 16 components, with both searches at the 2,325-cycle
-budget. One sample instant is 53.1 root cycles at 20 Msps. The margin of 6
-cycles is small, so the search time is measured in every testbench run and
+budget. One sample instant is 53.1 root cycles at 20 Msps. The channelizer
+can deliver instant ``t0 + 9`` up to N ``clk_qtr`` cycles late while the
+last L-LTF sample is on time (Detector Interface, section 1.2), which
+delays the close by 4N root cycles. The other rows leave 6 of the 5,312
+cycles, which 4N must fit, so N is 1 and the margin is 2 cycles. The
+margin is small, so the search time is measured in every testbench run and
 its budget is held in the RTL, which reaches about 2,300 cycles. In run s2
 the testbench's longest search took 2,220 cycles and its longest tag
 latency was 3,248 ns.
@@ -626,12 +630,13 @@ latency was 3,248 ns.
 Item                                               Cycles
 =================================================  ======
 merging closes at ``now = t0 + 9`` (9 instants)    478
+channelizer's lag at the close (N = 1)             4
 crossing and trigger logic                         20
 wait for the running search                        2,325
 own search                                         2,325
 16 tags at one per two ``clk_qtr`` cycles          128
 tag to the east port                               30
-total                                              5,306
+total                                              5,310
 =================================================  ======
 
 5.3 Ring depth
@@ -639,7 +644,10 @@ total                                              5,306
 
 An SRAM must still hold the window when its search ends. The oldest word is
 129 instants before ``t0``, and the worst case above ends about 98 instants
-after ``t0``, so 227 of the 256 words are needed.
+after ``t0``, so 227 of the 256 words are needed. A channelizer that is N
+``clk_qtr`` cycles late at the close and then catches up writes up to
+4N / 53.1 more instants before the search ends. The 29 spare words allow N
+up to 385 (29 * 53.1 / 4), so section 5.2 sets N.
 
 5.4 Pass-through
 ----------------
