@@ -225,13 +225,14 @@ estimates. The chip's own drop up to the M7 straps adds to them.
 -------------------------
 
 ``clk_root`` must be the PLL output at 1062.5 MHz and ``hclk`` a separate
-clock at up to 250 MHz with no phase relation. The block builds its own
-trees from these two ports and makes ``clk_half`` and ``clk_qtr`` from
-``clk_root`` in its divider. The following table gives the mean clock
-arrival at the block's registers, counted from the clock port, as
-sign-off measured it in function mode (s9). The port budgets of section 5
-count from these arrivals, so the chip's registers that exchange data
-with the block should be clocked at the same times.
+clock at up to 250 MHz with no phase relation. Below about 100 MHz,
+``hclk`` sets the minimum low time of ``rst_n`` (section 4.3). The block
+builds its own trees from these two ports and makes ``clk_half`` and
+``clk_qtr`` from ``clk_root`` in its divider. The following table gives
+the mean clock arrival at the block's registers, counted from the clock
+port, as sign-off measured it in function mode (s9). The port budgets of
+section 5 count from these arrivals, so the chip's registers that exchange
+data with the block should be clocked at the same times.
 
 ========  =========  ========  ========  ========
 Clock     Port       SS ps     TT ps     FF ps
@@ -305,8 +306,9 @@ The following table gives the resets. Either reset may come alone.
 Reset      Timing                                  Minimum low time
 =========  ======================================  ============================
 rst_n      asynchronous, synchronized inside the   8 ``clk_qtr`` cycles
-           block, with no budget outside it        (30.1 ns), ``clk_root``
-                                                   running
+           block, with no budget outside it        (30.1 ns) and at least 3
+                                                   ``hclk`` cycles, both
+                                                   clocks running
 hresetn    synchronous to ``hclk``, timed as an    8 ``hclk`` cycles (32 ns)
            AHB input (section 5)
 =========  ======================================  ============================

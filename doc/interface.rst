@@ -140,7 +140,9 @@ edge E1, the radio logic works normally from edge E5, and the west sample
 present at E5 is the first one taken. Because ``rst_n`` is asynchronous, E1 is
 known only to within one cycle when ``rst_n`` rises close to an edge.
 
-The minimum low time of ``rst_n`` is 8 ``clk_qtr`` cycles (30.1 ns). The
+The minimum low time of ``rst_n`` is 8 ``clk_qtr`` cycles (30.1 ns) and at
+least 3 ``hclk`` cycles. The ``hclk`` figure lets the register file see the
+radio side's request for the configuration set (section 4.2) low. The
 clocks must run throughout, and ``div_sync`` must be pulsed at least once
 while ``rst_n`` is low, at least 4 ``clk_root`` cycles after ``rst_n`` falls
 and at least 4 ``clk_qtr`` cycles before ``rst_n`` rises.

@@ -147,11 +147,14 @@ a synchronizer. The clock divider has no reset. A second ``sync_cell`` of
 ``rst_n`` on ``clk_root`` tells the divider that the radio side is in reset,
 so that ``div_sync`` is honoured only then.
 
-The minimum lengths are 8 ``clk_qtr`` cycles for ``rst_n`` and 8 ``hclk``
-cycles for ``hresetn``. The first covers the synchronizer, the two pipeline
-stages, the four-stage pass-through and the divider's ``clk_root``
-synchronizer. The second lets the radio side see the register file's
-handshake toggle at its reset value (section 4.7) before the release.
+The minimum low time of ``rst_n`` is 8 ``clk_qtr`` cycles and at least 3
+``hclk`` cycles, and that of ``hresetn`` is 8 ``hclk`` cycles. The first
+covers the synchronizer, the two pipeline stages, the four-stage
+pass-through, the divider's ``clk_root`` synchronizer and the radio side's
+configuration request, which is low for as long as the radio logic is in
+reset and must be sampled low on ``hclk`` (section 4.7). The second lets
+the radio side see the register file's handshake toggle at its reset value
+(section 4.7) before the release.
 
 2.3 Modes
 ---------
@@ -486,8 +489,13 @@ toggle. The radio side synchronizes the toggle on ``clk_qtr`` and, on each
 change, copies the shadow into its configuration registers, sets
 ``cfg_loaded`` and returns the toggle's value as an acknowledge, which the
 register file synchronizes on ``hclk``. The shadow is stable from the flip to
-the acknowledge. The radio side flips a request toggle once after each
-``rst_n``, which the register file synchronizes and answers with a transfer.
+the acknowledge. The radio side's request is a level that is low while
+the radio logic is in reset and high from its first cycle out of reset. The
+register file synchronizes it on ``hclk`` and answers its rise with a
+transfer. The request is low for about as long as ``rst_n``, so a reset
+of 8 ``clk_qtr`` cycles alone can fall between two edges of a slow
+``hclk`` and go unanswered. The minimum of 3 ``hclk`` cycles (section 2.2)
+prevents that.
 The toggle alone does not show a register port reset when it was already
 at its reset value, so the register file also sends a bus-reset level,
 registered on ``hclk`` and synchronized on ``clk_qtr``. While it is high the
