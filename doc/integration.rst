@@ -273,8 +273,10 @@ on the divided clocks at SS (s9), against the specification's 100 ps.
 The channelizer and the capture engine must run on divided clocks of the
 same phase as the block's, which the chip sets with ``div_sync``, a pulse
 of one ``clk_root`` cycle. A pulse that the block samples high on
-``clk_root`` edge N marks edge N + 1 as a rising edge of ``clk_qtr`` and
-``clk_half``. The chip must therefore drive ``div_sync`` so that it is
+``clk_root`` edge N makes the divider's count enter 2 on edge N + 1, which
+is a rising edge of ``clk_qtr`` unless ``clk_qtr`` is already high, and the
+divided clocks run in the new phase from then on (Detector Interface,
+section 3). The chip must therefore drive ``div_sync`` so that it is
 sampled high at the ``clk_root`` edge just before a rising edge of its
 own ``clk_qtr``. The pulse must reach the port within 420 ps of the mean
 ``clk_root`` arrival of edge N - 1 and must not change before the mean
@@ -282,9 +284,10 @@ arrival of edge N (section 5).
 
 The divider has no reset, so the divided clocks run at an unknown phase
 from power-up until the first pulse. The block takes a pulse as a new
-phase only while its radio logic is in reset, as seen by a two-stage
-synchronizer of ``rst_n`` on ``clk_root``. Out of reset a pulse that
-agrees with the running phase has no effect, and one that disagrees is
+phase only while a two-stage synchronizer of ``rst_n`` on ``clk_root``
+sees ``rst_n`` low, which begins about two ``clk_root`` cycles after
+``rst_n`` falls and before the radio logic is in reset. Otherwise a pulse
+that agrees with the running phase has no effect, and one that disagrees is
 ignored and sets ``STATUS.sync_mismatch``, which only ``rst_n`` clears.
 The chip may therefore keep pulsing ``div_sync`` in phase.
 
@@ -297,7 +300,11 @@ section 2.3).
 1. ``clk_root`` and ``hclk`` run, with ``rst_n`` low.
 2. ``div_sync`` is pulsed at least once, at least 4 ``clk_root`` cycles
    after ``rst_n`` falls and at least 4 ``clk_qtr`` cycles before
-   ``rst_n`` rises.
+   ``rst_n`` rises. The radio logic is in reset up to about 6 ``clk_qtr``
+   cycles after ``rst_n`` falls. A pulse that moves the phase before then
+   changes the length of one ``clk_qtr`` cycle of running logic, and the
+   east ports are undefined from that pulse until the radio logic is in
+   reset.
 3. ``rst_n`` and ``hresetn`` are released, in any order.
 
 The following table gives the resets. Either reset may come alone.

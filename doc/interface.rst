@@ -145,7 +145,10 @@ least 3 ``hclk`` cycles. The ``hclk`` figure lets the register file see the
 radio side's request for the configuration set (section 4.2) low. The
 clocks must run throughout, and ``div_sync`` must be pulsed at least once
 while ``rst_n`` is low, at least 4 ``clk_root`` cycles after ``rst_n`` falls
-and at least 4 ``clk_qtr`` cycles before ``rst_n`` rises.
+and at least 4 ``clk_qtr`` cycles before ``rst_n`` rises. A pulse that moves
+the phase before the radio logic is in reset changes the length of one
+``clk_qtr`` cycle of running logic, and the east ports are undefined from
+that pulse until the radio logic is in reset.
 
 While the radio logic is in reset:
 
@@ -191,13 +194,15 @@ enters 2, and every rising edge of ``clk_qtr`` is also a rising edge of
 ``clk_half``.
 
 A ``div_sync`` pulse sampled high on a ``clk_root`` edge is registered on
-that edge and marks the next ``clk_root`` edge as a rising edge of
-``clk_qtr``: the count enters 2 on the edge after the one that samples the
-pulse. While the radio logic is in reset (as seen by a two-stage synchronizer
-of ``rst_n`` on ``clk_root``) the pulse loads the count. Out of reset, a pulse that agrees
-with the running count has no effect, and a pulse that disagrees is ignored
-and sets the sticky status bit ``STATUS.sync_mismatch``, which only ``rst_n``
-clears. The counter has no reset, so its phase is unknown until the first
+that edge, and the count enters 2 on the next ``clk_root`` edge, which is a
+rising edge of ``clk_qtr`` unless ``clk_qtr`` is already high. The rising
+edges that follow are in the new phase. The pulse loads the count while a
+two-stage synchronizer of ``rst_n`` on ``clk_root`` sees ``rst_n`` low,
+which begins about two ``clk_root`` cycles after ``rst_n`` falls and so
+before the radio logic is in reset (section 2.1). Otherwise, a pulse that
+agrees with the running count has no effect, and a pulse that disagrees is
+ignored and sets the sticky status bit ``STATUS.sync_mismatch``, which only
+``rst_n`` clears. The counter has no reset, so its phase is unknown until the first
 ``div_sync`` pulse.
 
 In the scan configuration (``test_mode`` = 1) the divided clocks are replaced

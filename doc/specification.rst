@@ -144,8 +144,11 @@ SRAMs are not reset, which section 3.3 makes harmless.
 
 ``hresetn`` resets the ``hclk`` registers synchronously and is used without
 a synchronizer. The clock divider has no reset. A second ``sync_cell`` of
-``rst_n`` on ``clk_root`` tells the divider that the radio side is in reset,
-so that ``div_sync`` is honoured only then.
+``rst_n`` on ``clk_root`` lets the divider take ``div_sync`` as a new phase
+while ``rst_n`` is low. It sees ``rst_n`` fall after about two ``clk_root``
+cycles, before the radio logic is in reset, so a pulse in that time that
+moves the phase changes the length of one ``clk_qtr`` cycle of running
+logic (Detector Interface, section 2.1).
 
 The minimum low time of ``rst_n`` is 8 ``clk_qtr`` cycles and at least 3
 ``hclk`` cycles, and that of ``hresetn`` is 8 ``hclk`` cycles. The first
