@@ -581,7 +581,8 @@ From a start with write-slot count ``s``, the count follows from these
 steps.
 
 1. The pair offsets of round 0 are written in cycles 1 to 8, and the first
-   read is launched in cycle 10.
+   read is launched in the first cycle from cycle 10 on whose write-slot
+   count is not 14.
 2. The rounds launch 15 * (132 + tlast - t0) reads, then the flush runs to
    its ninth step. One read or step is launched in every cycle whose
    write-slot count, (s + cycle) mod 16, is not 14. F is the cycle of the
