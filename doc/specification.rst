@@ -594,11 +594,14 @@ steps.
    holds a subchannel of the trigger's mask. Each takes 2 + e cycles, where
    ``e`` is the largest number of links from its lowest subchannel to any
    member. A reported component then takes 2 more cycles and offers its
-   result until the primary tracker is idle.
+   result until the primary tracker is idle. After the tracker takes a
+   result, the matcher seeds the next component in the next cycle.
 5. The tracker is busy for 3 cycles after it takes a result, and in the
    third until the tag formatter has taken its previous entry. The
-   formatter takes an entry once the ``clk_qtr`` side has acknowledged the
-   one before. The ``clk_qtr`` side does so on the edge that ends the cycle
+   formatter takes an entry in the cycle after the tracker's third cycle
+   or, if the ``clk_qtr`` side has not acknowledged the one before by
+   then, in the root cycle that begins with the acknowledging ``clk_qtr``
+   edge. The ``clk_qtr`` side acknowledges on the edge that ends the cycle
    of the request, or a later one, when no tag was sent in the cycle
    before. With one or two results no result waits.
 
