@@ -535,7 +535,8 @@ its own entry.
 
 The matcher hands each result to the formatter on ``clk_qtr`` by a toggle and
 waits for its acknowledge. The formatter drives ``tag_valid`` and
-``tag_data`` for one ``clk_qtr`` cycle per tag.
+``tag_data`` for one ``clk_qtr`` cycle per tag. A tag is driven in the
+``clk_qtr`` cycle that begins with the edge that acknowledges it.
 
 5 Search Time and Latency
 =========================
