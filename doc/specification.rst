@@ -527,8 +527,9 @@ number of entries, at most ``N``. After each tag is entered:
 
 Rule 2 keeps the tracker on the subchannel that is present in every PPDU,
 which the margin alone could hold off. The tracker is cleared by ``rst_n`` and
-whenever a new set changes ``track_depth``. Each tag carries the primary after
-its own entry.
+whenever a new set changes the ``track_depth`` field as written, also between
+values taken as the same depth (0 and 1, or 65 and 127). Each tag carries the
+primary after its own entry.
 
 4.9 Tag formatter
 -----------------
