@@ -436,7 +436,10 @@ Each unit forms the threshold with a ``clk_root`` copy of ``link_ratio``
 that is loaded in every cycle, so a threshold uses the ratio of the
 previous ``clk_root`` cycle. A new set therefore applies to thresholds from
 the second ``clk_root`` cycle after the radio side takes it, well before
-its acknowledge (section 4.7) reaches the register file.
+its acknowledge (section 4.7) reaches the register file. The floor is
+applied as a word enters the unit, so every operand from the first
+``clk_root`` cycle after the radio side takes a set uses the new ``mf_floor``,
+and a search during which a new set arrives can use both values.
 
 4.5 CFO test
 ------------
@@ -448,7 +451,9 @@ long symbol multiplied by the first, whose angle is the offset's phase over
 64 samples. Each 17-bit sum ``(XI, XQ)`` is reduced to ``sh = max(bitlen(max(|XI|,
 |XQ|)) - 7, 0)`` and ``(XI >>> sh, XQ >>> sh)``. For a pair of reduced sums
 ``A`` and ``B``, ``P = A * conj(B)``, and the CFO test passes when ``PI > 0``
-and ``4 * |PQ| <= cfo_tol * PI``.
+and ``4 * |PQ| <= cfo_tol * PI``. Every CFO test from the first ``clk_root``
+cycle after the radio side takes a set uses the new ``cfo_tol``, so a search
+during which a new set arrives can use both values.
 
 4.6 Channel matcher
 -------------------
