@@ -246,7 +246,8 @@ the L-STF plateau (Detector Specification, section 3.7). Release 1.1 reset
 ``ltf_thresh`` to 128. The counters in DROPS, TAGS and SEARCHES wrap and
 are cleared only by ``rst_n``. LAST_SEARCH counts ``clk_root`` cycles from
 the start of a search to the cycle in which its last result leaves the
-channel matcher, and saturates at 4095.
+channel matcher, and saturates at 4095. ``primary`` reads 0 while
+``primary_valid`` is 0.
 
 4.2 Configuration transfer
 --------------------------
