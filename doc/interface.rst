@@ -134,11 +134,15 @@ Ordering on the register port is as follows.
 ``rst_n`` resets every register on ``clk_root``, ``clk_half`` and
 ``clk_qtr`` except the clock divider. Its assertion is sampled by a two-stage
 synchronizer on ``clk_qtr`` and pipelined at equal depth to every radio
-register, so all radio logic enters and leaves reset on one ``clk_qtr``
-edge. If the synchronizer first samples ``rst_n`` high on ``clk_qtr`` rising
-edge E1, the radio logic works normally from edge E5, and the west sample
+register, so all radio logic enters and leaves reset within one ``clk_qtr``
+cycle. If the synchronizer first samples ``rst_n`` low on ``clk_qtr`` rising
+edge E1, the ``clk_qtr`` registers take their reset values on edge E5 and
+those on ``clk_root`` and ``clk_half`` on their first edges after E4. The
+radio logic is then in reset from E5, and the east ports are low from then
+on. If the synchronizer first samples ``rst_n`` high on edge
+E1, the radio logic works normally from edge E5, and the west sample
 present at E5 is the first one taken. Because ``rst_n`` is asynchronous, E1 is
-known only to within one cycle when ``rst_n`` rises close to an edge.
+known only to within one cycle when ``rst_n`` changes close to an edge.
 
 The minimum low time of ``rst_n`` is 8 ``clk_qtr`` cycles (30.1 ns) and at
 least 3 ``hclk`` cycles. The ``hclk`` figure lets the register file see the

@@ -137,8 +137,10 @@ Detector Physical Implementation, section 5.3.
 (wrapper ``sync_cell``) on ``clk_qtr`` in the top, then passes one more
 ``clk_qtr`` register in the top. That register drives ``lane_rst_n`` of every
 lane, which each lane registers once, and a fourth register in the top that
-resets the top's radio logic. Every radio register therefore leaves reset on
-the same ``clk_qtr`` edge, four edges after ``rst_n`` is sampled high. All
+resets the top's radio logic. Every ``clk_qtr`` register therefore enters
+and leaves reset on the same edge, four edges after ``rst_n`` is sampled low
+or high, and the ``clk_root`` and ``clk_half`` registers up to three root
+cycles earlier (Detector Interface, section 2.1). All
 radio registers use synchronous reset or none. The sample history and the
 SRAMs are not reset, which section 3.3 makes harmless.
 
