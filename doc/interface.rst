@@ -267,7 +267,9 @@ file sends the set by a two-phase handshake in the following cases:
 A write during a transfer is sent by the next transfer, so the radio side
 always ends with the last written set. Writes in consecutive cycles are sent
 as one set or as several, and the order of their arrival is that of the
-writes. The radio side sets ``cfg_loaded`` when it has taken a set after
+writes. ``rst_n`` loads the reset values of section 4.1 into the radio
+side's set, which is used until the first set from the register file
+arrives. The radio side sets ``cfg_loaded`` when it has taken a set after
 ``rst_n``. Detection is off while ``cfg_loaded`` is low or ``enable`` is 0.
 A transfer takes at most 12 ``hclk`` cycles.
 
