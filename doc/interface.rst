@@ -176,8 +176,10 @@ an AHB input and is used without a synchronizer, so a transfer in the first
 cycle after its release is served. Its minimum low time is 8 ``hclk`` cycles
 (32 ns).
 
-While ``hresetn`` is low the register port ignores transfers and drives
-``ahb_hrdata`` low, with ``ahb_hreadyout`` high and ``ahb_hresp`` low. Every
+While ``hresetn`` is low the register port ignores transfers, with
+``ahb_hreadyout`` high and ``ahb_hresp`` low. ``ahb_hrdata`` is low from the
+first ``hclk`` edge that samples ``hresetn`` low, so a read whose data phase
+ends at that edge returns its data. Every
 configuration register returns to its reset value, and during the reset the
 radio side takes the reset values as its configuration. After the release the
 register file sends its set again (section 4.2). Detection goes on during and
