@@ -448,7 +448,8 @@ Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
 ``e1_four_antenna_cause.rst``, ``e2_functional_eco.rst``,
 ``s5_release_1_2.rst``, ``s6_release_1_2.rst``, ``c1_spare_closure.rst``,
 ``s9_release_1_3.rst`` (with run s8), ``s10_release_1_3.rst``,
-``e3_low_snr_arming.rst``, ``e4_metal_eco.rst``, ``s11_release_1_4.rst``.
+``e3_low_snr_arming.rst``, ``e4_metal_eco.rst``, ``s11_release_1_4.rst``,
+``d1_document_corrections.rst`` (corrections to the documents, no run).
 The figures that
 the sign-off command compares with its own are in ``signoff.csv``, written
 by ``signoff run --record``.
