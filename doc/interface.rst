@@ -139,10 +139,10 @@ cycle. If the synchronizer first samples ``rst_n`` low on ``clk_qtr`` rising
 edge E1, the ``clk_qtr`` registers take their reset values on edge E5 and
 those on ``clk_root`` and ``clk_half`` on their first edges after E4. The
 radio logic is then in reset from E5, and the east ports are low from then
-on. If the synchronizer first samples ``rst_n`` high on edge
-E1, the radio logic works normally from edge E5, and the west sample
-present at E5 is the first one taken. Because ``rst_n`` is asynchronous, E1 is
-known only to within one cycle when ``rst_n`` changes close to an edge.
+on. If the synchronizer first samples ``rst_n`` high on edge E1, the radio
+logic works normally from edge E5, and the west sample present at E5 is the
+first one taken. Because ``rst_n`` is asynchronous, E1 is known only to
+within one cycle when ``rst_n`` changes close to an edge.
 
 The minimum low time of ``rst_n`` is 8 ``clk_qtr`` cycles (30.1 ns) and at
 least 3 ``hclk`` cycles. The ``hclk`` figure lets the register file see the
@@ -208,8 +208,8 @@ which begins about two ``clk_root`` cycles after ``rst_n`` falls and so
 before the radio logic is in reset (section 2.1). Otherwise, a pulse that
 agrees with the running count has no effect, and a pulse that disagrees is
 ignored and sets the sticky status bit ``STATUS.sync_mismatch``, which only
-``rst_n`` clears. The counter has no reset, so its phase is unknown until the first
-``div_sync`` pulse.
+``rst_n`` clears. The counter has no reset, so its phase is unknown until
+the first ``div_sync`` pulse.
 
 In the scan configuration (``test_mode`` = 1) the divided clocks are replaced
 by ``clk_root``.
