@@ -60,10 +60,13 @@ west_l<k>_iq[23:0]      in    I in bits 23:12, Q in bits 11:0, both two's
 
 The channelizer drives all eight west ports in lockstep, with the same valid
 pattern and stream order. The eight streams of one sample instant arrive in
-the order 0 to 7, and the next instant starts again with stream 0. A sample
-may arrive in every ``clk_qtr`` cycle, with no limit on the length of a
-burst. The average load is 160 Msps per port, 60.2% of the ``clk_qtr``
-cycles. There is no backpressure.
+the order 0 to 7, and the next instant starts again with stream 0. Every
+sample instant arrives within one ``clk_qtr`` cycle after its time on a
+steady 20 Msps schedule, and a sample may arrive in every ``clk_qtr`` cycle
+within that bound. An instant arrives with its stream 7 sample. The bound
+is derived in the Detector Specification, sections 5.2 and 5.3. The
+average load is 160 Msps per port, 60.2% of the ``clk_qtr`` cycles. There
+is no backpressure.
 
 1.3 East ports
 --------------
@@ -131,16 +134,25 @@ Ordering on the register port is as follows.
 ``rst_n`` resets every register on ``clk_root``, ``clk_half`` and
 ``clk_qtr`` except the clock divider. Its assertion is sampled by a two-stage
 synchronizer on ``clk_qtr`` and pipelined at equal depth to every radio
-register, so all radio logic enters and leaves reset on one ``clk_qtr``
-edge. If the synchronizer first samples ``rst_n`` high on ``clk_qtr`` rising
-edge E1, the radio logic works normally from edge E5, and the west sample
-present at E5 is the first one taken. Because ``rst_n`` is asynchronous, E1 is
-known only to within one cycle when ``rst_n`` rises close to an edge.
+register, so all radio logic enters and leaves reset within one ``clk_qtr``
+cycle. If the synchronizer first samples ``rst_n`` low on ``clk_qtr`` rising
+edge E1, the ``clk_qtr`` registers take their reset values on edge E5 and
+those on ``clk_root`` and ``clk_half`` on their first edges after E4. The
+radio logic is then in reset from E5, and the east ports are low from then
+on. If the synchronizer first samples ``rst_n`` high on edge E1, the radio
+logic works normally from edge E5, and the west sample present at E5 is the
+first one taken. Because ``rst_n`` is asynchronous, E1 is known only to
+within one cycle when ``rst_n`` changes close to an edge.
 
-The minimum low time of ``rst_n`` is 8 ``clk_qtr`` cycles (30.1 ns). The
+The minimum low time of ``rst_n`` is 8 ``clk_qtr`` cycles (30.1 ns) and at
+least 3 ``hclk`` cycles. The ``hclk`` figure lets the register file see the
+radio side's request for the configuration set (section 4.2) low. The
 clocks must run throughout, and ``div_sync`` must be pulsed at least once
 while ``rst_n`` is low, at least 4 ``clk_root`` cycles after ``rst_n`` falls
-and at least 4 ``clk_qtr`` cycles before ``rst_n`` rises.
+and at least 4 ``clk_qtr`` cycles before ``rst_n`` rises. A pulse that moves
+the phase before the radio logic is in reset changes the length of one
+``clk_qtr`` cycle of running logic, and the east ports are undefined from
+that pulse until the radio logic is in reset.
 
 While the radio logic is in reset:
 
@@ -164,8 +176,10 @@ an AHB input and is used without a synchronizer, so a transfer in the first
 cycle after its release is served. Its minimum low time is 8 ``hclk`` cycles
 (32 ns).
 
-While ``hresetn`` is low the register port ignores transfers and drives
-``ahb_hrdata`` low, with ``ahb_hreadyout`` high and ``ahb_hresp`` low. Every
+While ``hresetn`` is low the register port ignores transfers, with
+``ahb_hreadyout`` high and ``ahb_hresp`` low. ``ahb_hrdata`` is low from the
+first ``hclk`` edge that samples ``hresetn`` low, so a read whose data phase
+ends at that edge returns its data. Every
 configuration register returns to its reset value, and during the reset the
 radio side takes the reset values as its configuration. After the release the
 register file sends its set again (section 4.2). Detection goes on during and
@@ -186,14 +200,16 @@ enters 2, and every rising edge of ``clk_qtr`` is also a rising edge of
 ``clk_half``.
 
 A ``div_sync`` pulse sampled high on a ``clk_root`` edge is registered on
-that edge and marks the next ``clk_root`` edge as a rising edge of
-``clk_qtr``: the count enters 2 on the edge after the one that samples the
-pulse. While the radio logic is in reset (as seen by a two-stage synchronizer
-of ``rst_n`` on ``clk_root``) the pulse loads the count. Out of reset, a pulse that agrees
-with the running count has no effect, and a pulse that disagrees is ignored
-and sets the sticky status bit ``STATUS.sync_mismatch``, which only ``rst_n``
-clears. The counter has no reset, so its phase is unknown until the first
-``div_sync`` pulse.
+that edge, and the count enters 2 on the next ``clk_root`` edge, which is a
+rising edge of ``clk_qtr`` unless ``clk_qtr`` is already high. The rising
+edges that follow are in the new phase. The pulse loads the count while a
+two-stage synchronizer of ``rst_n`` on ``clk_root`` sees ``rst_n`` low,
+which begins about two ``clk_root`` cycles after ``rst_n`` falls and so
+before the radio logic is in reset (section 2.1). Otherwise, a pulse that
+agrees with the running count has no effect, and a pulse that disagrees is
+ignored and sets the sticky status bit ``STATUS.sync_mismatch``, which only
+``rst_n`` clears. The counter has no reset, so its phase is unknown until
+the first ``div_sync`` pulse.
 
 In the scan configuration (``test_mode`` = 1) the divided clocks are replaced
 by ``clk_root``.
@@ -236,7 +252,8 @@ the L-STF plateau (Detector Specification, section 3.7). Release 1.1 reset
 ``ltf_thresh`` to 128. The counters in DROPS, TAGS and SEARCHES wrap and
 are cleared only by ``rst_n``. LAST_SEARCH counts ``clk_root`` cycles from
 the start of a search to the cycle in which its last result leaves the
-channel matcher, and saturates at 4095.
+channel matcher, and saturates at 4095. ``primary`` reads 0 while
+``primary_valid`` is 0.
 
 4.2 Configuration transfer
 --------------------------
@@ -252,7 +269,9 @@ file sends the set by a two-phase handshake in the following cases:
 A write during a transfer is sent by the next transfer, so the radio side
 always ends with the last written set. Writes in consecutive cycles are sent
 as one set or as several, and the order of their arrival is that of the
-writes. The radio side sets ``cfg_loaded`` when it has taken a set after
+writes. ``rst_n`` loads the reset values of section 4.1 into the radio
+side's set, which is used until the first set from the register file
+arrives. The radio side sets ``cfg_loaded`` when it has taken a set after
 ``rst_n``. Detection is off while ``cfg_loaded`` is low or ``enable`` is 0.
 A transfer takes at most 12 ``hclk`` cycles.
 

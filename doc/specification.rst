@@ -137,21 +137,29 @@ Detector Physical Implementation, section 5.3.
 (wrapper ``sync_cell``) on ``clk_qtr`` in the top, then passes one more
 ``clk_qtr`` register in the top. That register drives ``lane_rst_n`` of every
 lane, which each lane registers once, and a fourth register in the top that
-resets the top's radio logic. Every radio register therefore leaves reset on
-the same ``clk_qtr`` edge, four edges after ``rst_n`` is sampled high. All
+resets the top's radio logic. Every ``clk_qtr`` register therefore enters
+and leaves reset on the same edge, four edges after ``rst_n`` is sampled low
+or high, and the ``clk_root`` and ``clk_half`` registers up to three root
+cycles earlier (Detector Interface, section 2.1). All
 radio registers use synchronous reset or none. The sample history and the
 SRAMs are not reset, which section 3.3 makes harmless.
 
 ``hresetn`` resets the ``hclk`` registers synchronously and is used without
 a synchronizer. The clock divider has no reset. A second ``sync_cell`` of
-``rst_n`` on ``clk_root`` tells the divider that the radio side is in reset,
-so that ``div_sync`` is honoured only then.
+``rst_n`` on ``clk_root`` lets the divider take ``div_sync`` as a new phase
+while ``rst_n`` is low. It sees ``rst_n`` fall after about two ``clk_root``
+cycles, before the radio logic is in reset, so a pulse in that time that
+moves the phase changes the length of one ``clk_qtr`` cycle of running
+logic (Detector Interface, section 2.1).
 
-The minimum lengths are 8 ``clk_qtr`` cycles for ``rst_n`` and 8 ``hclk``
-cycles for ``hresetn``. The first covers the synchronizer, the two pipeline
-stages, the four-stage pass-through and the divider's ``clk_root``
-synchronizer. The second lets the radio side see the register file's
-handshake toggle at its reset value (section 4.7) before the release.
+The minimum low time of ``rst_n`` is 8 ``clk_qtr`` cycles and at least 3
+``hclk`` cycles, and that of ``hresetn`` is 8 ``hclk`` cycles. The first
+covers the synchronizer, the two pipeline stages, the four-stage
+pass-through, the divider's ``clk_root`` synchronizer and the radio side's
+configuration request, which is low for as long as the radio logic is in
+reset and must be sampled low on ``hclk`` (section 4.7). The second lets
+the radio side see the register file's handshake toggle at its reset value
+(section 4.7) before the release.
 
 2.3 Modes
 ---------
@@ -430,7 +438,10 @@ Each unit forms the threshold with a ``clk_root`` copy of ``link_ratio``
 that is loaded in every cycle, so a threshold uses the ratio of the
 previous ``clk_root`` cycle. A new set therefore applies to thresholds from
 the second ``clk_root`` cycle after the radio side takes it, well before
-its acknowledge (section 4.7) reaches the register file.
+its acknowledge (section 4.7) reaches the register file. The floor is
+applied as a word enters the unit, so every operand from the first
+``clk_root`` cycle after the radio side takes a set uses the new ``mf_floor``,
+and a search during which a new set arrives can use both values.
 
 4.5 CFO test
 ------------
@@ -442,7 +453,9 @@ long symbol multiplied by the first, whose angle is the offset's phase over
 64 samples. Each 17-bit sum ``(XI, XQ)`` is reduced to ``sh = max(bitlen(max(|XI|,
 |XQ|)) - 7, 0)`` and ``(XI >>> sh, XQ >>> sh)``. For a pair of reduced sums
 ``A`` and ``B``, ``P = A * conj(B)``, and the CFO test passes when ``PI > 0``
-and ``4 * |PQ| <= cfo_tol * PI``.
+and ``4 * |PQ| <= cfo_tol * PI``. Every CFO test from the first ``clk_root``
+cycle after the radio side takes a set uses the new ``cfo_tol``, so a search
+during which a new set arrives can use both values.
 
 4.6 Channel matcher
 -------------------
@@ -486,8 +499,13 @@ toggle. The radio side synchronizes the toggle on ``clk_qtr`` and, on each
 change, copies the shadow into its configuration registers, sets
 ``cfg_loaded`` and returns the toggle's value as an acknowledge, which the
 register file synchronizes on ``hclk``. The shadow is stable from the flip to
-the acknowledge. The radio side flips a request toggle once after each
-``rst_n``, which the register file synchronizes and answers with a transfer.
+the acknowledge. The radio side's request is a level that is low while
+the radio logic is in reset and high from its first cycle out of reset. The
+register file synchronizes it on ``hclk`` and answers its rise with a
+transfer. The request is low for about as long as ``rst_n``, so a reset
+of 8 ``clk_qtr`` cycles alone can fall between two edges of a slow
+``hclk`` and go unanswered. The minimum of 3 ``hclk`` cycles (section 2.2)
+prevents that.
 The toggle alone does not show a register port reset when it was already
 at its reset value, so the register file also sends a bus-reset level,
 registered on ``hclk`` and synchronized on ``clk_qtr``. While it is high the
@@ -516,15 +534,17 @@ number of entries, at most ``N``. After each tag is entered:
 
 Rule 2 keeps the tracker on the subchannel that is present in every PPDU,
 which the margin alone could hold off. The tracker is cleared by ``rst_n`` and
-whenever a new set changes ``track_depth``. Each tag carries the primary after
-its own entry.
+whenever a new set changes the ``track_depth`` field as written, also between
+values taken as the same depth (0 and 1, or 65 and 127). Each tag carries the
+primary after its own entry.
 
 4.9 Tag formatter
 -----------------
 
 The matcher hands each result to the formatter on ``clk_qtr`` by a toggle and
 waits for its acknowledge. The formatter drives ``tag_valid`` and
-``tag_data`` for one ``clk_qtr`` cycle per tag.
+``tag_data`` for one ``clk_qtr`` cycle per tag. A tag is driven in the
+``clk_qtr`` cycle that begins with the edge that acknowledges it.
 
 5 Search Time and Latency
 =========================
@@ -570,7 +590,8 @@ From a start with write-slot count ``s``, the count follows from these
 steps.
 
 1. The pair offsets of round 0 are written in cycles 1 to 8, and the first
-   read is launched in cycle 10.
+   read is launched in the first cycle from cycle 10 on whose write-slot
+   count is not 14.
 2. The rounds launch 15 * (132 + tlast - t0) reads, then the flush runs to
    its ninth step. One read or step is launched in every cycle whose
    write-slot count, (s + cycle) mod 16, is not 14. F is the cycle of the
@@ -582,11 +603,14 @@ steps.
    holds a subchannel of the trigger's mask. Each takes 2 + e cycles, where
    ``e`` is the largest number of links from its lowest subchannel to any
    member. A reported component then takes 2 more cycles and offers its
-   result until the primary tracker is idle.
+   result until the primary tracker is idle. After the tracker takes a
+   result, the matcher seeds the next component in the next cycle.
 5. The tracker is busy for 3 cycles after it takes a result, and in the
    third until the tag formatter has taken its previous entry. The
-   formatter takes an entry once the ``clk_qtr`` side has acknowledged the
-   one before. The ``clk_qtr`` side does so on the edge that ends the cycle
+   formatter takes an entry in the cycle after the tracker's third cycle
+   or, if the ``clk_qtr`` side has not acknowledged the one before by
+   then, in the root cycle that begins with the acknowledging ``clk_qtr``
+   edge. The ``clk_qtr`` side acknowledges on the edge that ends the cycle
    of the request, or a later one, when no tag was sent in the cycle
    before. With one or two results no result waits.
 
@@ -616,8 +640,12 @@ inside the budget of the first table.
 A tag must leave within 5.0 us (5,312 root cycles) of the last L-LTF sample
 at the west port. The worst case is a trigger that waits behind a running
 search and then reports 16 components, with both searches at the 2,325-cycle
-budget. One sample instant is 53.1 root cycles at 20 Msps. The margin of 6
-cycles is small, so the search time is measured in every testbench run and
+budget. One sample instant is 53.1 root cycles at 20 Msps. The channelizer
+can deliver instant ``t0 + 9`` up to N ``clk_qtr`` cycles late while the
+last L-LTF sample is on time (Detector Interface, section 1.2), which
+delays the close by 4N root cycles. The other rows leave 6 of the 5,312
+cycles, which 4N must fit, so N is 1 and the margin is 2 cycles. The
+margin is small, so the search time is measured in every testbench run and
 its budget is held in the RTL, which reaches about 2,300 cycles. In run s2
 the testbench's longest search took 2,220 cycles and its longest tag
 latency was 3,248 ns.
@@ -626,12 +654,13 @@ latency was 3,248 ns.
 Item                                               Cycles
 =================================================  ======
 merging closes at ``now = t0 + 9`` (9 instants)    478
+channelizer's lag at the close (N = 1)             4
 crossing and trigger logic                         20
 wait for the running search                        2,325
 own search                                         2,325
 16 tags at one per two ``clk_qtr`` cycles          128
 tag to the east port                               30
-total                                              5,306
+total                                              5,310
 =================================================  ======
 
 5.3 Ring depth
@@ -639,7 +668,10 @@ total                                              5,306
 
 An SRAM must still hold the window when its search ends. The oldest word is
 129 instants before ``t0``, and the worst case above ends about 98 instants
-after ``t0``, so 227 of the 256 words are needed.
+after ``t0``, so 227 of the 256 words are needed. A channelizer that is N
+``clk_qtr`` cycles late at the close and then catches up writes up to
+4N / 53.1 more instants before the search ends. The 29 spare words allow N
+up to 385 (29 * 53.1 / 4), so section 5.2 sets N.
 
 5.4 Pass-through
 ----------------
