@@ -811,7 +811,7 @@ no counterpart in a new synthesis, so they are read with
 ``PATCH_NETLIST=earlier`` and their gates are counted as not found. A
 patch made against the database's own netlist is read with
 ``PATCH_NETLIST=same``, which also finds gates by name and maps each
-added cell onto spare instances as the ECO stage does (section 13.2). A
+added cell onto spare instances as the ECO stage does (section 13.3). A
 check without any anchor fails.
 
 A spare is in reach when its cell centre lies within 30 um of an anchor
@@ -872,8 +872,9 @@ cells in ten roles.
 13 Metal-Only ECO
 =================
 
-Release 1.4 changes the lane's arming in the metal and via layers alone,
-on release 1.3's routed databases (run e3). Every cell of the release
+Release 1.5 changes the lane's arming (run e3) and the top's status copy
+and tracker margin (run e5) in the metal and via layers alone, on release
+1.3's routed databases. Every cell of the release
 keeps its master, place and orientation, fill included, so the base
 masks stay. ``make signoff-eco`` rebuilds release 1.3 in ``build/LEVEL``
 and takes each level through the following steps in ``build/eco/LEVEL``.
@@ -885,10 +886,9 @@ and takes each level through the following steps in ``build/eco/LEVEL``.
    sign-off's equivalence check and for the top's patch.
 3. A level's netlist patch is taken from ``eco/LEVEL.netlist.tcl`` where
    there is one, and is otherwise found from both syntheses by
-   ``flow/eco_patch.py``. The top's RTL is unchanged and its patch is
-   empty.
+   ``flow/eco_patch.py``. Both levels have a written patch.
 4. ``flow/eco_spare.tcl`` builds each added cell from unused spares,
-   moves the patch's pins and routes the changed nets (section 13.2).
+   moves the patch's pins and routes the changed nets (section 13.3).
 5. ``flow/eco_timing.tcl`` reads hold at FF and setup at SS on the wires
    extracted at the corner, with the slews and loads of the changed
    nets. A metal-only repair would need spare buffers or new wiring, so a
@@ -896,8 +896,8 @@ and takes each level through the following steps in ``build/eco/LEVEL``.
 6. The final timing, views, GDS and own checks are those of the release
    flow, run with ``ECO=1``. The top reads the ECO lane's views and GDS,
    each corner's view written in a run of its own.
-7. Each level's GDS is compared with the release's layer by layer, and
-   the top's routed DEF with the release's (section 13.4).
+7. Each level's GDS is compared with the release's layer by layer
+   (section 13.5).
 
 13.1 Lane Patch
 ---------------
@@ -929,7 +929,40 @@ The reload replaces the hit at the four pins of the timer's next-state
 logic that read it, and the hit's own sum keeps its nets. Bit 8 of the
 selected timer is set from 256 up, so it stands for the rule's bound.
 
-13.2 Spare Mapping
+13.2 Top Patch
+--------------
+
+The top's patch is written by hand against release 1.3's gate names as
+well (``eco/bwdet_top.netlist.tcl``), and the equivalence check proves
+it equal to the synthesized patched RTL. The status copy's next-state
+logic and its handshake read ``hresetn`` at 16 gate pins, which move to
+a spare buffer of the configuration transfer's synchronized request
+level. Each of the six margin bits is held in a spare flop on
+``clk_root``, loaded through an AOI22 (or an AO22 and an inverter) when
+the tracker takes a result, and the flop's inverted output replaces the
+register's at the full adder that forms the bound. The following table
+lists the cells by function.
+
+=========================  ==========  =========================================
+Cell                       Type        Function
+=========================  ==========  =========================================
+``eco_radio_running``      BUF         request level to the status copy's pins
+``eco_take``               BUF         the tracker's take, for the margin muxes
+``eco_take_n``             INV         its inverse
+``eco_margin_mux_N``       AOI22       load or hold of margin bit N, six cells
+``eco_margin_N``           flop        held margin bit N, six flops
+``eco_margin_delay_Nx``    AND2, OR2   three gates before the mux of bits 0, 2,
+                                       3 and 5, for hold
+=========================  ==========  =========================================
+
+The take ends the top's worst setup path (30.3 ps at SS, through the
+count registers), so the muxes read it through a buffer and an inverter
+of their own, which leaves that path as it was. The held flops' clock
+leaves lie about 60 ps after the configuration registers' ``clk_qtr``
+leaves, and the direct path of four bits missed hold at FF by up to
+16 ps or kept less than 15 ps, so those bits pass three gates first.
+
+13.3 Spare Mapping
 ------------------
 
 ``flow/spare_map.tcl`` holds the recipes (section 12.1) and the mapping,
@@ -953,22 +986,18 @@ nets whose pins changed are routed again, by incremental global routing
 and detailed routing. The stage stops if a patch net has other than one
 driver or if any cell's master, place or orientation changed.
 
-13.3 Sign-off Configurations
+13.4 Sign-off Configurations
 ----------------------------
 
-``signoff/bwdet_lane_eco.toml`` freezes the release lane's ports, pins,
-pin order, outline, clock tree and base layers against release 1.3's
-routed DEF, and bounds the cells added, removed, resized and moved at 0.
-``signoff/bwdet_top_eco.toml`` signs off the release's top with the ECO
-lane's views and GDS. The sign-off command refuses a start equal to the
-final layout, and the top's DEF is the release's byte for byte, so its
-frozen table keeps the ports, netlist, clock tree and logic of release
-1.3's routed netlist, with the cells added, removed and resized bounded
-at 0, and ``make top-eco-layout`` compares the DEF, placement and wires
-included. The top's goals hold ``four_antenna_detected`` at 31 or more
-and ``four_antenna_6db_detected`` at the patched model's count.
+``signoff/bwdet_lane_eco.toml`` and ``signoff/bwdet_top_eco.toml``
+freeze each level's ports, pins, pin order, outline, clock tree and base
+layers against release 1.3's routed DEF, and bound the cells added,
+removed, resized and moved at 0. The lane bounds the nets rerouted at 60
+and the top at 100. The top reads the ECO lane's views and GDS, and its
+goals hold ``four_antenna_detected`` at 31 or more and
+``four_antenna_6db_detected`` at the patched model's count.
 
-13.4 Masks
+13.5 Masks
 ----------
 
 ``scripts/mask_compare.py`` flattens each layer of both GDS files,
@@ -976,5 +1005,5 @@ hierarchically, and measures the XOR of the release's and the ECO's
 shapes. ``make lane-mask-compare`` and ``make top-mask-compare`` allow
 changes on metal and via layers only (M1 and V0 up), and fail on any
 other layer. The top's GDS holds the lanes, so its changed layers are
-those of the lane.
+those of both patches.
 
