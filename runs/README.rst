@@ -440,6 +440,16 @@ level's own cells, from the placement log.
      - 0
      - 0
      - 8,488 own cells
+   * - e5
+     - f8f5e0e
+     - top
+     - metal-only ECO of the status copy and tracker margin, 27 cells on 36 spares, 65 nets rerouted, masks M2 to M7 and V1 to V6
+     - +37.9 (SS)
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 0
+     - 8,488 own cells
 
 Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
 ``r1_lane_route.rst``, ``t1_pair_engine_pipeline.rst``,
@@ -449,7 +459,8 @@ Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
 ``s5_release_1_2.rst``, ``s6_release_1_2.rst``, ``c1_spare_closure.rst``,
 ``s9_release_1_3.rst`` (with run s8), ``s10_release_1_3.rst``,
 ``e3_low_snr_arming.rst``, ``e4_metal_eco.rst``, ``s11_release_1_4.rst``,
-``d1_document_corrections.rst`` (corrections to the documents, no run).
+``d1_document_corrections.rst`` (corrections to the documents, no run),
+``e5_top_status_tracker.rst``.
 The figures that
 the sign-off command compares with its own are in ``signoff.csv``, written
 by ``signoff run --record``.
