@@ -33,6 +33,22 @@ quotes from s9 hold for the views of s10.
 Figures marked as estimates rest on the SRAM's typical-only timing view
 or on its black-box layout and power (section 8).
 
+Release 1.5 adds a metal-only ECO of the top to release 1.4 (runs e5 and
+s12). ``hresetn`` no longer resets the status copy, so status reads from
+the first ``hclk`` cycle after a bus reset return a snapshot of the
+running radio side, and the primary tracker decides each entry with the
+margin of the set that was in force when it took the result (Detector
+Interface, sections 2.2 and 4.3, Detector Specification, section 4.8).
+The top's patch is built from 36 of its 1,100 unused spare cells, so no
+cell was added, removed, moved or resized at either level, and the base
+layers of both GDS files are release 1.3's. The lane is release 1.4's.
+The top's masks that changed are M2 to M7 and V1 to V6, and the lane's
+M2 to M5 and V1 to V4 as in release 1.4. The top's pins, pin order,
+outline and clock tree are unchanged. The top's GDS, netlists, SPEF and
+Liberty views are new and replace release 1.4's together, and the lane's
+views are release 1.4's. The minimum low time of ``rst_n`` now includes
+3 ``hclk`` cycles (section 4.3), which every release needs.
+
 Release 1.4 is a metal-only ECO of release 1.3's lane (run s11). It
 changes the arming of the lane's event window (Detector Specification,
 section 3.7) and is built from the spare cells that release 1.3 placed,
@@ -408,8 +424,9 @@ routed netlist (s9).
 ================
 
 ``make handoff`` builds the views in the following table from the routed
-databases of one build: release 1.4's with ``make handoff ECO=1`` into
-``build/eco/handoff``, release 1.3's (and release 1.1's at its commit)
+databases of one build: release 1.5's with ``make handoff ECO=1`` into
+``build/eco/handoff`` (release 1.4's at commit 33a6414), release 1.3's
+(and release 1.1's at its commit)
 with ``make handoff`` into ``build/handoff``, and release 1.2's with
 ``make handoff ECO=1`` at commit f36540e.
 
