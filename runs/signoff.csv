@@ -61,12 +61,12 @@ bwdet_top_eco,core_area_um2,75960.6
 bwdet_top_eco,die_area_um2,78428.7
 bwdet_top_eco,excepted_endpoints,1042
 bwdet_top_eco,exceptions,19
-bwdet_top_eco,hold_slack_ns,0.014393
+bwdet_top_eco,hold_slack_ns,0.015029
 bwdet_top_eco,max_delays_ns,14.705
 bwdet_top_eco,passthrough_latency_spread,0
 bwdet_top_eco,period_ns,0.941
 bwdet_top_eco,power_mw,136.393
-bwdet_top_eco,setup_slack_ns,0.037917
-bwdet_top_eco,synth_cells,41299
-bwdet_top_eco,timed_endpoints,45587
-bwdet_top_eco,wire_length_um,678108
+bwdet_top_eco,setup_slack_ns,0.03793
+bwdet_top_eco,synth_cells,41014
+bwdet_top_eco,timed_endpoints,45599
+bwdet_top_eco,wire_length_um,679086
