@@ -132,3 +132,15 @@ taken as they stand. Its crossing row of 20 cycles is shorter than the 8
 to the close that section 5.1 gives, and its row of 16 tags partly
 repeats the tag pacing that the count of a 16-component search already
 holds. Neither row was derived again.
+
+Two further findings stay open. The Detector Interface, section 3,
+still says that every rising edge of ``clk_qtr`` is also a rising edge
+of ``clk_half``, which is false for a ``div_sync`` load while the count
+is 0, where ``clk_half`` stays high (the same claim was taken out of the
+Integration Notes, section 4.2). In RTL simulation a ``clk_qtr``
+register takes a ``clk_root`` toggle, such as the tag request, on the
+edge on which it changes, as the model's comment says, while in silicon
+that path is captured one ``clk_qtr`` edge later, so the exact search
+counts of the Detector Specification, section 5.1, for searches of three
+or more results may describe the simulation and not the silicon. Neither
+was checked by a run.
