@@ -450,6 +450,26 @@ level's own cells, from the placement log.
      - 0
      - 0
      - 8,488 own cells
+   * - s12
+     - 4ba04fa
+     - lane
+     - release 1.5, make signoff-eco --release and make handoff ECO=1, SIGNOFF PASS, lane as s11
+     - +140.4 (SS)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 4,271
+   * - s12
+     - 4ba04fa
+     - top
+     - release 1.5, make signoff-eco --release and make handoff ECO=1, SIGNOFF PASS
+     - +37.9 (SS)
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 0
+     - 8,488 own cells
 
 Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
 ``r1_lane_route.rst``, ``t1_pair_engine_pipeline.rst``,
@@ -460,7 +480,7 @@ Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
 ``s9_release_1_3.rst`` (with run s8), ``s10_release_1_3.rst``,
 ``e3_low_snr_arming.rst``, ``e4_metal_eco.rst``, ``s11_release_1_4.rst``,
 ``d1_document_corrections.rst`` (corrections to the documents, no run),
-``e5_top_status_tracker.rst``.
+``e5_top_status_tracker.rst``, ``s12_release_1_5.rst``.
 The figures that
 the sign-off command compares with its own are in ``signoff.csv``, written
 by ``signoff run --record``.
