@@ -9,7 +9,9 @@ set_units -time ps -capacitance fF
 # Clocks
 # ----------------------------------------------------------------------
 # The three radio clocks come from one PLL output and are timed as
-# synchronous. Every clk_qtr edge is a clk_half and a clk_root edge.
+# synchronous. Every clk_qtr rising edge is a clk_half rising edge except
+# the one that a div_sync load at count 0 makes (Detector Interface,
+# section 3).
 create_clock -name clk_root -period 941  [get_ports clk_root]
 create_clock -name clk_half -period 1882 [get_ports clk_half]
 create_clock -name clk_qtr  -period 3764 [get_ports clk_qtr]

@@ -11,8 +11,9 @@ set_units -time ps -capacitance fF
 create_clock -name clk_root -period 941  [get_ports clk_root]
 create_clock -name hclk     -period 4000 [get_ports hclk]
 
-# The divider's drivers carry the divided clocks. Both rise as the count
-# enters 2, so every clk_qtr edge is a clk_half and a clk_root edge. The
+# The divider's drivers carry the divided clocks. Every clk_qtr rising
+# edge is a clk_half rising edge except the one that a div_sync load at
+# count 0 makes during reset entry (Detector Interface, section 3). The
 # clocks sit on the driver cells because one on the counter's own output
 # stops the clock tree builder.
 

@@ -322,9 +322,10 @@ Top      VSS     10.00        1.43%           2%
 ``clk_root`` and ``hclk`` are ports. The divided clocks are generated
 clocks on the output pins of the divider's driver cells, the inverter
 ``u_half_driver`` for ``clk_half`` and the buffer ``u_qtr_driver`` for
-``clk_qtr``, divided by 2 and 4 from ``clk_root``. Both rise as the count
-enters 2, so every ``clk_qtr`` edge is a ``clk_half`` and a ``clk_root``
-edge. The clock muxes pass them while ``test_mode`` is 0. The lane sees the
+``clk_qtr``, divided by 2 and 4 from ``clk_root``. Every ``clk_qtr`` edge
+is a ``clk_root`` edge, and every rising edge of ``clk_qtr`` is also a rising
+edge of ``clk_half`` except the one that a ``div_sync`` load at count 0
+makes (Detector Interface, section 3). The clock muxes pass them while ``test_mode`` is 0. The lane sees the
 three radio clocks as port clocks in phase. The following table lists the
 clocks.
 

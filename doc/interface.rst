@@ -196,8 +196,8 @@ low, then ``rst_n`` and ``hresetn`` are released, in any order.
 
 A two-bit counter on ``clk_root`` makes the divided clocks. ``clk_half`` is
 the inverse of bit 0 and ``clk_qtr`` is bit 1, so both rise as the count
-enters 2, and every rising edge of ``clk_qtr`` is also a rising edge of
-``clk_half``.
+enters 2 from 1, and every rising edge of ``clk_qtr`` is also a rising edge
+of ``clk_half`` except the one that a ``div_sync`` load at count 0 makes.
 
 A ``div_sync`` pulse sampled high on a ``clk_root`` edge is registered on
 that edge, and the count enters 2 on the next ``clk_root`` edge, which is a

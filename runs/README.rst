@@ -480,7 +480,8 @@ Records: ``p1_p2_first_placement.rst``, ``m1_peak_pairing.rst``,
 ``s9_release_1_3.rst`` (with run s8), ``s10_release_1_3.rst``,
 ``e3_low_snr_arming.rst``, ``e4_metal_eco.rst``, ``s11_release_1_4.rst``,
 ``d1_document_corrections.rst`` (corrections to the documents, no run),
-``e5_top_status_tracker.rst``, ``s12_release_1_5.rst``.
+``e5_top_status_tracker.rst``, ``s12_release_1_5.rst``,
+``d2_divider_edge_wording.rst`` (divided-clock edge rule, no run).
 The figures that
 the sign-off command compares with its own are in ``signoff.csv``, written
 by ``signoff run --record``.

@@ -29,8 +29,8 @@ module clock_divider (
   // the phase counter. The counter's flops are the sources of the divided
   // trees and are clocked ahead of the root leaves, so an input path
   // straight into them would lose the root tree's insertion delay. A
-  // strobe sampled on one edge therefore marks the next edge as a rising
-  // edge of clk_qtr: the count enters 2 on that next edge.
+  // strobe sampled on one edge therefore sets the count to 2 on the next
+  // edge.
   always_ff @(posedge clk_root) begin
     strobe_load  <= div_sync & ~radio_running;
     strobe_check <= div_sync & radio_running;
@@ -77,7 +77,8 @@ module clock_divider (
     .Y (clk_qtr)
   );
 
-  // Every clk_qtr rising edge is a clk_half rising edge
+  // While the radio side runs, every clk_qtr rising edge is a clk_half
+  // rising edge
   assert property (@(posedge clk_root) $past(radio_running) && $rose(count[1]) |-> $fell(count[0]));
 
   // The copy agrees with the counter once a strobe has loaded both
